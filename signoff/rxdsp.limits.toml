@@ -80,3 +80,9 @@ max = 10
 [[goal]]
 figure = "bench_decoded_per_cycle"          # FIGURE decoded_per_cycle, workload run at full rate
 min = 1.0
+
+# OUTLINE, fixed at RTL freeze: die 2779.20 x 1111.74 um (2.5:1), 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3089000
+max = 3090500
