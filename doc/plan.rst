@@ -13,7 +13,7 @@ at 133.33 MHz with eight kit SRAMs and is hardened as one flat level, named
 interface note; this plan gives the structure, the sizes and the margins
 behind it.
 
-We keep one level. At about 32,000 cells and eight macros a partition would
+We keep one level. At about 72,500 cells and eight macros a partition would
 add port budgets and a second sign-off without relieving any path.
 
 Units and pipeline
@@ -307,13 +307,66 @@ without aging.
 Floorplan
 ---------
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimated about 32,000 cells. The first full synthesis
+gave over twice that at every tap count, so the plan is sized from the
+measured count at ``FFE_TAPS`` = 6 (``runs/cell_count.rst``). The trellis
+holds most of it. The ACS compares all eight candidates of a state pairwise
+on two-dimensional metrics that 25-way one-hot survivor codes select, and
+the branch-metric unit precomputes those 200 metrics for every symbol, which
+is how the ACS loop meets its budget (The ACS loop, above).
+Neither is padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 6 taps
+     - cell area (um2)
+   * - ACS, 8 states
+     - 27,917
+     - 287,477
+   * - branch-metric unit
+     - 13,394
+     - 202,203
+   * - four FFE lanes
+     - 12,389
+     - 168,010
+   * - four LMS engines
+     - 7,853
+     - 124,265
+   * - survivor control, traceback and LIFO
+     - 3,816
+     - 72,896
+   * - configuration, both domains
+     - 3,074
+     - 70,063
+   * - output stage, input stage, SRAM wrappers and glue
+     - 5,704
+     - 71,019
+   * - total, kept hierarchy
+     - 74,147
+     - 995,932
+   * - total, flat as built
+     - 72,516
+     - 990,116
+
+The unit counts come from a synthesis that keeps each unit's hierarchy; the
+flat netlist that the layout takes is 2% smaller. Scan replacement adds
+0.110 mm2, so the cells need 1.100 mm2 and the macros 0.432 mm2. At 52%
+starting utilization that is a core of 2.946 mm2, and with the 2.5:1 ratio
+(R10) 287 rows of 3.78 um by 5,650 sites of 0.48 um, as below.
+
+Outline
+~~~~~~~
+
 The die is 2.5 wide to 1 high, and the core margins keep the same ratio
 (R10). The core is sized for 52% starting utilization, counted as
-standard-cell area after scan replacement plus macro area over core area.
-The first estimate was 0.55 to 0.65 mm2 of cells, which gave a core of about
-2,250 x 900 um. Synthesis gave more (``runs/cell_count.rst``), so the core
-was sized from the measured area, and the outline was fixed with the RTL at
-these values (``fixed_core_size`` in ``flow/settings.tcl``):
+standard-cell area after scan replacement plus macro area over core area,
+and the outline was fixed with the RTL at these values (``fixed_core_size``
+in ``flow/settings.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +384,9 @@ these values (``fixed_core_size`` in ``flow/settings.tcl``):
    * - die
      - 2779.20 x 1111.74 um, 3.090 mm2 (2.5:1)
 
+Placement
+~~~~~~~~~
+
 The data flow runs west to east along the north edge, and the memories sit
 to the south beside the logic that uses them.
 
@@ -343,11 +399,22 @@ to the south beside the logic that uses them.
   lower macro is flipped to face up and the upper one faces down across an
   80 um channel that holds their read and write registers. An 80 um corridor
   between the columns leads north to the LMS engines.
-- South-east: the four survivor banks in two facing pairs, stacked with
-  their backs 20 um apart. The two channels open west onto the traceback and
-  bank control.
-- Between the two macro blocks: traceback, LIFO and the LMS final-decision
-  path.
+- South-east: the four survivor banks in two columns of two, every bank
+  turned MX so that its pins face north. The ACS writes every bank and the
+  traceback reads every bank, and both lie north of them, so no bank may turn
+  its pins away from the logic band. The upper banks (2 and 3) face it
+  directly. The lower banks (0 and 1) face an 80 um channel that holds their
+  address, data and read registers and opens north through the 80 um corridor
+  between the columns, and west onto the traceback and bank control.
+- Between the two macro blocks and above the survivor banks: traceback, LIFO
+  and the LMS final-decision path.
+
+The survivor banks first stood in one column of two facing pairs, with the
+top bank facing south. Placement then put most of that bank's registers
+north of it, so about 180 nets went round one end of the 784 um macro, and
+global routing overflowed at the east edge of the die. The layout with the
+banks in two columns (``runs/survivor_banks.rst``) has shorter wires, less
+overflow and a shorter clock tree.
 
 Macros carry a 20 um halo and are placed by a script that finds them by
 name. Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5

@@ -115,11 +115,16 @@ set macro_plan [list \
   [find_macro $history_master {u_hist_c[./]}] $east_x $core_y0 MX \
   [find_macro $history_master {u_hist_d[./]}] $east_x $upper_y R0]
 
-set bank_x [grid_x [expr {$core_x1 - $survivor_width}] down]
-set bank_y $core_y0
-foreach bank {0 1 2 3} orient {MX R0 MX R0} gap [list $survivor_channel $survivor_back_gap $survivor_channel 0] {
-  lappend macro_plan [find_macro $survivor_master "u_surv_$bank\[./\]"] $bank_x $bank_y $orient
-  set bank_y [grid_y [expr {$bank_y + $survivor_height + $gap}]]
+# The survivor banks stand in two columns of two, every bank turned MX so that
+# its pins face north. The upper banks face the logic band, and the lower ones
+# their own channel, which opens north through the corridor between the
+# columns and west to the traceback.
+set east_bank_x [grid_x [expr {$core_x1 - $survivor_width}] down]
+set west_bank_x [grid_x [expr {$east_bank_x - $survivor_corridor - $survivor_width}] down]
+set upper_bank_y [grid_y [expr {$core_y0 + $survivor_height + $survivor_channel}]]
+foreach bank {0 1 2 3} x [list $west_bank_x $east_bank_x $west_bank_x $east_bank_x] \
+    y [list $core_y0 $core_y0 $upper_bank_y $upper_bank_y] {
+  lappend macro_plan [find_macro $survivor_master "u_surv_$bank\[./\]"] $x $y MX
 }
 
 foreach {name x y orient} $macro_plan {

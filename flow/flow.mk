@@ -11,7 +11,7 @@ LAYOUT := $(RXDSP_BUILD)/layout
 LAYOUT_INPUTS := flow/settings.tcl $(RXDSP_SDC) $(wildcard constraints/*.sdc) $(SETUP)
 
 .PHONY: layout place route gds floorplan-check floorplan-check-bad
-layout: $(LAYOUT)/6_place_detail.odb $(LAYOUT)/layout.png floorplan-check
+layout: $(LAYOUT)/6_place_detail.odb floorplan-check
 place: $(LAYOUT)/4_place_global.odb
 route: $(LAYOUT)/9_route_detail.odb
 gds: $(LAYOUT)/final.gds
@@ -31,7 +31,7 @@ $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT)/4_place_global.od
 $(eval $(call layout_stage,6_place_detail,place_detail,$(LAYOUT)/5_scan_stitch.odb))
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place_detail.odb))
 $(eval $(call layout_stage,8_route_global,route_global,$(LAYOUT)/7_cts.odb))
-$(eval $(call layout_stage,9_route_detail,route_detail,$(LAYOUT)/8_route_global.odb))
+$(eval $(call layout_stage,9_route_detail,route_detail,$(LAYOUT)/8_route_global.odb scripts/trunk_reroute_nets.py scripts/check_trunks.py))
 $(eval $(call layout_stage,10_final,finish,$(LAYOUT)/9_route_detail.odb))
 
 $(LAYOUT)/reports/scan_chains.txt: $(LAYOUT)/5_scan_stitch.odb
@@ -45,16 +45,29 @@ $(LAYOUT)/final.gds: $(LAYOUT)/10_final.def $(LAYOUT)/10_final.streams scripts/g
 	python3 scripts/gds_merge.py --def $(LAYOUT)/10_final.def --streams $(LAYOUT)/10_final.streams \
 	    --top rxdsp --out $@ 2>&1 | tee $(LAYOUT)/logs/gds_merge.log
 
-# PICTURE
-$(LAYOUT)/layout.png: $(LAYOUT)/6_place_detail.odb scripts/layout_picture.tcl
-	LAYOUT_DEF=$(LAYOUT)/6_place_detail.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT)/logs/layout_picture.log 2>&1
+# PICTURES
+# Highlights need the GUI, which runs offscreen.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_init -no_splash -exit -threads 2
 
-# The small copy for the README is committed; this rule made it.
-doc/images/layout.png: $(LAYOUT)/6_place_detail.odb scripts/layout_picture.tcl
+.PHONY: pictures
+pictures: doc/images/layout.png runs/images/clock_trees.png
+
+$(LAYOUT)/layout.png: $(LAYOUT)/10_final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(PICTURE_RUN) scripts/layout_picture.tcl > $(LAYOUT)/logs/layout_picture.log 2>&1 \
+	    || { tail -5 $(LAYOUT)/logs/layout_picture.log; exit 1; }
+
+$(LAYOUT)/clock_trees.png: $(LAYOUT)/10_final.def scripts/clock_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(PICTURE_RUN) scripts/clock_picture.tcl > $(LAYOUT)/logs/clock_picture.log 2>&1 \
+	    || { tail -5 $(LAYOUT)/logs/clock_picture.log; exit 1; }
+
+# The committed copies for the README and the run records.
+doc/images/layout.png: $(LAYOUT)/layout.png
 	@mkdir -p $(@D)
-	LAYOUT_DEF=$(LAYOUT)/6_place_detail.def LAYOUT_PNG=$@ LAYOUT_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT)/logs/layout_picture_small.log 2>&1
+	cp $< $@
+
+runs/images/clock_trees.png: $(LAYOUT)/clock_trees.png
+	@mkdir -p $(@D)
+	cp $< $@
 
 # FLOORPLAN CHECK
 floorplan-check: $(LAYOUT)/6_place_detail.odb

@@ -31,6 +31,37 @@ report_slack $report
 
 # REPAIR ON EXTRACTED WIRES
 repair_routed_design $routed_setup_margin $hold_margin $route_slew_margin $route_seed
+
+# TRUNK CLEANUP
+# The router tapers a trunk to the default width where signal wires hold the
+# tracks beside it. Each round takes up the trunks that left their rule and
+# the nets beside those places, and routes the trunks again ahead of them.
+set block [ord::get_db_block]
+set trunk {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq $trunk_rule} { lappend trunk [$net getName] }
+}
+for {set round 1} {$round <= $trunk_cleanup_rounds} {incr round} {
+  write_def $layout_dir/9_trunks.def
+  puts $report "trunk cleanup round $round: [exec python3 scripts/trunk_reroute_nets.py \
+    --def $layout_dir/9_trunks.def --out $layout_dir/9_trunks.txt]"
+  set channel [open $layout_dir/9_trunks.txt]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  if {![llength $names]} break
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "trunk cleanup: no net $name" }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -first_nets $trunk -or_seed $route_seed \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+}
+file delete $layout_dir/9_trunks.def
+
 check_routed_design $report_dir/9_route_drc.rpt
 set drc_count [count_markers $report_dir/9_route_drc.rpt]
 set antenna_count [check_antennas -report_file $report_dir/9_antenna.rpt]

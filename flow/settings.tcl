@@ -44,7 +44,7 @@ set macro_halo 20.0
 set history_channel 80.0
 set history_corridor 80.0
 set survivor_channel 80.0
-set survivor_back_gap 20.0
+set survivor_corridor 80.0
 
 # PINS
 set pin_layer Metal2
@@ -156,6 +156,7 @@ set core_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.05 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set route_seed 0
+set trunk_cleanup_rounds 3
 
 # FINISH
 # Plain fill only. The kit's decap cells break rule M1.b next to some cells.

@@ -15,7 +15,8 @@ DIE_RATIO = 2.5
 HALO_UM = 20.0
 HISTORY_CHANNEL_UM = 80.0
 HISTORY_CORRIDOR_UM = 80.0
-SURVIVOR_BACK_GAP_UM = 20.0
+SURVIVOR_CHANNEL_UM = 80.0
+SURVIVOR_CORRIDOR_UM = 80.0
 CHAINS = {"clk_sym": 8, "clk_mgmt": 1}
 HISTORY_MASTER = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 SURVIVOR_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -291,7 +292,7 @@ def check(args):
     expected = {}
     for pair, orient in zip("abcd", ["MX", "R0", "MX", "R0"]):
         expected[("history", pair)] = (HISTORY_MASTER, rf"(^|[./])u_hist_{pair}([./]|$)", orient)
-    for bank, orient in zip("0123", ["MX", "R0", "MX", "R0"]):
+    for bank, orient in zip("0123", ["MX", "MX", "MX", "MX"]):
         expected[("survivor", bank)] = (SURVIVOR_MASTER, rf"(^|[./])u_surv_{bank}([./]|$)", orient)
     found = {}
     for key, (master, pattern, orient) in expected.items():
@@ -302,7 +303,7 @@ def check(args):
         found[key] = names[0]
         if macros[names[0]]["orient"] != ORIENT_NAMES[orient]:
             errors.append(f"{names[0]} is turned {macros[names[0]]['orient']}, expected "
-                          f"{ORIENT_NAMES[orient]} ({orient}) so that its pins face its channel")
+                          f"{ORIENT_NAMES[orient]} ({orient}) so that its pins face its logic")
     for name in macros:
         if name not in found.values():
             errors.append(f"macro {name} is not in the floorplan")
@@ -336,12 +337,16 @@ def check(args):
         corridor = hist["c"][0] - hist["a"][2]
         if corridor < HISTORY_CORRIDOR_UM or corridor > HISTORY_CORRIDOR_UM + 1:
             errors.append(f"history corridor is {corridor:.2f} um, expected {HISTORY_CORRIDOR_UM}")
-        surv = [boxes[found[("survivor", bank)]] for bank in "0123"]
-        if len({box[0] for box in surv}) != 1 or any(b[1] <= a[1] for a, b in zip(surv, surv[1:])):
-            errors.append("survivor banks 0 to 3 are not stacked in one column from the south")
-        back_gap = surv[2][1] - surv[1][3]
-        if back_gap < SURVIVOR_BACK_GAP_UM or back_gap > SURVIVOR_BACK_GAP_UM + 4:
-            errors.append(f"survivor pairs stand {back_gap:.2f} um back to back, expected {SURVIVOR_BACK_GAP_UM}")
+        surv = {bank: boxes[found[("survivor", bank)]] for bank in "0123"}
+        columns = (("0", "2"), ("1", "3"))
+        for lower, upper in columns:
+            channel = surv[upper][1] - surv[lower][3]
+            if surv[lower][0] != surv[upper][0] or channel < SURVIVOR_CHANNEL_UM or channel > SURVIVOR_CHANNEL_UM + 4:
+                errors.append(f"survivor banks {lower} and {upper} do not stand in one column over "
+                              f"a {SURVIVOR_CHANNEL_UM} um channel ({channel:.2f} um)")
+        corridor = surv["1"][0] - surv["0"][2]
+        if surv["0"][1] != surv["1"][1] or corridor < SURVIVOR_CORRIDOR_UM or corridor > SURVIVOR_CORRIDOR_UM + 1:
+            errors.append(f"survivor corridor is {corridor:.2f} um between banks 0 and 1, expected {SURVIVOR_CORRIDOR_UM}")
 
     # halos
     inside = []
