@@ -262,7 +262,15 @@ level above the leaf buffers on Metal4 (vertical) and Metal5 (horizontal) at
 twice the kit's width and spacing, as a spine along the north band with ribs
 into the macro regions. The SRAM clock pins hang on the same balanced tree.
 The targets are an insertion delay of at most 2.7 ns and a skew of at most
-0.6 ns over the domain's flops and SRAM clock pins. ``clk_mgmt`` enters at
+0.6 ns over the domain's flops and SRAM clock pins.
+
+A trunk leaves the rule only where it meets a pin. Buffer and gate pins are
+on Metal1, so the trunk comes down through Via3, Via2 and Via1, and the
+router may step each via one track aside (0.48 um) to clear the cell's other
+pins. Three steps and the vias' end enclosures stay within 1.5 um of the
+pin, which is all the default-width or lower-layer wire that the trunk check
+allows, measured from every point of such a piece to the nearest part of
+the pin. ``clk_mgmt`` enters at
 the east end and gets a small local tree.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``rxdsp_clock_gate``, with the test

@@ -35,7 +35,8 @@ repair_routed_design $routed_setup_margin $hold_margin $route_slew_margin $route
 # TRUNK CLEANUP
 # The router tapers a trunk to the default width where signal wires hold the
 # tracks beside it. Each round takes up the trunks that left their rule and
-# the nets beside those places, and routes the trunks again ahead of them.
+# the nets near those places, and routes the trunks again ahead of them. A
+# place that stays is searched wider in the next round.
 set block [ord::get_db_block]
 set trunk {}
 foreach net [$block getNets] {
@@ -45,7 +46,7 @@ foreach net [$block getNets] {
 for {set round 1} {$round <= $trunk_cleanup_rounds} {incr round} {
   write_def $layout_dir/9_trunks.def
   puts $report "trunk cleanup round $round: [exec python3 scripts/trunk_reroute_nets.py \
-    --def $layout_dir/9_trunks.def --out $layout_dir/9_trunks.txt]"
+    --def $layout_dir/9_trunks.def --out $layout_dir/9_trunks.txt --margin [expr {1.5 * $round}]]"
   set channel [open $layout_dir/9_trunks.txt]
   set names [split [string trim [read $channel]] \n]
   close $channel

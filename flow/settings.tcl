@@ -149,9 +149,9 @@ set route_slew_margin 15
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ROUTING
-# Capacity held back for pin access, inside the core only. The die margin has
-# no cells or pins, and the nets of the top survivor bank, whose pins face
-# south while its logic lies north, pass round its east end there.
+# Capacity held back for pin access, inside the core only, since the die
+# margin has no cells or pins. With the router's usual 0.65, 0.5 and 0.15 over
+# the whole die, 784 tracks stay over the reserve (runs/survivor_banks.rst).
 set core_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.05 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10

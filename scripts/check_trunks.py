@@ -275,6 +275,19 @@ def reach(point, shape):
     return max(shape[0] - point[0], point[0] - shape[2], shape[1] - point[1], point[1] - shape[3], 0)
 
 
+# A pin is the union of its rectangles, so each point of a piece is measured
+# to the nearest of them, at the ends and every 50 nm between.
+def pin_reach(points, shapes, units):
+    step = max(1, units // 20)
+    samples = list(points)
+    for start, end in zip(points, points[1:]):
+        length = abs(end[0] - start[0]) + abs(end[1] - start[1])
+        for index in range(1, length // step):
+            fraction = index * step / length
+            samples.append((start[0] + (end[0] - start[0]) * fraction, start[1] + (end[1] - start[1]) * fraction))
+    return max(min(reach(point, shape) for shape in shapes) for point in samples)
+
+
 # TREE
 # The trunk is the ungated tree from each clock port down to the nets that
 # drive leaf buffers and clock gates. A net that drives any register or SRAM
@@ -369,7 +382,7 @@ def check(args):
             if on_rule:
                 lengths[("rule", layer)] += length
                 continue
-            distance = min(max(reach(point, shape) for point in points) for shape in shapes)
+            distance = pin_reach(points, shapes, units)
             if distance <= PIN_REACH_UM * units:
                 worst_reach = max(worst_reach, distance)
                 lengths[("stub", layer)] += length

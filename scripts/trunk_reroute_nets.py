@@ -6,9 +6,6 @@ from pathlib import Path
 
 import check_trunks as trunks
 
-# Nets that crowd a trunk are taken up with it: the router tapers a trunk where
-# a signal wire already holds the track beside it.
-NEIGHBOUR_UM = 1.5
 
 
 def box_of(points):
@@ -27,6 +24,9 @@ def main():
     parser = argparse.ArgumentParser(description="Lists trunk nets off their rule and the nets beside those places.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    # Nets that crowd a trunk are taken up with it: the router tapers a trunk
+    # where a signal wire already holds the track beside it.
+    parser.add_argument("--margin", type=float, default=1.5, help="um round each place")
     parser.add_argument("--tech-lef", default=kit / "sg13g2_stdcell/lef/sg13g2_tech.lef")
     parser.add_argument("--lef", action="append", default=None)
     args = parser.parse_args()
@@ -41,7 +41,7 @@ def main():
     _, tree = trunks.clock_trees(pins, components, cells, nets)
 
     # PLACES OFF THE RULE
-    places = []
+    places = []  # (layer, box); nets on any layer near a place are taken up
     offending = set()
     for name, is_trunk in sorted(tree.items()):
         net = nets[name]
@@ -56,7 +56,7 @@ def main():
         for kind, layer, taper, points, _ in trunks.wire_pieces(name, net["routing"], vias):
             if kind == "via" or (layer in trunks.TRUNK_LAYERS and not taper and net["rule"] == trunks.TRUNK_RULE):
                 continue
-            distance = min(max(trunks.reach(point, shape) for point in points) for shape in shapes)
+            distance = trunks.pin_reach(points, shapes, units)
             if distance > trunks.PIN_REACH_UM * units:
                 places.append((layer, box_of(points)))
                 offending.add(name)
@@ -64,7 +64,7 @@ def main():
     # NEIGHBOURS
     chosen = set(offending)
     if places:
-        margin = NEIGHBOUR_UM * units
+        margin = args.margin * units
         for name, net in nets.items():
             if name in chosen or net["use"] in ("POWER", "GROUND") or not net["routing"]:
                 continue
@@ -72,7 +72,7 @@ def main():
                 if kind == "via":
                     continue
                 box = box_of(points)
-                if any(layer == place_layer and near(place, box, margin) for place_layer, place in places):
+                if any(near(place, box, margin) for _, place in places):
                     chosen.add(name)
                     break
 
