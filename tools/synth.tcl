@@ -22,6 +22,11 @@ foreach macro $macros {
 set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}
 
 # DESIGN
+# The unit count keeps each unit's hierarchy, which the layout never takes.
+if {[info exists ::env(KEEP_UNITS)]} {
+    set_keep_hierarchy {rxdsp_acs rxdsp_bmu rxdsp_ffe_lane rxdsp_lms rxdsp_output rxdsp_survivor
+                        rxdsp_cfg rxdsp_cfg_sym rxdsp_input rxdsp_hist_mem}
+}
 read_rtl -top rxdsp -parameter FFE_TAPS=$::env(FFE_TAPS) [lsort [glob rtl/*.sv]]
 set_thread_count $::env(THREADS)
 set_reset_inputs {rst_sym_n rst_mgmt_n}
@@ -55,7 +60,7 @@ write_netlist $out/rxdsp.v
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
-report_cell_usage -flat > $out/cells.txt
+report_cell_usage {*}[expr {[info exists ::env(KEEP_UNITS)] ? {} : {-flat}}] > $out/cells.txt
 
 set cells 0
 set area 0.0

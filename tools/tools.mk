@@ -14,6 +14,18 @@ build/synth/rxdsp.v: build/synth/inputs.sha
 	$(SYNTH_RUN) 2>&1 | tee build/synth/synth.log
 	! grep 'SDC-002' build/synth/synth.log
 
+# UNIT COUNT
+# Cells by unit at the design's tap count, from a synthesis that keeps each
+# unit's hierarchy.
+.PHONY: units
+units: build/units/cells.txt
+
+build/units/cells.txt: $(SYNTH_INPUTS)
+	@mkdir -p $(@D)
+	OUT=build/units KEEP_UNITS=1 FFE_TAPS=$(FFE_TAPS) THREADS=$(THREADS) gatesyn tools/synth.tcl > build/units/synth.log 2>&1 \
+	    || { tail -20 build/units/synth.log; exit 1; }
+	grep '^=== \|cells$$' $@
+
 # ACS SLICE
 build/acs_slice/rxdsp_acs.v: tools/synth_slice.tcl constraints/acs_slice.sdc rtl/rxdsp_clock_gate.sv $(wildcard rtl/rxdsp_acs*.sv)
 	@mkdir -p $(@D)
