@@ -71,6 +71,7 @@ build/bench/runs.txt: tb/runs.json
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 # SCAN SHIFT
 # Every chain of the placed netlist is flushed at its listed length. The bad case
@@ -116,6 +117,13 @@ build/xprop/bad/files.f: build/xprop/files.f tests/cases/xprop_bad/cfg_out_valid
 	cp -r rtl $(@D)/rtl
 	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/xprop_bad/cfg_out_valid.patch
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
+# KIT'S EXTRA DRC RULES
+# Left out of the sign-off run for a block of this size, and run once on the
+# released layout. They take over an hour, mostly on one core.
+.PHONY: drc-extra
+drc-extra: $(LAYOUT)/final.gds
+	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks, the model's own tests, the flow
