@@ -44,6 +44,12 @@ scan-shift:
 	grep -q '^SCAN PASS' build/scan/scan_shift.log
 	grep '^chain\|^SCAN' build/scan/scan_shift.log
 
+scan-shift-routed:
+	$(SCAN_SIM_RUN) -f build/scan/routed/files.f --top scan_shift_tb +lengths=build/scan/lengths.txt \
+	    > build/scan/routed/scan_shift.log 2>&1 || { tail -20 build/scan/routed/scan_shift.log; exit 1; }
+	grep -q '^SCAN PASS' build/scan/routed/scan_shift.log
+	grep '^chain\|^SCAN' build/scan/routed/scan_shift.log
+
 scan-shift-bad:
 	! $(SCAN_SIM_RUN) -f build/scan/bad/files.f --top scan_shift_tb +lengths=build/scan/lengths.txt \
 	    > build/scan/bad/scan_shift.log 2>&1
