@@ -25,7 +25,7 @@ $(SETUP) &: scripts/longlife.py $(KIT_SETUP_FILES)
 # SYNTHESIS
 # Synthesis is redone when the content of its inputs changes, not their dates.
 RTL := $(sort $(wildcard rtl/*.sv))
-SYNTH_INPUTS := $(RTL) $(sort $(wildcard constraints/*.sdc)) build/setup/longlife_func.sdc tools/synth.tcl
+SYNTH_INPUTS := $(RTL) $(sort $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc))) build/setup/longlife_func.sdc tools/synth.tcl
 
 synth: build/synth/rxdsp.v
 
@@ -71,6 +71,7 @@ build/bench/runs.txt: tb/runs.json
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include flow/handoff.mk
 
 # SCAN SHIFT
@@ -79,8 +80,9 @@ include flow/handoff.mk
 SCAN_NETLIST := $(LAYOUT)/6_place_detail.v
 SCAN_CHAINS := $(LAYOUT)/reports/scan_chains.txt
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-routed scan-shift-bad
 scan-shift: build/scan/files.f build/scan/lengths.txt
+scan-shift-routed: build/scan/routed/files.f build/scan/lengths.txt
 scan-shift-bad: build/scan/bad/files.f build/scan/lengths.txt
 
 build/scan/lengths.txt: scripts/scan_lengths.py $(LAYOUT)/6_place_detail.odb $(SCAN_CHAINS)
@@ -90,6 +92,11 @@ build/scan/lengths.txt: scripts/scan_lengths.py $(LAYOUT)/6_place_detail.odb $(S
 build/scan/files.f: $(LAYOUT)/6_place_detail.odb tb/scan_shift_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $(KIT_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $@
+
+# The routed netlist, with the clock trees and repair buffers, is flushed too.
+build/scan/routed/files.f: $(LAYOUT)/10_final.odb tb/scan_shift_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) $(LAYOUT)/10_final.v tb/scan_shift_tb.sv > $@
 
 build/scan/bad/6_place_detail.v: tests/cases/scan_bad/bypass_flop.py $(LAYOUT)/6_place_detail.odb $(SCAN_CHAINS)
 	@mkdir -p $(@D)
@@ -155,11 +162,11 @@ ci-early: layout
 # The whole sign-off on the layout rebuilt to GDS, then the project's own
 # checks of what the command does not measure. Every step runs, and the target
 # fails at the end if any of them failed, so one run lists every miss.
-OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-bad xprop xprop-bad \
+OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed scan-shift-bad xprop xprop-bad \
               check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
-              check-trunks check-trunks-bad
+              check-trunks check-trunks-bad views views-bad
 
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run signoff/rxdsp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \

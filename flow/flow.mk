@@ -8,7 +8,7 @@ RXDSP_THREADS ?= $(THREADS)
 export RXDSP_BUILD RXDSP_NETLIST RXDSP_SDC RXDSP_THREADS
 
 LAYOUT := $(RXDSP_BUILD)/layout
-LAYOUT_INPUTS := flow/settings.tcl $(RXDSP_SDC) $(wildcard constraints/*.sdc) $(SETUP)
+LAYOUT_INPUTS := flow/settings.tcl $(RXDSP_SDC) $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc)) $(SETUP)
 
 .PHONY: layout place route gds floorplan-check floorplan-check-bad
 layout: $(LAYOUT)/6_place_detail.odb floorplan-check

@@ -34,6 +34,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout"
 
+# HAND-OFF VIEWS
+# The small views that the top owner reads are committed; make views builds
+# them again from the final layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/views/pin_order.csv"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
