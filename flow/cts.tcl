@@ -14,23 +14,32 @@ proc center_of {inst} {
 }
 
 # PORT BUFFERS
-# Sign-off wants a buffer between each switching input and its logic. Every
-# input that does not drive exactly one buffer or inverter gets one at its
-# pin, and later repair leaves it alone.
+# Sign-off wants a buffer between each switching input and its logic, and the
+# timing models want short port nets, since a model sees a port's net only as
+# a load. Every signal port whose first or last cell is not a buffer or
+# inverter near its pin gets a buffer there, which later repair leaves alone.
+proc near_pin {inst box} {
+  lassign [center_of $inst] x y
+  set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+  set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+  return [expr {($dx + $dy) / double([[ord::get_db_block] getDefUnits]) <= $::port_buffer_reach}]
+}
+
 set index 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
   set net [$bterm getNet]
   if {[$net getName] in {clk_sym clk_mgmt}} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [is_tree_cell [[[lindex $loads 0] getInst] getMaster]]} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
+  set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {[llength $cells] == 1 && [is_tree_cell [[lindex $cells 0] getMaster]] && [near_pin [lindex $cells 0] $box]} continue
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 10}]]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
     -buffer_name port_buffer_$index -net_name port_net_$index -location $location]
   set_dont_touch $buffer
   incr index
 }
+puts "port buffers: $index"
 detailed_placement
 check_placement -verbose
 
@@ -83,7 +92,10 @@ proc driver_center {net} {
   error "clock net [$net getName] has no driver"
 }
 
+# Each SRAM gets a leaf of its own. Two banks on one leaf put a long wire
+# between them, and its slew (1.1 ns) no repair of the tree could mend.
 set sram_report {}
+set taken_leaves {}
 dict for {name registers} $capture_of {
   set inst [$block findInst $name]
   set pins [lmap iterm $sram_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
@@ -98,6 +110,7 @@ dict for {name registers} $capture_of {
   set candidates [expr {[dict size $shared_by] ? [dict keys $shared_by] : $ungated_leaves}]
   set ranked {}
   foreach name $candidates {
+    if {$name in $taken_leaves} continue
     set net [$block findNet $name]
     set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : 1} }]]
     if {$loads + [llength $pins] > 8} continue
@@ -111,6 +124,7 @@ dict for {name registers} $capture_of {
   set ranked [lsort -decreasing -real -index 1 [lsort -index 2 $ranked]]
   lassign [lindex [lsort -decreasing -integer -index 0 $ranked] 0] shared distance name
   foreach iterm $pins { $iterm connect [$block findNet $name] }
+  lappend taken_leaves $name
   lappend sram_report [format "%-28s on %-22s with %2d of %2d capture registers, driver %5.1f um from the pin" \
     [$inst getName] $name $shared [llength $registers] [expr {-$distance}]]
 }

@@ -36,7 +36,7 @@ repair_routed_design $routed_setup_margin $hold_margin $route_slew_margin $route
 # The router tapers a trunk to the default width where signal wires hold the
 # tracks beside it. Each round takes up the trunks that left their rule and
 # the nets near those places, and routes the trunks again ahead of them. A
-# place that stays is searched wider in the next round.
+# place that stays is searched wider in the next round, with another seed.
 set block [ord::get_db_block]
 set trunk {}
 foreach net [$block getNets] {
@@ -58,7 +58,7 @@ for {set round 1} {$round <= $trunk_cleanup_rounds} {incr round} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route -first_nets $trunk -or_seed $route_seed \
+  detailed_route -first_nets $trunk -or_seed [expr {$route_seed + $round}] \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 }
 file delete $layout_dir/9_trunks.def

@@ -49,6 +49,7 @@ set survivor_corridor 80.0
 # PINS
 set pin_layer Metal2
 set port_buffer sg13g2_buf_4
+set port_buffer_reach 25.0  ;# um from the pin
 set pin_size {0.26 1.50}
 set pin_order {}
 foreach pair {a b c d} {
@@ -138,8 +139,11 @@ set sram_hold_uncertainty 0.1
 set sram_setup_uncertainty 0.25
 set hold_buffer_budget 0.08
 # Sign-off reads wires about 11 % slower at the slow corner than the flow's
-# own extraction, so repair on routes keeps setup and slew in hand.
-set routed_setup_margin 0.15
+# own extraction, so repair on routes keeps setup and slew in hand. The timing
+# models are written by the place-and-route timer, which reads the ACS loop
+# about 0.2 ns slower than sign-off on the same parasitics, so the margin also
+# keeps the models' minimum period within 7.5 ns.
+set routed_setup_margin 0.25
 set route_slew_margin 15
 
 # VIA RESISTANCE
@@ -156,7 +160,7 @@ set core_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.05 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set route_seed 0
-set trunk_cleanup_rounds 3
+set trunk_cleanup_rounds 5
 
 # FINISH
 # Plain fill only. The kit's decap cells break rule M1.b next to some cells.
