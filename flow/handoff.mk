@@ -6,16 +6,19 @@ HANDOFF_VIEWS ?= $(RXDSP_BUILD)/views
 HANDOFF_COMMITTED ?= views
 HANDOFF_CORNERS := slow slow_fresh fast
 HANDOFF_JOBS ?= 3
-HANDOFF_STA := timeout 900 sta -no_init -no_splash -threads 1 -exit
 HANDOFF_BAD := tests/cases/handoff_bad
+
+# Both sides are timed by the place-and-route timer, which also writes the
+# models, one thread a session so that the corners run side by side.
+HANDOFF_TIMING = timeout 900 $(PNR_RUN) scripts/handoff_timing.tcl
 
 handoff_mode = $(if $(filter slow_fresh,$(1)),func_fresh,func)
 handoff_kit = $(if $(filter fast,$(1)),fast,slow)
 
 .PHONY: check-handoff check-handoff-bad handoff-timing handoff-timing-bad
 
-# Flat timing takes about two minutes a corner, so it is redone only when the
-# netlist, the parasitics or the constraints change.
+# Flat timing is redone only when the netlist, the parasitics or the
+# constraints change.
 $(HANDOFF)/inputs.sha: FORCE
 	@mkdir -p $(@D)/logs
 	@sha256sum $(HANDOFF_VIEWS)/rxdsp.v $(HANDOFF_VIEWS)/rxdsp_slow.spef $(HANDOFF_VIEWS)/rxdsp_fast.spef \
@@ -27,7 +30,7 @@ $(HANDOFF)/flat_%.txt: $(HANDOFF)/inputs.sha
 	rm -f $@
 	HANDOFF_SIDE=flat HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_kit,$*) \
 	HANDOFF_NETLIST=$(HANDOFF_VIEWS)/rxdsp.v HANDOFF_SPEF=$(HANDOFF_VIEWS)/rxdsp_$(call handoff_kit,$*).spef \
-	HANDOFF_REPORT=$@ $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF)/logs/flat_$*.log 2>&1 \
+	HANDOFF_REPORT=$@ $(HANDOFF_TIMING) > $(HANDOFF)/logs/flat_$*.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/logs/flat_$*.log; exit 1; }
 
 # Each model is timed in a wrapper of its own ports, with the budgets moved
@@ -38,7 +41,7 @@ define handoff_model
 	python3 scripts/check_handoff.py wrapper --model $(1)/rxdsp_$*.lib --out $(@D)/wrapper_$*.v
 	HANDOFF_SIDE=model HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_kit,$*) \
 	HANDOFF_MODEL=$(1)/rxdsp_$*.lib HANDOFF_WRAPPER=$(@D)/wrapper_$*.v HANDOFF_REFERENCE=$(HANDOFF)/flat_$*.txt \
-	HANDOFF_REPORT=$@ $(HANDOFF_STA) scripts/handoff_timing.tcl > $(@D)/logs/model_$*.log 2>&1 \
+	HANDOFF_REPORT=$@ $(HANDOFF_TIMING) > $(@D)/logs/model_$*.log 2>&1 \
 	    || { tail -5 $(@D)/logs/model_$*.log; exit 1; }
 endef
 
@@ -47,6 +50,8 @@ $(HANDOFF)/model_%.txt: $(HANDOFF)/flat_%.txt FORCE
 
 $(HANDOFF)/bad/model_%.txt: $(HANDOFF)/flat_%.txt FORCE
 	$(call handoff_model,$(HANDOFF)/bad)
+
+$(HANDOFF)/flat_%.txt $(HANDOFF)/model_%.txt $(HANDOFF)/bad/model_%.txt: THREADS = 1
 
 handoff-timing: $(HANDOFF_CORNERS:%=$(HANDOFF)/model_%.txt)
 .SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF)/flat_%.txt)

@@ -709,7 +709,7 @@ def check_timing(check, flat, model):
         flat_ports, references = flat[corner]
         model_ports, _ = model[corner]
         for clock, (pin, late, early) in sorted(references.items()):
-            print(f"# {corner}: {clock} budgets count from {pin}, late {late:.4f} early {early:.4f} ns")
+            print(f"# {corner}: {clock} budgets moved by the arrival at {pin}, late {late:.4f} early {early:.4f} ns")
         for port in sorted(set(flat_ports) | set(model_ports), key=lambda name: (base_name(name), bit_index(name))):
             if port not in model_ports or port not in flat_ports:
                 side = "model" if port not in model_ports else "flat"

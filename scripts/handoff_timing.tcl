@@ -29,60 +29,90 @@ if {$side eq "flat"} {
   link_design rxdsp_handoff
 }
 
-# PORT BUDGETS IN THE MODEL
-# The mode SDC counts each port budget from the clock pin of one register
-# inside the block, which the model does not have. Each budget is moved by
-# that pin's arrival in the flat timing, late for -max and early for -min as
-# the flat timing applies it, so both see the same times at the ports.
+# PORT BUDGETS
+# The mode SDC counts each port budget from the clock pin of a register near
+# the mean clock arrival, which the model does not have. On both sides each
+# budget is given instead against the clock at the port, moved by that pin's
+# arrival in the flat timing, late for -max and early for -min as sign-off
+# applies it, so both sides see exactly the same times at the ports. This
+# timer would apply the pin otherwise, as a capture clock for outputs with
+# credit for the clock path that it shares with each port register, which no
+# model can know.
 if {$side eq "model"} {
   set channel [open $::env(HANDOFF_REFERENCE)]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^reference (\S+) \S+ late (\S+) early (\S+)$} $line -> clock late early]} {
-      set reference($clock,max) $late
-      set reference($clock,min) $early
+    if {[regexp {^reference (\S+) (\S+) late (\S+) early (\S+)$} $line -> clock pin late early]} {
+      set reference($clock,late) $late
+      set reference($clock,early) $early
+      set reference_pin($clock) $pin
     }
   }
   close $channel
   if {![array size reference]} { error "$::env(HANDOFF_REFERENCE) gives no reference arrival" }
-
-  proc shifted_delay {command sign words} {
-    set options {}
-    set positional {}
-    set clock ""
-    set sides {}
-    for {set at 0} {$at < [llength $words]} {incr at} {
-      set word [lindex $words $at]
-      if {$word in {-max -min}} {
-        lappend sides [string range $word 1 end]
-      } elseif {$word in {-clock -reference_pin}} {
-        if {$word eq "-clock"} { set clock [lindex $words $at+1] }
-        lappend options $word [lindex $words [incr at]]
-      } elseif {[string match -* $word] && ![string is double -strict $word]} {
-        lappend options $word
-      } else {
-        lappend positional $word
-      }
-    }
-    if {[llength $positional] != 2 || $clock eq ""} { error "$command: unexpected arguments $words" }
-    if {![llength $sides]} { set sides {max min} }
-    lassign $positional delay objects
-    foreach side $sides {
-      if {![info exists ::reference($clock,$side)]} { error "no reference arrival for $clock" }
-      $command -$side {*}$options [expr {$delay + $sign * $::reference($clock,$side)}] $objects
-    }
-  }
-  rename ::set_input_delay ::block_set_input_delay
-  rename ::set_output_delay ::block_set_output_delay
-  proc ::set_input_delay {args} { shifted_delay block_set_input_delay 1 $args }
-  proc ::set_output_delay {args} { shifted_delay block_set_output_delay -1 $args }
 }
 
+proc measure_reference {clock pin} {
+  if {[info exists ::reference_pin($clock)]} {
+    if {[get_full_name $pin] ne $::reference_pin($clock)} { error "$clock has two reference pins" }
+    return
+  }
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin]"
+  }
+  set ::reference($clock,late) $late
+  set ::reference($clock,early) $early
+  set ::reference_pin($clock) [get_full_name $pin]
+}
+
+proc shifted_delay {command sign words} {
+  set options {}
+  set positional {}
+  set clock ""
+  set pin ""
+  set sides {}
+  for {set at 0} {$at < [llength $words]} {incr at} {
+    set word [lindex $words $at]
+    if {$word in {-max -min}} {
+      lappend sides [string range $word 1 end]
+    } elseif {$word eq "-clock"} {
+      set clock [lindex $words [incr at]]
+      lappend options -clock $clock
+    } elseif {$word eq "-reference_pin"} {
+      set pin [lindex $words [incr at]]
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      lappend options $word
+    } else {
+      lappend positional $word
+    }
+  }
+  if {[llength $positional] != 2 || $clock eq ""} { error "$command: unexpected arguments $words" }
+  if {$pin ne ""} { measure_reference $clock $pin }
+  if {![info exists ::reference($clock,late)]} { error "no reference arrival for $clock" }
+  if {![llength $sides]} { set sides {max min} }
+  lassign $positional delay objects
+  foreach side $sides {
+    set arrival [expr {$side eq "max" ? $::reference($clock,late) : $::reference($clock,early)}]
+    $command -$side {*}$options [expr {$delay + $sign * $arrival}] $objects
+  }
+}
+rename ::set_input_delay ::block_set_input_delay
+rename ::set_output_delay ::block_set_output_delay
+proc ::set_input_delay {args} { shifted_delay block_set_input_delay 1 $args }
+proc ::set_output_delay {args} { shifted_delay block_set_output_delay -1 $args }
+
 # CONSTRAINTS
-# The model's clock-to-output arcs carry no derate and its checks carry the
-# mode's, so the derates of the mode SDC apply to it as they would at the top.
 read_sdc constraints/$mode.sdc
 if {$side eq "model"} {
   set_propagated_clock [all_clocks]
+
+  # The model carries the block's derates in every arc and check, so the top
+  # sets the block's cell derates to 1, as the views note tells it.
+  set block [get_cells u_block]
+  foreach kind {-cell_delay -cell_check} {
+    set_timing_derate -early $kind 1.0 $block
+    set_timing_derate -late $kind 1.0 $block
+  }
 }
 
 # REPORT
@@ -92,15 +122,8 @@ puts $report "handoff timing $side $mode $corner"
 if {$side eq "flat"} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set words [at_mean_arrival $name]
-    set at [lsearch -exact $words -reference_pin]
-    if {$at < 0} { error "$name has no reference pin: the clock is not propagated" }
-    set pin [lindex $words $at+1]
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
-    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "no rising arrival of $name at [get_full_name $pin]"
-    }
-    puts $report "reference $name [get_full_name $pin] late $late early $early"
+    if {![info exists reference_pin($name)]} { error "$name has no reference pin: the clock is not propagated" }
+    puts $report "reference $name $reference_pin($name) late $reference($name,late) early $reference($name,early)"
   }
 }
 

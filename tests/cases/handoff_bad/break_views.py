@@ -9,6 +9,7 @@ SWAPPED = ("dec_data[3]", "dec_data[4]")
 MOVED = "cfg_out_ready"
 SHIFTED = ("rxdsp_slow.lib", "dec_data[2]", 0.1)
 DROPPED = ("rxdsp_fast.lib", "td_strobe")
+UNDERATED = ("rxdsp_slow_fresh.lib", "td_a_sym[0]", 0.95, 1.05)
 
 
 def pin_block(lines, name):
@@ -96,6 +97,38 @@ def shift_arcs(text, name, shift):
     return text[:start] + body + text[end:]
 
 
+def underate_arcs(text, name, early, late):
+    """Takes the derates back out of a pin's delay tables, as the writer leaves them."""
+    start, end = pin_group(text, name)
+    body = text[start:end]
+    groups = []
+    at = 0
+    while match := re.search(r"\btiming\s*\(\s*\)\s*{", body[at:]):
+        first = at + match.start()
+        last = group_end(body, first)
+        groups.append((first, last))
+        at = last
+    count = 0
+
+    def scaled(factor):
+        def scale(match):
+            nonlocal count
+            count += 1
+            values = re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                            lambda number: f"{float(number.group()) / factor:.5f}", match.group(2))
+            return match.group(1) + values
+        return scale
+
+    for first, last in reversed(groups):
+        group = body[first:last]
+        factor = early if "sdf_cond" in group else late
+        group = re.sub(r'(\bcell_(?:rise|fall)\s*\([^)]*\)\s*{\s*values\s*\()([^)]*)', scaled(factor), group)
+        body = body[:first] + group + body[last:]
+    if not count:
+        sys.exit(f"pin {name} has no delay tables")
+    return text[:start] + body + text[end:]
+
+
 def drop_arcs(text, name):
     start, end = pin_group(text, name)
     body = text[start:end]
@@ -124,9 +157,12 @@ def main():
             text = shift_arcs(text, SHIFTED[1], SHIFTED[2])
         if model == DROPPED[0]:
             text = drop_arcs(text, DROPPED[1])
+        if model == UNDERATED[0]:
+            text = underate_arcs(text, *UNDERATED[1:])
         (out / model).write_text(text)
     print(f"{SWAPPED[0]} and {SWAPPED[1]} swapped and {MOVED} moved to the east edge in rxdsp.lef, "
-          f"{SHIFTED[1]} {SHIFTED[2] * 1000:.0f} ps later in {SHIFTED[0]}, no arcs of {DROPPED[1]} in {DROPPED[0]}")
+          f"{SHIFTED[1]} {SHIFTED[2] * 1000:.0f} ps later in {SHIFTED[0]}, no arcs of {DROPPED[1]} in {DROPPED[0]}, "
+          f"{UNDERATED[1]} without derates in {UNDERATED[0]}")
 
 
 if __name__ == "__main__":
