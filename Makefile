@@ -164,7 +164,7 @@ ci-early: layout
 # fails at the end if any of them failed, so one run lists every miss.
 OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed scan-shift-bad xprop xprop-bad \
               check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
-              check-trunks check-trunks-bad views views-bad check-handoff check-handoff-bad
+              check-trunks check-trunks-bad exceptions exceptions-bad views views-bad check-handoff check-handoff-bad
 
 signoff: gds views
 	status=0; \

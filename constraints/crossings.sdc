@@ -3,14 +3,6 @@
 # the paths named below are bounded, so any other crossing stays timed and fails.
 set crossing_bound 7.5
 
-# RESETS
-# Both resets are asserted asynchronously and released through synchronizers of
-# their own domain, so the pins get a bound instead of a clocked budget.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_sym_n rst_mgmt_n}] $crossing_bound
-# Removal is not checked from the pins because release is resynchronized, and
-# in test mode the tester holds the resets still while the clocks run.
-set_false_path -hold -from [get_ports {rst_sym_n rst_mgmt_n}]
-
 # SYNCHRONIZERS
 # The first stage of every rxdsp_sync samples a level from the other domain
 # (request, acknowledge, configured), so its data pin is bounded, not clocked.

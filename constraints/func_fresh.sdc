@@ -12,3 +12,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ports.sdc
 source constraints/crossings.sdc
+
+# RESETS
+set reset_inputs [get_ports {rst_sym_n rst_mgmt_n}]
+set reset_sync_pins [get_pins {u_*_sync.u_sync.*/RESET_B}]
+# Both resets are asserted asynchronously and released through synchronizers of
+# their own domain, so only the clear pins of the synchronizers are bounded from
+# the ports. Every other reset pin is timed from a synchronizer output.
+set_max_delay -ignore_clock_latency -from $reset_inputs -to $reset_sync_pins $crossing_bound
+# Removal is not checked there, because the second stage resolves the release.
+set_false_path -hold -from $reset_inputs -to $reset_sync_pins

@@ -312,6 +312,157 @@ With the aged late derate on every cell, one session times setup on aged
 paths and hold against an aged capture clock. The fresh session times hold
 without aging.
 
+Timing exceptions
+-----------------
+
+Every exception has its reason in a comment right above it in the
+constraints. The table gives the endpoints that each one matches on the
+final layout, by mode and kind, as ``make exceptions`` lists them. A bound
+and its hold cut match the same endpoints. For a case analysis the count is
+the fanout of the held port. Those endpoints are only left untimed from that
+port, and stay timed from their other startpoints. Every bound is 7.5 ns,
+less than the two synchronizer stages that a request or an acknowledge takes.
+
+The resets are crossings in the functional modes only. There the ports are
+bounded to the clear pins of the three reset synchronizers, and every other
+reset pin is timed from a synchronizer output. In shift, ``test_mode``
+bypasses the synchronizers and the tester drives both resets in step with
+the shift clocks. The ports therefore get the 40% test budget, as
+``scan_en`` does, and recovery and removal are checked at every reset pin.
+``rst_sym_n`` gets the budget on both clocks, because in shift it also
+reaches the management domain through the bypass of ``u_sym_active_sync``.
+
+The check fails when a crossing exception matches an endpoint kind that its
+section does not name, or a path that starts on the endpoint's own clock:
+
+- RESETS: clear pins of synchronizers;
+- SYNCHRONIZERS: data pins of synchronizers;
+- MANAGEMENT TO SYMBOL HOLDING REGISTERS: data pins and clock-gate enables;
+- SYMBOL TO MANAGEMENT HOLDING REGISTER: data pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 9 9 9 9 22
+
+   * - file, line
+     - exception
+     - ``func``
+     - ``func_fresh``
+     - ``shift``
+     - ``shift_fresh``
+     - reason
+   * - ``crossings.sdc``, 9
+     - ``set_max_delay -ignore_clock_latency -to [get_pins {*_sync.stage*/D}] $crossing_bound``
+     - 3 synchronizer data pins
+     - 3
+     - 3
+     - 3
+     - The first stage of each ``rxdsp_sync`` (request, acknowledge,
+       ``configured``) samples a level from the other domain.
+   * - ``crossings.sdc``, 11
+     - ``set_false_path -hold -to [get_pins {*_sync.stage*/D}]``
+     - 3 synchronizer data pins
+     - 3
+     - 3
+     - 3
+     - The second stage resolves an asynchronous sample, so hold has no
+       meaning there.
+   * - ``crossings.sdc``, 16
+     - ``set_max_delay -ignore_clock_latency -from [get_cells {u_cfg.transfer_*}] -to [get_clocks clk_sym] $crossing_bound``
+     - 500: 471 data pins, 29 clock-gate enables
+     - 500
+     - 500
+     - 500
+     - Address, data and flags are loaded before the request rises and held
+       until the acknowledge returns. The symbol side reads them only under
+       the synchronized request: the register copies and their clock-gate
+       enables, the live read data and the handshake state.
+   * - ``crossings.sdc``, 18
+     - ``set_false_path -hold -from [get_cells {u_cfg.transfer_*}] -to [get_clocks clk_sym]``
+     - 500: 471 data pins, 29 clock-gate enables
+     - 500
+     - 500
+     - 500
+     - Held data cannot change near the symbol-side capture.
+   * - ``crossings.sdc``, 23
+     - ``set_max_delay -ignore_clock_latency -from [get_cells {u_cfg_sym.read_data*}] -to [get_clocks clk_mgmt] $crossing_bound``
+     - 16 data pins
+     - 16
+     - 16
+     - 16
+     - Live read data is loaded before the acknowledge rises and held while
+       it is high, and ``response_data`` takes it under the synchronized
+       acknowledge.
+   * - ``crossings.sdc``, 25
+     - ``set_false_path -hold -from [get_cells {u_cfg_sym.read_data*}] -to [get_clocks clk_mgmt]``
+     - 16 data pins
+     - 16
+     - 16
+     - 16
+     - Held data cannot change near the management-side capture.
+   * - ``func.sdc`` and ``func_fresh.sdc``, 22
+     - ``set_max_delay -ignore_clock_latency -from $reset_inputs -to $reset_sync_pins $crossing_bound``
+     - 6 synchronizer clear pins
+     - 6
+     - not given
+     - not given
+     - Both resets are asserted asynchronously and released through the
+       synchronizers of their own domain.
+   * - ``func.sdc`` and ``func_fresh.sdc``, 24
+     - ``set_false_path -hold -from $reset_inputs -to $reset_sync_pins``
+     - 6 synchronizer clear pins
+     - 6
+     - not given
+     - not given
+     - The second stage of each reset synchronizer resolves the release.
+   * - ``func.sdc`` and ``func_fresh.sdc``, 9
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - 7,545: 7,440 clear pins, 58 clock-gate enables, 47 data pins
+     - 7,545
+     - not given
+     - not given
+     - The mission holds the test pins low, so the reset synchronizers and
+       the clock gates are timed as they run.
+   * - ``func.sdc`` and ``func_fresh.sdc``, 11
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - 7,698: 7,540 scan pins, 158 clock-gate enables
+     - 7,698
+     - not given
+     - not given
+     - Shift is timed in its own modes.
+   * - ``shift.sdc`` and ``shift_fresh.sdc``, 10
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - not given
+     - not given
+     - 7,545: 7,440 clear pins, 58 clock-gate enables, 47 data pins
+     - 7,545
+     - Scan shift runs with ``test_mode`` high, which bypasses the reset
+       synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - ``func``
+     - ``func_fresh``
+     - ``shift``
+     - ``shift_fresh``
+   * - timed
+     - 23,166
+     - 23,166
+     - 30,864
+     - 30,864
+   * - matched by a path exception
+     - 525
+     - 525
+     - 519
+     - 519
+   * - the same, summed over exception lines
+     - 1,050
+     - 1,050
+     - 1,038
+     - 1,038
+
 Floorplan
 ---------
 

@@ -145,3 +145,30 @@ build/acs_slice/report.txt: flow/acs_slice.tcl constraints/acs_slice.sdc build/a
 	ACS_SLICE_OUT=build/acs_slice ACS_SLICE_NETLIST=build/acs_slice/rxdsp_acs.v \
 	    timeout 1800 $(PNR_RUN) flow/acs_slice.tcl 2>&1 | tee build/acs_slice/place.log
 	@cat $@
+
+# TIMING EXCEPTIONS
+# Every exception line is listed with the endpoints that it matches in each
+# mode, by kind, on the final layout. The bad case widens the synchronizer
+# bound in a copy of crossings.sdc to every D pin, and must fail.
+EXCEPTIONS_BAD := tests/cases/exceptions_bad
+
+.PHONY: exceptions exceptions-bad
+
+exceptions:
+	@mkdir -p $(CHECKS)/exceptions
+	for mode in $(MODES); do \
+	    EXCEPTIONS_MODE=$$mode EXCEPTIONS_DEF=$(FINAL_DEF) EXCEPTIONS_OUT=$(CHECKS)/exceptions/$$mode.tsv \
+	        timeout 900 $(PNR_RUN) scripts/exception_endpoints.tcl > $(CHECKS)/exceptions/$$mode.log 2>&1 \
+	        || { tail -5 $(CHECKS)/exceptions/$$mode.log; exit 1; }; \
+	done
+	timeout 300 python3 scripts/exception_endpoints.py $(MODES:%=$(CHECKS)/exceptions/%.tsv) --out $(CHECKS)/exceptions.txt
+
+exceptions-bad:
+	@mkdir -p $(CHECKS)/exceptions_bad
+	EXCEPTIONS_MODE=func EXCEPTIONS_DEF=$(FINAL_DEF) EXCEPTIONS_OUT=$(CHECKS)/exceptions_bad/func.tsv \
+	    EXCEPTIONS_REPLACE=constraints/crossings.sdc=$(EXCEPTIONS_BAD)/crossings.sdc \
+	    timeout 900 $(PNR_RUN) scripts/exception_endpoints.tcl > $(CHECKS)/exceptions_bad/func.log 2>&1 \
+	    || { tail -5 $(CHECKS)/exceptions_bad/func.log; exit 1; }
+	timeout 300 python3 scripts/exception_endpoints.py $(CHECKS)/exceptions_bad/func.tsv \
+	    --out $(CHECKS)/exceptions_bad.txt > /dev/null || test $$? -eq 1
+	grep '^FAIL' $(CHECKS)/exceptions_bad.txt | sed 's/,.*//' | diff $(EXCEPTIONS_BAD)/expected.txt -

@@ -34,6 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout"
 
+# TEST RESETS
+# In shift the reset synchronizers are bypassed and the tester drives both
+# resets like its other test inputs, so they take the test interface's budget.
+[[timing.port]]
+name = ["rst_sym_n", "rst_mgmt_n"]
+modes = ["shift", "shift_fresh"]
+input_pct = [0.0, 40.0]
+
 # HAND-OFF VIEWS
 # The small views that the top owner reads are committed; make views builds
 # them again from the final layout.
@@ -77,7 +85,7 @@ reason = "read-data holding register, stable while the acknowledge crosses and t
 scheme = "other"
 from = ["rst_sym_n", "rst_mgmt_n", "u_cfg.transfer_address", "u_cfg.transfer_data", "u_cfg.transfer_first", "u_cfg.transfer_last", "u_cfg_sym.read_data"]
 modes = ["shift", "shift_fresh"]
-reason = "test_mode bypasses the reset synchronizers and the resets are held inactive during shift; the holding registers load through their scan inputs and the handshake does not run"
+reason = "test_mode bypasses the reset synchronizers and the tester drives the resets in step with the shift clocks, timed as test inputs with the scan budget; the holding registers load through their scan inputs and the handshake does not run"
 
 # The kit's extra DRC rules run on one core each and take over a quarter of
 # an hour on this die; they are left out as at a release of a block of this
