@@ -3,7 +3,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FFE_TAPS ?= 6
-THREADS ?= 4
+# The layout repeats exactly at one thread count, and the committed views were
+# built from a layout made at this one.
+THREADS ?= 8
 MODES := func func_fresh shift shift_fresh
 
 .PHONY: all setup synth equiv cases bench FORCE
