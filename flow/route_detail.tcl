@@ -37,7 +37,11 @@ repair_routed_design $routed_setup_margin $hold_margin $route_slew_margin $route
 # tracks beside it. Each round takes up the trunks that left their rule and
 # the nets near those places, and routes the trunks again ahead of them. A
 # place that stays is searched wider in the next round, with another seed.
+# From the third round each place is also blocked on its layer while the
+# router works, since a trunk that jogs beside a supply via stack keeps the
+# same jog however its neighbours move.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set trunk {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -46,7 +50,8 @@ foreach net [$block getNets] {
 for {set round 1} {$round <= $trunk_cleanup_rounds} {incr round} {
   write_def $layout_dir/9_trunks.def
   puts $report "trunk cleanup round $round: [exec python3 scripts/trunk_reroute_nets.py \
-    --def $layout_dir/9_trunks.def --out $layout_dir/9_trunks.txt --margin [expr {1.5 * $round}]]"
+    --def $layout_dir/9_trunks.def --out $layout_dir/9_trunks.txt --margin [expr {1.5 * $round}] \
+    --places $layout_dir/9_trunk_places.txt]"
   set channel [open $layout_dir/9_trunks.txt]
   set names [split [string trim [read $channel]] \n]
   close $channel
@@ -58,10 +63,22 @@ for {set round 1} {$round <= $trunk_cleanup_rounds} {incr round} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
+  set blocked {}
+  if {$round >= 3} {
+    set channel [open $layout_dir/9_trunk_places.txt]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign $line layer x1 y1 x2 y2
+      lassign [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] \
+        { expr {round($value * $dbu)} }] x1 y1 x2 y2
+      lappend blocked [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+    close $channel
+  }
   detailed_route -first_nets $trunk -or_seed [expr {$route_seed + $round}] \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  foreach obstruction $blocked { odb::dbObstruction_destroy $obstruction }
 }
-file delete $layout_dir/9_trunks.def
+file delete $layout_dir/9_trunks.def $layout_dir/9_trunk_places.txt
 
 check_routed_design $report_dir/9_route_drc.rpt
 set drc_count [count_markers $report_dir/9_route_drc.rpt]

@@ -27,6 +27,7 @@ def main():
     # Nets that crowd a trunk are taken up with it: the router tapers a trunk
     # where a signal wire already holds the track beside it.
     parser.add_argument("--margin", type=float, default=1.5, help="um round each place")
+    parser.add_argument("--places", help="file for each place's layer and box in um")
     parser.add_argument("--tech-lef", default=kit / "sg13g2_stdcell/lef/sg13g2_tech.lef")
     parser.add_argument("--lef", action="append", default=None)
     args = parser.parse_args()
@@ -77,6 +78,9 @@ def main():
                     break
 
     Path(args.out).write_text("".join(f"{name}\n" for name in sorted(chosen)))
+    if args.places:
+        Path(args.places).write_text("".join(
+            f"{layer} {' '.join(f'{value / units:.3f}' for value in box)}\n" for layer, box in places))
     print(f"{len(places)} places off the trunk rule on {len(offending)} trunk nets, "
           f"{len(chosen) - len(offending)} nets beside them")
     return 0
