@@ -128,11 +128,35 @@ at most. The allowance stays at 1.5 um. On the facing-pairs layout the check
 still finds the same 12 nets and 89.8 um as before, and its bad case fails
 as expected.
 
-With both changes the routed two-column layout has no trunk wire off the
+With both changes the routed two-column layout had no trunk wire off the
 rule beyond the pins' reach::
 
     trunk wire 58669.2 um: 58296.6 um on Metal4/Metal5 under clock_trunk (99.36 %),
     372.6 um of stubs within 1.5 um of a pin (farthest 1.26 um), 0.0 um elsewhere
+
+The final netlist, synthesized with the narrowed reset exceptions and laid
+out with a buffer at every signal pin, left one place that no round moved:
+a clk_mgmt trunk jogging 0.84 um on Metal5 just west of a supply via stack
+(TopMetal1 column at x 770.7 um, rail at y 937.44 um), with 0.48 um of the
+jog at the default width, because at double width it would stand 0.04 um
+from the stack's pad. Five rounds with five seeds gave the same jog::
+
+    trunk cleanup round 4: 3 places off the trunk rule on 1 trunk nets, 27 nets beside them
+    trunk cleanup round 5: 3 places off the trunk rule on 1 trunk nets, 32 nets beside them
+    FAIL: trunk net clknet_2_0__f_clk_mgmt ... 0.73 um, longest Metal5 taper 0.48 um at (768.96, 937.86)
+
+From the third round on, each place that is still there is now blocked on
+its layer (its box grown by 1 um) while the router works, and the block is
+taken away afterwards. The jog then moves clear of the stack::
+
+    trunk cleanup round 3: 11 places off the trunk rule on 3 trunk nets, 69 nets beside them
+    trunk cleanup round 4: 2 places off the trunk rule on 1 trunk nets, 25 nets beside them
+    trunk cleanup round 5: 0 places off the trunk rule on 0 trunk nets, 0 nets beside them
+    trunk wire 56580.2 um: 56118.7 um on Metal4/Metal5 under clock_trunk (99.18 %),
+    461.4 um of stubs within 1.5 um of a pin (farthest 1.27 um), 0.0 um elsewhere
+
+The router reports no violation after the blocks are taken away, and setup
+in ``func`` stays at +0.264 ns by the flow's extraction.
 
 These runs were made in scratch folders from the committed netlist, with the
 floorplan and routing scripts of this change; the deciding figures are those

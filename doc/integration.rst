@@ -1,0 +1,544 @@
+Esperite-RXDSP integration notes
+================================
+
+Esperite-RXDSP (``rxdsp``) is the receive equalizer and trellis decoder of
+the four-pair long-reach PHY, built in IHP SG13G2 and handed to the PHY top
+as a hard block. It takes the ADC and echo/NEXT correction lanes from the
+analog front end on the recovered symbol clock, returns tentative decisions
+and a timing error to the clock-recovery loop, and hands one decoded byte per
+symbol to the PCS. The management controller configures it over a byte
+stream on its own clock. Every pin sits on the north edge in the order of
+the chip's digital spine, and the block is placed against the spine as it
+is, without a change to the pin order.
+
+What is seen at the ports is specified in the interface note, and the views
+are described in the views note (Hand-off views). Measured figures come from
+the last full build, that is the layout made by ``make gds`` and the whole
+sign-off run on it (the run record Whole sign-off on the routed block). Each
+table names the file that a figure was read from.
+
+Placement
+---------
+
+The block is placed in R0 with its north edge against the spine. It must
+not be mirrored or turned, because MY reverses the pin order and every other
+orientation takes the pins off the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - item
+     - value
+     - source
+   * - outline
+     - 2779.20 x 1111.74 um (3.090 mm2)
+     - ``build/layout/reports/1_floorplan.rpt``
+   * - core margins inside the outline
+     - 13.44 um north and south, 33.60 um east and west
+     - ``flow/settings.tcl``
+   * - halo for the top's cells outside the outline
+     - 20 um on every edge
+     - derived below
+   * - least distance between the block's cells and the top's
+     - 33.44 um north and south, 53.60 um east and west
+     - margin and halo
+   * - footprint to reserve, halo included
+     - 2819.20 x 1151.74 um
+     - outline and halo
+   * - signal pins
+     - 147 on Metal2, each 0.26 x 1.50 um
+     - ``build/layout/reports/1_floorplan.rpt``, ``flow/settings.tcl``
+   * - pin pitch
+     - 18.24 um
+     - ``build/layout/reports/1_floorplan.rpt``
+   * - first and last pin centre, from the west edge
+     - 58.08 um, 2721.12 um
+     - ``views/pin_order.csv``
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
+outline, less each pin and its spacing (the views note, Abstract). These
+layers belong to the block. The top may route across the block on
+TopMetal2 only, which the block leaves empty.
+
+We derive the keep-out from both sides of the edge.
+
+- Inside the outline the block keeps its cells within the core, so the core
+  margins are free of its cells. Its own wires may use the margins, so they
+  give the top no routing channel.
+- Outside the outline the top keeps its own cells off a 20 um halo. The
+  block is a wall on every layer that the top's cells and their wires use,
+  as each SRAM is inside the block, and 20 um is the halo that the block
+  gives its SRAMs for the same reason (the plan, Floorplan). Cells hard
+  against the wall can be reached from one side only, and the top's wires
+  that run round the block need tracks beside it.
+- On the north edge the halo leaves the spine's wires room to fan out onto
+  the pins. Each pin lies on the outline and is reached on Metal2 from the
+  north, since Metal3 and above are obstructed over it.
+
+``views/pin_order.csv`` lists every signal pin west to east with its
+direction, layer, centre and width from the west edge of the die, and its
+interface group. The groups follow the port table of the interface note.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's TopMetal1 stripes, which run north to
+south over the height of the core and are its supply pins. Under them the
+block's grid is Metal1 rails and Metal5 stripes, with a finer Metal5 grid
+over the SRAMs (the plan, Grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - item
+     - value
+     - source
+   * - stripe width
+     - 3.0 um
+     - ``flow/settings.tcl``
+   * - pitch of each net
+     - 75.6 um, VSS half a pitch east of VDD
+     - ``flow/settings.tcl``
+   * - first stripe centre, from the west edge
+     - VDD 52.5 um, VSS 90.3 um (18.9 um offset from the core edge)
+     - ``flow/settings.tcl``, ``views/rxdsp.lef``
+   * - full-height stripes
+     - 36 of each net
+     - ``views/rxdsp.lef``
+   * - power at the full-rate workload, typical corner
+     - 57.8 mW
+     - ``build/signoff/rxdsp/report.json``, power
+
+The chip's grid joins the block from TopMetal2, which runs east to west.
+Where a TopMetal2 stripe crosses a TopMetal1 stripe of its own net, an
+array of TopVia2 is dropped onto it. Nothing of the chip's grid goes below
+TopMetal2 over the block. Every TopMetal1 stripe runs the full height of the
+core, so any TopMetal2 stripe across the core meets every stripe of its net.
+In OpenROAD's grid generator this is a macro grid for ``rxdsp`` with a
+TopMetal1 to TopMetal2 connection and no stripes of its own.
+
+The specification allows 3% of static drop on each rail. Drops of the block
+and of the chip add, so the limit is split between the two levels. The
+block's share is its own measured drop, which sign-off takes with every
+TopMetal1 pin held at the supply along its whole length. The rest belongs
+to the chip's grid, from the supply pads down to the TopMetal1 stripes,
+including the TopVia2 arrays and the TopMetal1 between the chip's TopMetal2
+rows. Percentages are of the 1.20 V typical supply, at which sign-off takes
+the power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 14 22
+
+   * - rail
+     - specification
+     - block, measured
+     - left for the chip
+     - source
+   * - VDD
+     - 3%
+     - 0.069% (0.83 mV)
+     - 2.93%
+     - ``build/signoff/rxdsp/report.json``, ir
+   * - VSS
+     - 3%
+     - 0.057% (0.69 mV)
+     - 2.94%
+     - ``build/signoff/rxdsp/report.json``, ir
+
+Clocks
+------
+
+``clk_sym`` is the 133.33 MHz (7.5 ns) symbol clock recovered by the analog
+front end, and ``clk_mgmt`` the 25 MHz (40 ns) management clock, which is
+asynchronous to it. Inside the block only the configuration handshake, the
+``configured`` level and the resets cross between the two, each through a
+synchronizer of its own (the plan, Configuration, crossings and resets), so
+the top needs no phase or frequency relation between them. ``clk_sym``
+enters between the correction and tentative-decision pins, near the middle
+of the symbol logic, and ``clk_mgmt`` near the east end.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The top must therefore clock its own registers that face the
+block at that arrival, which puts the block's clock pin higher in the top's
+tree than those registers by the delay in the table. A facing register that
+is clocked early takes the difference from the hold margin of its path, and
+one that is clocked late takes it from the setup budget. Until the top's
+tree is built, the timer takes this delay from the models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - figure
+     - ``clk_sym``
+     - ``clk_mgmt``
+     - source
+   * - pin centre from the west edge (um)
+     - 1389.60
+     - 2338.08
+     - ``views/pin_order.csv``
+   * - mean arrival at the registers, slow corner, ``func`` (ns)
+     - 1.823
+     - 1.607
+     - ``build/signoff/rxdsp/report.json``, clocks
+   * - same, slow corner, ``func_fresh`` (ns)
+     - 1.772
+     - 1.563
+     - same
+   * - same, typical corner, ``func`` (ns)
+     - 1.137
+     - 1.009
+     - same
+   * - same, fast corner, ``func`` (ns)
+     - 0.749
+     - 0.663
+     - same
+   * - port register furthest from the mean, slow corner, ``func`` (ns)
+     - +0.145
+     - -0.041
+     - same
+   * - latest register or SRAM clock pin, slow corner, ``func`` (ns)
+     - 2.280
+     - 1.760
+     - ``build/checks/clocks.log``
+   * - skew over registers and SRAM clock pins (ns)
+     - 0.450
+     - 0.068
+     - ``build/checks/clocks.log``
+
+Like every input, each clock pin was timed with an ``sg13g2_buf_4``
+driving it. The specification limits clock nets to 0.35 ns of
+transition, and that limit holds at the pins as well, so the top must
+deliver ``clk_sym`` and ``clk_mgmt`` with a transition of 0.35 ns or less at
+every corner. The models accept about 0.8 ns at a clock pin, but that is
+the range of their tables and not the limit.
+
+Ports and budgets
+-----------------
+
+The budgets are the specification's and were signed off at the slow corner
+with the long-life set-up. An input budget is the latest time after the
+clock edge at which data may arrive at the pin, and an output budget is the
+time that the top may take after the pin, both counted from the mean clock
+arrival at the block's registers (see Clocks). Every minimum is 0 ns. Each
+output is driven straight from a register, and each switching input meets
+one buffer next to its pin. The block was timed with an ``sg13g2_buf_4``
+driving each input and 20 fF on each output. The chip's own drivers and
+wires replace them when the block is timed in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - interface
+     - ports
+     - clock
+     - budget at the pin
+   * - ADC lanes
+     - ``adc_a_data[7:0]`` to ``adc_d_data[7:0]``, ``adc_strobe``
+     - ``clk_sym``
+     - input, 4.1 ns
+   * - correction lanes
+     - ``corr_a_data[9:0]`` to ``corr_d_data[9:0]``
+     - ``clk_sym``
+     - input, 3.4 ns
+   * - tentative decisions
+     - ``td_a_sym[2:0]`` to ``td_d_sym[2:0]``, ``td_terr[7:0]``,
+       ``td_strobe``
+     - ``clk_sym``
+     - output, 3.4 ns
+   * - decoded data
+     - ``dec_data[7:0]``, ``dec_strobe``
+     - ``clk_sym``
+     - output, 3.0 ns
+   * - configuration stream
+     - ``cfg_in_data[7:0]``, ``cfg_in_valid``, ``cfg_out_ready`` (in),
+       ``cfg_in_ready``, ``cfg_out_data[7:0]``, ``cfg_out_valid`` (out)
+     - ``clk_mgmt``
+     - input and output, 18 ns
+   * - scan chains 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_sym``
+     - 40% of the period
+   * - scan chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_mgmt``
+     - 40% of the period
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - both
+     - 40% of each period
+   * - resets
+     - ``rst_sym_n``, ``rst_mgmt_n``
+     - none
+     - see Resets
+
+``td_*`` and ``dec_*`` carry a symbol only in a cycle with their strobe
+high, and the strobes are low in every other cycle. At half and quarter rate
+``adc_strobe`` pulses every second or fourth ``clk_sym`` cycle, and the
+clock itself stays at 7.5 ns (the interface note, Rates and symbol
+numbering).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer of their own domain. A reset of either domain alone
+is allowed at any time, and the interface note (Resets) gives the outcome of
+each case. The top must keep to these rules.
+
+- ``rst_mgmt_n`` also resets the management controller, so that both ends
+  of the configuration stream restart on a packet boundary.
+- ``test_mode`` is low whenever the resets are used in the mission, because
+  test mode bypasses the reset synchronizers.
+- A ``rst_sym_n`` pulse of one ``clk_sym`` cycle is enough. The block
+  stretches it into the management domain itself.
+
+In the functional modes the reset pins have no clocked budget. Their paths
+into the block are bounded to one symbol period, so the top need not time
+its reset drivers against either clock.
+
+After either reset the endpoint reloads every programmable register into the
+symbol domain, with ``cfg_in_ready`` low, and the datapath stays cleared
+with both strobes low until the reload is done (the interface note,
+Configured level). Tentative decisions then follow their samples at the
+latency that the interface note gives under Latency, and decoded data
+starts after the first segments have been traced back.
+
+Configuration stream
+--------------------
+
+The stream runs on ``clk_mgmt`` with a valid and ready pair in each
+direction, and a byte moves in a cycle in which both are high. Packets,
+registers and flow control are in the interface note (Configuration
+stream). The top connects the stream to the management controller as it
+is. Note that the endpoint holds ``cfg_in_ready`` low for the whole of a
+reload, and a response byte waits on ``cfg_out_data`` until
+``cfg_out_ready`` takes it.
+
+Test
+----
+
+Every flop of the block is a scan flop on one of nine chains, stitched by
+placement. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains
+0 to 7 hold the ``clk_sym`` flops and chain 8 the ``clk_mgmt`` flops, so no
+chain crosses a clock domain, and no chain ends on a synchronizer's first
+stage. With ``scan_en`` high every chain shifts and every clock gate
+passes its clock. With ``test_mode`` high the reset synchronizers are
+bypassed and the reset pins act on the flops directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - ``clk_sym``
+     - 876
+   * - 1
+     - ``clk_sym``
+     - 876
+   * - 2
+     - ``clk_sym``
+     - 875
+   * - 3
+     - ``clk_sym``
+     - 876
+   * - 4
+     - ``clk_sym``
+     - 876
+   * - 5
+     - ``clk_sym``
+     - 876
+   * - 6
+     - ``clk_sym``
+     - 875
+   * - 7
+     - ``clk_sym``
+     - 876
+   * - 8
+     - ``clk_mgmt``
+     - 534
+
+The lengths and the order of the flops in each chain are those of
+``build/layout/reports/scan_chains.txt``, and ``make scan-shift`` flushes
+every chain of the placed netlist at its length.
+
+The test controls must be held as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - pin
+     - functional
+     - shift
+     - capture
+   * - ``test_mode``
+     - low
+     - high
+     - high
+   * - ``scan_en``
+     - low
+     - high
+     - low
+   * - ``rst_sym_n``, ``rst_mgmt_n``
+     - from the chip's reset logic
+     - high
+     - high, or driven by the tester
+   * - ``clk_sym``
+     - 7.5 ns
+     - 40 ns
+     - 40 ns
+   * - ``clk_mgmt``
+     - 40 ns
+     - 40 ns
+     - 40 ns
+
+The functional modes hold ``test_mode`` and ``scan_en`` low by case
+analysis, so the top must hold them low in the mission. Shift is signed off
+with both clocks at 40 ns and ``test_mode`` high, and ``scan_en`` is left
+free there, so the capture cycle is timed at 40 ns as well. Capture at the
+speed of the symbol clock is not signed off. With ``test_mode`` high the
+reset pins are timed like the other test inputs, so the tester may drive
+them in step with the clocks.
+
+Views
+-----
+
+``make views`` builds every view from the final routed layout into
+``build/views/``, and the small ones are kept in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - file
+     - kept in
+     - use
+   * - ``rxdsp.lef``
+     - ``views/``
+     - abstract for the floorplan, placement, routing and grid
+   * - ``pin_order.csv``
+     - ``views/``
+     - order of the pins along the spine
+   * - ``rxdsp_slow.lib``, ``rxdsp_slow_fresh.lib``, ``rxdsp_fast.lib``
+     - ``views/``
+     - timing models for placement, the clock tree and repair at the top
+   * - ``rxdsp.gds``
+     - ``build/views/``
+     - merged layout as signed off, for the chip's stream, DRC and LVS
+   * - ``rxdsp.v``
+     - ``build/views/``
+     - final netlist with the scan chains and without fill cells, for the
+       chip's netlist, gate-level runs and flat timing
+   * - ``rxdsp_slow.spef``, ``rxdsp_fast.spef``
+     - ``build/views/``
+     - parasitics for flat timing of the chip with ``rxdsp.v``
+   * - ``rxdsp_func.sdc``, ``rxdsp_func_fresh.sdc``, ``rxdsp_shift.sdc``,
+       ``rxdsp_shift_fresh.sdc``
+     - ``build/views/``
+     - each mode's constraints written out flat, for the block's clocks,
+       case analysis, exceptions and long-life set-up in flat timing
+
+The models cover the functional modes at the slow and fast corners. They
+leave ``test_mode`` and ``scan_en`` free, so the scan ports have arcs too,
+and these bound shift timing as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - corner
+     - mode
+     - for
+   * - ``rxdsp_slow.lib``
+     - slow, 1.08 V, 125 C
+     - ``func``, aged
+     - setup, and hold against an aged capture clock
+   * - ``rxdsp_slow_fresh.lib``
+     - slow, 1.08 V, 125 C
+     - ``func_fresh``
+     - setup and hold without aging
+   * - ``rxdsp_fast.lib``
+     - fast, 1.32 V, -40 C
+     - ``func``
+     - hold
+
+The models carry the block's long-life derates in every arc and check
+(``func``: late 1.113 on cells and 1.05 on wires; ``func_fresh``: late 1.05;
+early 0.95). The top applies no derate to the block: it sets
+``set_timing_derate -early`` and ``-late`` with ``-cell_delay 1.0`` and
+``-cell_check 1.0`` on the block instance, and its own wire derates stay on
+its own wires. Of each output's two clock-to-output groups, the one with
+``sdf_cond`` holds the early delays (the views note, Timing models). The flat
+constraints carry the block's port budgets too. In flat timing of the chip
+the real paths through the chip's cells replace them.
+
+The long-life set-up is written from the installed PDK at build time by the
+long-life script (the plan, Long-life set-up). The chip times the block
+with the same set-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - ``func``, ``shift``
+     - ``func_fresh``, ``shift_fresh``
+     - source
+   * - late derate on cell delays (OCV and aging)
+     - 1.113
+     - 1.05
+     - ``build/setup/longlife_*.sdc``
+   * - late derate on nets
+     - 1.05
+     - 1.05
+     - same
+   * - early derate on cells and nets
+     - 0.95
+     - 0.95
+     - same
+   * - clock uncertainty, setup and hold
+     - 0.25 ns, 0.05 ns
+     - 0.25 ns, 0.05 ns
+     - ``constraints/clocks.sdc``
+   * - maximum transition, data and clock nets
+     - 0.8 ns, 0.35 ns
+     - 0.8 ns, 0.35 ns
+     - ``build/setup/longlife_*.sdc``
+   * - maximum fanout
+     - 8
+     - 8
+     - same
+
+``make check-handoff`` holds the committed abstract's pins to the pin order
+and the routed layout, and each model's timing at every port to flat timing
+of the final netlist with its parasitics, within 20 ps.
+
+Not signed off
+--------------
+
+The whole sign-off passes on the routed block, but the design is not yet
+signed off, and these items are open.
+
+- Clock-trunk rule. Of the 57,935 um of clock-trunk wire, 89.8 um on 12
+  nets lies off Metal4 and Metal5 or at the default width (router tapers
+  and short Metal3 jogs), and ``make check-trunks`` fails on it
+  (``build/checks/trunks.log``). The item stands in ``signoff/pending``.
+  Nothing changes at the boundary, and the views time the trunks as they
+  are routed.
+- The kit's extra DRC rules have not yet been run on the block, because
+  sign-off leaves them out for a design of this size.
+- Metal density inside the outline was not checked. The block holds filler
+  cells but no metal fill, so fill over its area falls to the chip and must
+  keep the kit's spacing to the block's wires.
+- The figures in these notes are of the layout with the survivor banks in
+  facing pairs. The layout with the banks in two columns (the run record
+  Survivor banks and clock trunks) replaces it, and its figures replace
+  these.
