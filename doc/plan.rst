@@ -485,35 +485,35 @@ Neither is padded or cut.
      - cells at 6 taps
      - cell area (um2)
    * - ACS, 8 states
-     - 27,917
-     - 287,477
+     - 28,063
+     - 288,740
    * - branch-metric unit
-     - 13,394
-     - 202,203
+     - 13,384
+     - 202,286
    * - four FFE lanes
-     - 12,389
-     - 168,010
+     - 12,403
+     - 168,291
    * - four LMS engines
-     - 7,853
-     - 124,265
+     - 7,880
+     - 124,613
    * - survivor control, traceback and LIFO
      - 3,816
-     - 72,896
+     - 72,903
    * - configuration, both domains
-     - 3,074
-     - 70,063
+     - 3,088
+     - 70,595
    * - output stage, input stage, SRAM wrappers and glue
-     - 5,704
-     - 71,019
+     - 5,701
+     - 71,078
    * - total, kept hierarchy
-     - 74,147
-     - 995,932
+     - 74,335
+     - 998,508
    * - total, flat as built
-     - 72,516
-     - 990,116
+     - 72,457
+     - 990,543
 
-The unit counts come from a synthesis that keeps each unit's hierarchy; the
-flat netlist that the layout takes is 2% smaller. Scan replacement adds
+The unit counts come from ``make units``, a synthesis that keeps each unit's
+hierarchy; the flat netlist that the layout takes is 2.5% smaller. Scan replacement adds
 0.110 mm2, so the cells need 1.100 mm2 and the macros 0.432 mm2. At 52%
 starting utilization that is a core of 2.946 mm2, and with the 2.5:1 ratio
 (R10) 287 rows of 3.78 um by 5,650 sites of 0.48 um, as below.

@@ -64,3 +64,46 @@ estimated 9,000 cells in these two units, but it changes that fix, so it
 needs the review that the plan gets and was not done here. The core is sized
 from the measured cell area, so the outline is larger than the plan's first
 estimate of 2,250 x 900 um.
+
+At six taps, by unit
+--------------------
+
+The plan's size is taken at six taps. ``make units`` synthesizes the same
+RTL with the same script and constraints as the layout's netlist, but keeps
+the hierarchy of each unit, so that every cell is counted in its unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - cell area (um2)
+   * - ACS, 8 states
+     - 28,063
+     - 288,740
+   * - branch-metric unit
+     - 13,384
+     - 202,286
+   * - four FFE lanes
+     - 12,403
+     - 168,291
+   * - four LMS engines
+     - 7,880
+     - 124,613
+   * - survivor control, traceback and LIFO
+     - 3,816
+     - 72,903
+   * - configuration, both domains
+     - 3,088
+     - 70,595
+   * - output stage, input stage, SRAM wrappers and glue
+     - 5,701
+     - 71,078
+   * - total, kept hierarchy
+     - 74,335
+     - 998,508
+
+The flat netlist of the same inputs, which the layout takes, has 72,457
+cells and 990,543 um2 of cells (``build/synth/results.txt``). The ACS and
+the branch-metric unit hold 56% of the cells.
+

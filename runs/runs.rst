@@ -92,3 +92,39 @@ worst at the fast corner.
      - 0
      - 1.256
      - ``route.rst``, ``signoff_routed.rst``
+   * - survivor banks in one column, all facing north
+     - global route
+     - +0.025 (global routes)
+     - 0
+     - not read
+     - 46 over the reserve
+     - not run
+     - not read
+     - ``survivor_banks.rst``
+   * - survivor banks in two columns, all facing north (kept)
+     - global route
+     - +0.288 (global routes)
+     - 0
+     - not read
+     - 6 over the reserve
+     - not run
+     - not read
+     - ``survivor_banks.rst``
+   * - two columns, routed, trunks taken up with their neighbours
+     - GDS
+     - +0.172 (flow)
+     - 0
+     - +0.092
+     - 6 over the reserve
+     - 0
+     - not read
+     - ``survivor_banks.rst``
+   * - narrowed reset exceptions, port buffers, a leaf per SRAM, 0.25 ns routed margin
+     - GDS
+     - +0.264 (flow)
+     - 0
+     - +0.095
+     - 82 over the reserve
+     - 0
+     - 1.250
+     - ``survivor_banks.rst``, ``exceptions.rst``, ``handoff.rst``
