@@ -40,6 +40,7 @@ set lines [split $model \n]
 # block's derates in every arc and the top sets none on the block.
 set templates [dict create]
 set tables {}
+set checks {}
 set template ""
 set pin ""
 for {set at 0} {$at < [llength $lines]} {incr at} {
@@ -58,6 +59,26 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
     continue
   }
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {^\s*(rise|fall)_constraint\s*\((\S+)\)\s*\{} $line -> edge table_template]} {
+    if {$type in {min_pulse_width minimum_period}} continue
+    if {$type ni {setup_rising hold_rising}} {
+      error "$pin has a check of type $type, which is not timed again here"
+    }
+    set shape [dict get $templates $table_template]
+    if {[dict get $shape variable_1] ne "related_pin_transition" ||
+        [dict get $shape variable_2] ne "constrained_pin_transition"} {
+      error "$pin: a check table over [dict get $shape variable_1] and [dict get $shape variable_2]"
+    }
+    set last [expr {$at + 1}]
+    while {![regexp {^\s*\}\s*$} [lindex $lines $last]]} { incr last }
+    if {[regexp {index_[12]} [join [lrange $lines $at $last] \n]]} {
+      error "$pin: a check table with its own index"
+    }
+    lappend checks [dict create first $at last $last pin $pin clock $related type $type \
+      edge $edge template $table_template]
+    set at $last
+    continue
+  }
   if {[regexp {^\s*timing\(\)} $line]} {
     set related $pin
     set type combinational
@@ -84,6 +105,7 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
   }
 }
 if {![llength $tables]} { error "the model holds no delay table" }
+if {![llength $checks]} { error "the model holds no setup or hold table" }
 
 # Arrivals at a port from the rising edge of a clock, early and late for each
 # edge, with the derates.
@@ -188,17 +210,151 @@ foreach clock [lsort -unique [lmap table $tables { dict get $table clock }]] {
   set_input_transition 0 [get_ports $clock]
 }
 
+# CHECK TABLES
+# The writer times its setup checks with the largest load of its output tables
+# on every output. The block reads cfg_in_ready back from its own output net
+# into the logic behind cfg_in_valid, so that load's slew made the setup of
+# cfg_in_valid up to 0.15 ns too pessimistic. Every setup and hold table is
+# therefore timed again point by point, with no load on the outputs.
+set_load 0 [all_outputs]
+set check_slews [dict create]
+set check_clocks [dict create]
+foreach table $checks {
+  set shape [dict get $templates [dict get $table template]]
+  dict lappend check_slews [dict get $table pin] {*}[dict get $shape index_2]
+  dict lappend check_slews [dict get $table clock] {*}[dict get $shape index_1]
+  dict set check_clocks [dict get $table pin] [dict get $table clock] 1
+}
+dict for {port slews} $check_slews {
+  dict set check_slews $port [lsort -real -unique $slews]
+}
+
+# Each port is launched by a copy of its clock without a tree, at time 0, so the
+# required time at the port for that launch is the check against the clock
+# pin, worst over the port's paths, each against its own capture register. The
+# copies launch nothing towards another clock, and the uncertainty is left to
+# the top, as in the writer's checks.
+set block_clocks [lmap clock [all_clocks] { get_name $clock }]
+foreach clock $block_clocks {
+  set_clock_uncertainty 0 [get_clocks $clock]
+  create_clock -name virtual_$clock -period [get_property [get_clocks $clock] period]
+}
+foreach launch $block_clocks {
+  foreach capture $block_clocks {
+    if {$capture ne $launch} {
+      set_false_path -from [get_clocks virtual_$launch] -to [get_clocks $capture]
+    }
+  }
+}
+# Paths from the block's own registers are left out, which halves the time and
+# changes no check.
+set_false_path -from [get_clocks $block_clocks]
+dict for {port clocks} $check_clocks {
+  set add {}
+  foreach clock [dict keys $clocks] {
+    set_input_delay 0 -clock virtual_$clock {*}$add [get_ports $port]
+    set add -add_delay
+  }
+}
+
+# Setup and hold for each edge at a port, against each clock.
+proc port_checks {port} {
+  with_output_to_variable text { report_required -digits 6 [get_ports $port] }
+  set checks [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*\(virtual_(\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock rise_hold rise_setup fall_hold fall_setup]} continue
+    set period [get_property [get_clocks $clock] period]
+    foreach {key value} [list hold_rising,rise $rise_hold hold_rising,fall $fall_hold \
+                             setup_rising,rise $rise_setup setup_rising,fall $fall_setup] {
+      if {![string is double -strict $value]} { error "$port has no [string map {, " "} $key] path to $clock" }
+      dict set checks $clock $key [expr {[string match setup* $key] ? $period - $value : $value}]
+    }
+  }
+  return $checks
+}
+
+# The clocks step through their slews together, and so do the data ports.
+# Where the paths of two ports meet, the slew is that of their port buffers,
+# which their own input slews hardly change.
+set check_clock_names [lsort -unique [lmap table $checks { dict get $table clock }]]
+set rows [tcl::mathfunc::max {*}[lmap clock $check_clock_names { llength [dict get $check_slews $clock] }]]
+set columns [tcl::mathfunc::max {*}[lmap port [dict keys $check_clocks] { llength [dict get $check_slews $port] }]]
+set checked [dict create]
+for {set row 0} {$row < $rows} {incr row} {
+  foreach clock $check_clock_names {
+    if {$row < [llength [dict get $check_slews $clock]]} {
+      set_input_transition [lindex [dict get $check_slews $clock] $row] [get_ports $clock]
+    }
+  }
+  for {set column 0} {$column < $columns} {incr column} {
+    dict for {port clocks} $check_clocks {
+      if {$column < [llength [dict get $check_slews $port]]} {
+        set_input_transition [lindex [dict get $check_slews $port] $column] [get_ports $port]
+      }
+    }
+    dict for {port clocks} $check_clocks {
+      if {$column >= [llength [dict get $check_slews $port]]} continue
+      set data_slew [lindex [dict get $check_slews $port] $column]
+      dict for {clock values} [port_checks $port] {
+        if {$row >= [llength [dict get $check_slews $clock]]} continue
+        set clock_slew [lindex [dict get $check_slews $clock] $row]
+        dict for {key value} $values {
+          dict set checked $port $clock $key $clock_slew,$data_slew $value
+        }
+      }
+    }
+  }
+}
+
+# The path search must find no worse path than the required times gave, at the
+# last slews, where the sweep has left every port and clock.
+set tolerance 0.001
+dict for {port clocks} $check_clocks {
+  foreach clock [dict keys $clocks] {
+    set point [lindex [dict get $check_slews $clock] end],[lindex [dict get $check_slews $port] end]
+    foreach {type delay} {setup_rising max hold_rising min} {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] \
+          -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} { error "$port: the path search finds no $type path to $clock from a $edge edge" }
+        set end [lindex $ends 0]
+        if {[$end is_path_delay]} { error "$port: the worst $type path to $clock is bounded, which no check can hold" }
+        set capture [expr {[$end target_clk_arrival] - [$end target_clk_time]}]
+        set margin [expr {[$end margin] - [$end check_crpr]}]
+        set path [expr {1e9 * ($delay eq "max" ? [$end data_arrival_time] - $capture + $margin
+                                             : $capture + $margin - [$end data_arrival_time])}]
+        if {![dict exists $checked $port $clock $type,$edge $point]} { error "$port: $type $edge to $clock was not timed" }
+        set value [dict get $checked $port $clock $type,$edge $point]
+        if {$value < $path - $tolerance} {
+          error [format "%s: %s %s to %s of %.4f ns, below the worst path of the path search, %.4f ns" \
+            $port $type $edge $clock $value $path]
+        }
+      }
+    }
+  }
+}
+
+# NEW TABLES
 # The new values replace the old from the last table up, so the line numbers
-# of the others hold. A derated late delay below the writer's, or an early one
-# above it, means that the timing above missed the writer's path.
+# of the others hold.
+proc old_values {first last} {
+  regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} \
+    [join [lrange $::lines [expr {$first + 1}] [expr {$last - 1}]] " "]
+}
+proc values_text {rows} {
+  return " values([join [lmap row $rows { string cat \" [join $row ,] \" }] ",\\\n "]);"
+}
+set replacements [dict create]
+
+# A derated late delay below the writer's, or an early one above it, means
+# that the timing above missed the writer's path.
 set points 0
-foreach table [lsort -decreasing -integer -index 1 $tables] {
+foreach table $tables {
   set first [dict get $table first]
   set last [dict get $table last]
   set shape [dict get $templates [dict get $table template]]
   set early [dict get $table early]
-  set old [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} \
-    [join [lrange $lines [expr {$first + 1}] [expr {$last - 1}]] " "]]
+  set old [old_values $first $last]
   set points_of {}
   for {set row 0} {$row < [llength [dict get $shape index_1]]} {incr row} {
     if {[dict get $table type] ne "rising_edge"} {
@@ -229,12 +385,53 @@ foreach table [lsort -decreasing -integer -index 1 $tables] {
       lappend values [format %.5f $value]
       incr index
     }
-    lappend rows "\"[join $values ,]\""
+    lappend rows $values
   }
   incr points $index
-  set lines [lreplace $lines [expr {$first + 1}] [expr {$last - 1}] " values([join $rows ",\\\n "]);"]
+  dict set replacements $first [list $last [values_text $rows]]
 }
 puts "delay tables timed again with the derates: [llength $tables] tables, $points points"
+
+set points 0
+foreach table $checks {
+  set first [dict get $table first]
+  set last [dict get $table last]
+  set shape [dict get $templates [dict get $table template]]
+  set name "[dict get $table pin] [dict get $table type] [dict get $table edge] to [dict get $table clock]"
+  set old [old_values $first $last]
+  if {[llength $old] != [llength [dict get $shape index_1]] * [llength [dict get $shape index_2]]} {
+    error "$name: the table holds [llength $old] values, its template others"
+  }
+  set timed_values [dict get $checked [dict get $table pin] [dict get $table clock] \
+    [dict get $table type],[dict get $table edge]]
+  set rows {}
+  set changes {}
+  set index 0
+  foreach clock_slew [dict get $shape index_1] {
+    set values {}
+    foreach data_slew [dict get $shape index_2] {
+      if {![dict exists $timed_values $clock_slew,$data_slew]} { error "$name: point $clock_slew, $data_slew was not timed" }
+      set value [format %.5f [dict get $timed_values $clock_slew,$data_slew]]
+      if {$value == 0} { set value 0.00000 }
+      lappend values $value
+      lappend changes [expr {1000 * ($value - [lindex $old $index])}]
+      incr index
+    }
+    lappend rows $values
+  }
+  incr points $index
+  set changes [lsort -real $changes]
+  if {abs([lindex $changes 0]) > 1 || abs([lindex $changes end]) > 1} {
+    puts [format "%s: %+.1f to %+.1f ps against the writer" $name [lindex $changes 0] [lindex $changes end]]
+  }
+  dict set replacements $first [list $last [values_text $rows]]
+}
+puts "check tables timed again per path: [llength $checks] tables, $points points"
+
+foreach first [lsort -decreasing -integer [dict keys $replacements]] {
+  lassign [dict get $replacements $first] last text
+  set lines [lreplace $lines [expr {$first + 1}] [expr {$last - 1}] $text]
+}
 
 set channel [open $views_dir/$library.lib w]
 puts -nonewline $channel [join $lines \n]

@@ -222,3 +222,134 @@ Not checked
   ``cfg_in_valid`` hold by 34.5 ps (pessimistic) beside the long-net
   inputs. The other two models were not timed there.
 - The clock-tree arcs are timed again but not compared, as before.
+
+Setup and hold checks of the timing models
+------------------------------------------
+
+On the final layout ``make check-handoff`` passed every port within 13.1 ps
+but one. The setup of ``cfg_in_valid`` through the models was more
+pessimistic than flat timing by 133.2 ps (slow), 125.4 ps (slow_fresh) and
+44.6 ps (fast). The setup and hold tables were then kept as the model writer
+gives them.
+
+Cause
+~~~~~
+
+We first suspected that the writer combines the latest data arrival over the
+46 ``u_cfg`` registers behind ``cfg_in_valid`` with the earliest capture
+clock among them. That is not the cause:
+
+- Timed per path in the writing session (data arrival, less the capture
+  register's own clock arrival, plus its library setup), every one of the
+  396 setup and hold tables of the slow model agrees with the writer within
+  0.2 ps, except those named below. That includes ``scan_en``, ``test_mode``
+  and ``rst_sym_n``, with 7,000 to 7,700 endpoints each on both clocks.
+- With ideal clocks, so that every capture register sees the clock at 0,
+  the writer's table of ``cfg_in_valid`` is still 137.1 ps (rise) and
+  152.2 ps (fall) above the per-path worst. The excess is in the data path.
+
+``cfg_in_valid`` enters ``_065881_`` (``sg13g2_nand2_1``) together with
+``cfg_in_ready``, which the block takes back from its own output net, after
+the port buffer. The writer times its setup checks with the largest load of
+its output tables on every output. Under that load the slew of
+``cfg_in_ready`` sets the output slew of the nand, and every path of
+``cfg_in_valid`` behind it slows down. Timed with an external load on
+``cfg_in_ready`` alone, the flat setup at the first table point is::
+
+    load 0       rise 4.16667  fall 3.81386 ns
+    load 0.2 pF  rise 4.18995  fall 3.84685 ns
+    load 1.17 pF rise 4.30373  fall 3.96596 ns
+    writer       rise 4.30378  fall 3.96604 ns
+
+1.17 pF is the last load of the output tables (1.2 pF) less the port's own
+net. Hold is unaffected, since the writer times it with the earliest slews.
+
+Fix
+~~~
+
+``flow/views_model.tcl`` now times every setup and hold table again in the
+writing session, after the delay tables, with no load on the outputs. Each
+input is launched at time 0 by a copy of its clock without a tree, the
+uncertainty is set to 0 as in the writer's checks, and the copies launch
+nothing towards the other clock. The required time at the port for that
+launch is then the check, worst over the port's paths, each against its own
+register. The clocks step through the 8 clock slews of the tables and the
+inputs through their 8 data slews, 64 timing updates a model. At the last
+point of every table the build asks the path search for the worst path and
+stops when a table value lies more than 1 ps below it. A copy of the script
+that read the required times before setting the data slews stopped there::
+
+    adc_strobe: setup_rising rise to clk_sym of -0.0373 ns, below the worst
+    path of the path search, -0.0134 ns
+
+The inputs step together. Timed one at a time with the others at 0 ns,
+every value of every input stays within 0.5 ps (``cfg_in_data[4]`` hold at
+0.8 ns). Two rebuilds of the three models at two threads are equal byte for
+byte.
+
+Against the writer, the log lists every table that moved by more than 1 ps
+(slow model)::
+
+    cfg_in_valid setup_rising rise to clk_mgmt: -137.1 to -133.8 ps against the writer
+    cfg_in_valid setup_rising fall to clk_mgmt: -152.2 to -152.0 ps against the writer
+    scan_in[8] setup_rising rise to clk_mgmt: +0.0 to +3.9 ps against the writer
+    scan_in[3] setup_rising rise to clk_sym: +0.0 to +5.6 ps against the writer
+    scan_in[1] setup_rising rise to clk_sym: -0.0 to +9.9 ps against the writer
+
+The three scan inputs keep long nets up to their first cell (0.11, 0.09 and
+0.05 pF). The timer degrades the pin slew along that net more than the
+writer does, by up to 10 ps at data slews of 0.1 ns and more. The other 79
+inputs with one endpoint agree within 0.2 ps.
+
+Results
+~~~~~~~
+
+Worst difference through the models against flat timing, model minus flat,
+``make check-handoff`` on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup before (ps)
+     - setup after (ps)
+     - hold before and after (ps)
+     - ``cfg_in_valid`` setup after (ps)
+   * - slow, ``func``
+     - -133.2 (``cfg_in_valid``)
+     - -18.9 (``scan_in[1]``)
+     - -13.1 (``adc_d_data[1]``)
+     - +3.7
+   * - slow, ``func_fresh``
+     - -125.4 (``cfg_in_valid``)
+     - -18.1 (``scan_in[1]``)
+     - -12.5 (``adc_d_data[1]``)
+     - +3.8
+   * - fast, ``func``
+     - -44.6 (``cfg_in_valid``)
+     - -18.4 (``scan_in[1]``)
+     - -9.4 (``adc_d_data[1]``)
+     - +2.3
+
+The final layout was rebuilt while this ran. Its views give the same worst
+differences, within 0.1 ps (``scan_in[1]`` setup -18.8 ps slow). ``make
+views`` at two threads took 1 min 24 s on a quiet machine and 2 min 5 s
+beside other runs. A model takes 18 to 20 s, against 13 to 14 s before.
+``make check-handoff-bad`` gives its expected failures, now 19: a new fault
+lowers the setup and hold tables of ``adc_b_data[2]`` in the fast model by
+50 ps, which the check finds at +57.7 and +40.7 ps.
+
+Not checked
+~~~~~~~~~~~
+
+- ``scan_in[1]`` setup now reads 18.9 ps pessimistic at the slow corner,
+  against 9.1 ps with the writer's table, close to the 20 ps limit. The
+  cause is its 0.11 pF port net, which the model shows as a lumped load.
+- The minimum pulse width and minimum period of the clock pins stay as the
+  writer gives them.
+- The setup of ``cfg_in_valid`` in the models holds for no load on
+  ``cfg_in_ready``, and rises by about 0.12 ns per pF at the slow corner. No
+  Liberty check can follow another pin's load.
+- The views were built at two threads only. The committed ones are built
+  at eight, which was not run here.
+

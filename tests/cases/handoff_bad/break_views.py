@@ -8,6 +8,7 @@ from pathlib import Path
 SWAPPED = ("dec_data[3]", "dec_data[4]")
 MOVED = "cfg_out_ready"
 SHIFTED = ("rxdsp_slow.lib", "dec_data[2]", 0.1)
+LOWERED = ("rxdsp_fast.lib", "adc_b_data[2]", -0.05)
 DROPPED = ("rxdsp_fast.lib", "td_strobe")
 UNDERATED = ("rxdsp_slow_fresh.lib", "td_a_sym[0]", 0.95, 1.05)
 
@@ -79,7 +80,7 @@ def pin_group(text, name):
     return match.start(), group_end(text, match.start())
 
 
-def shift_arcs(text, name, shift):
+def shift_arcs(text, name, shift, tables=r"cell_(?:rise|fall)"):
     start, end = pin_group(text, name)
     body = text[start:end]
     count = 0
@@ -91,9 +92,9 @@ def shift_arcs(text, name, shift):
                         lambda number: f"{float(number.group()) + shift:.5f}", match.group(2))
         return match.group(1) + values
 
-    body = re.sub(r'(\bcell_(?:rise|fall)\s*\([^)]*\)\s*{\s*values\s*\()([^)]*)', shifted, body)
+    body = re.sub(rf'(\b{tables}\s*\([^)]*\)\s*{{\s*values\s*\()([^)]*)', shifted, body)
     if not count:
-        sys.exit(f"pin {name} has no delay tables")
+        sys.exit(f"pin {name} has no tables {tables}")
     return text[:start] + body + text[end:]
 
 
@@ -155,13 +156,16 @@ def main():
         text = (views / model).read_text()
         if model == SHIFTED[0]:
             text = shift_arcs(text, SHIFTED[1], SHIFTED[2])
+        if model == LOWERED[0]:
+            text = shift_arcs(text, LOWERED[1], LOWERED[2], tables=r"(?:rise|fall)_constraint")
         if model == DROPPED[0]:
             text = drop_arcs(text, DROPPED[1])
         if model == UNDERATED[0]:
             text = underate_arcs(text, *UNDERATED[1:])
         (out / model).write_text(text)
     print(f"{SWAPPED[0]} and {SWAPPED[1]} swapped and {MOVED} moved to the east edge in rxdsp.lef, "
-          f"{SHIFTED[1]} {SHIFTED[2] * 1000:.0f} ps later in {SHIFTED[0]}, no arcs of {DROPPED[1]} in {DROPPED[0]}, "
+          f"{SHIFTED[1]} {SHIFTED[2] * 1000:.0f} ps later in {SHIFTED[0]}, "
+          f"checks of {LOWERED[1]} {-LOWERED[2] * 1000:.0f} ps lower in {LOWERED[0]}, no arcs of {DROPPED[1]} in {DROPPED[0]}, "
           f"{UNDERATED[1]} without derates in {UNDERATED[0]}")
 
 
