@@ -13,8 +13,8 @@ is, without a change to the pin order.
 
 What is seen at the ports is specified in the interface note, and the views
 are described in the views note (Hand-off views). Measured figures come from
-the last full build, that is the layout made by ``make gds`` and the whole
-sign-off run on it (the run record Whole sign-off on the routed block). Each
+release 1.0, that is the layout that ``make signoff`` rebuilt from a clean
+checkout and the sign-off runs on it (the run record Release 1.0). Each
 table names the file that a figure was read from.
 
 Placement
@@ -108,7 +108,7 @@ over the SRAMs (the plan, Grid).
      - 36 of each net
      - ``views/rxdsp.lef``
    * - power at the full-rate workload, typical corner
-     - 57.8 mW
+     - 57.9 mW
      - ``build/signoff/rxdsp/report.json``, power
 
 The chip's grid joins the block from TopMetal2, which runs east to west.
@@ -139,13 +139,13 @@ the power.
      - source
    * - VDD
      - 3%
-     - 0.069% (0.83 mV)
-     - 2.93%
+     - 0.049% (0.58 mV)
+     - 2.95%
      - ``build/signoff/rxdsp/report.json``, ir
    * - VSS
      - 3%
-     - 0.057% (0.69 mV)
-     - 2.94%
+     - 0.054% (0.65 mV)
+     - 2.95%
      - ``build/signoff/rxdsp/report.json``, ir
 
 Clocks
@@ -182,32 +182,32 @@ tree is built, the timer takes this delay from the models'
      - 2338.08
      - ``views/pin_order.csv``
    * - mean arrival at the registers, slow corner, ``func`` (ns)
-     - 1.823
-     - 1.607
+     - 1.711
+     - 1.189
      - ``build/signoff/rxdsp/report.json``, clocks
    * - same, slow corner, ``func_fresh`` (ns)
-     - 1.772
-     - 1.563
+     - 1.667
+     - 1.157
      - same
    * - same, typical corner, ``func`` (ns)
-     - 1.137
-     - 1.009
+     - 1.074
+     - 0.759
      - same
    * - same, fast corner, ``func`` (ns)
-     - 0.749
-     - 0.663
+     - 0.715
+     - 0.517
      - same
    * - port register furthest from the mean, slow corner, ``func`` (ns)
-     - +0.145
-     - -0.041
+     - -0.131
+     - -0.037
      - same
    * - latest register or SRAM clock pin, slow corner, ``func`` (ns)
-     - 2.280
-     - 1.760
+     - 2.076
+     - 1.335
      - ``build/checks/clocks.log``
    * - skew over registers and SRAM clock pins (ns)
-     - 0.450
-     - 0.068
+     - 0.361
+     - 0.075
      - ``build/checks/clocks.log``
 
 Like every input, each clock pin was timed with an ``sg13g2_buf_4``
@@ -225,8 +225,8 @@ with the long-life set-up. An input budget is the latest time after the
 clock edge at which data may arrive at the pin, and an output budget is the
 time that the top may take after the pin, both counted from the mean clock
 arrival at the block's registers (see Clocks). Every minimum is 0 ns. Each
-output is driven straight from a register, and each switching input meets
-one buffer next to its pin. The block was timed with an ``sg13g2_buf_4``
+signal pin has a buffer within 25 um of it, which keeps the port nets short,
+so the models see the block as the chip's wires will. The block was timed with an ``sg13g2_buf_4``
 driving each input and 20 fF on each output. The chip's own drivers and
 wires replace them when the block is timed in place.
 
@@ -521,24 +521,22 @@ with the same set-up.
 and the routed layout, and each model's timing at every port to flat timing
 of the final netlist with its parasitics, within 20 ps.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The whole sign-off passes on the routed block, but the design is not yet
-signed off, and these items are open.
+Release 1.0 is signed off: the whole sign-off and the release run pass on
+the routed block, every one of the project's own checks passes, and the
+pending list is empty. Some items remain that the top owner should know.
 
-- Clock-trunk rule. Of the 57,935 um of clock-trunk wire, 89.8 um on 12
-  nets lies off Metal4 and Metal5 or at the default width (router tapers
-  and short Metal3 jogs), and ``make check-trunks`` fails on it
-  (``build/checks/trunks.log``). The item stands in ``signoff/pending``.
-  Nothing changes at the boundary, and the views time the trunks as they
-  are routed.
-- The kit's extra DRC rules have not yet been run on the block, because
-  sign-off leaves them out for a design of this size.
+- The kit's extra DRC rules, which the sign-off leaves out for a block of
+  over 10,000 cells, found no marker on the previous layout of the block;
+  their run on the release layout had not finished (the run record Release
+  1.0).
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.
-- The figures in these notes are of the layout with the survivor banks in
-  facing pairs. The layout with the banks in two columns (the run record
-  Survivor banks and clock trunks) replaces it, and its figures replace
-  these.
+- Through the models, the setup of ``scan_in[1]`` reads 18.8 ps pessimistic
+  against flat timing, the largest difference of any port, because its
+  first cell lies at the end of a 0.11 pF port net. The setup of
+  ``cfg_in_valid`` grows by about 0.12 ns per pF of load on
+  ``cfg_in_ready``, which no Liberty check can carry (the views note).

@@ -128,3 +128,12 @@ worst at the fast corner.
      - 0
      - 1.250
      - ``survivor_banks.rst``, ``exceptions.rst``, ``handoff.rst``
+   * - release 1.0, clean checkout, whole sign-off and release run
+     - GDS, views, whole sign-off
+     - +0.298
+     - 0
+     - +0.105
+     - 82 over the reserve
+     - 0
+     - 1.250
+     - ``release.rst``

@@ -1,0 +1,201 @@
+Release 1.0
+===========
+
+Release 1.0 is the layout with the survivor banks in two columns, the trunk
+cleanup, a buffer at every signal pin and the narrowed reset exceptions,
+with the hand-off views built from it. Every run below started from a clean
+checkout in a folder of its own, with no build folder, at the default of
+eight threads.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - time
+   * - ``make signoff``
+     - ``11e8d8f``
+     - SIGNOFF FAIL on ``record`` alone; every own check passed
+     - 29 min 44 s
+   * - ``signoff run signoff/rxdsp.toml --record``
+     - ``11e8d8f``
+     - SIGNOFF PASS, 30 checks; ``runs/signoff.csv`` written
+     - 25 min 13 s
+   * - ``make signoff``
+     - ``1c78a07``
+     - SIGNOFF PASS, 31 checks; every own check passed
+     - 37 min 42 s
+   * - ``signoff run signoff/rxdsp.toml --release``
+     - ``1c78a07``
+     - SIGNOFF PASS, 31 checks, release bars
+     - 26 min 4 s
+
+The first ``make signoff`` failed only where the new layout moved the
+recorded figures of the first routed layout::
+
+    FAIL  record       16 of 19 items passed, 0 s
+            fail excepted_endpoints: 4176, recorded as 34392 (within 0.02)
+            fail exceptions: 16, recorded as 14 (within 0.02)
+            fail wire_length_um: 4.7568e+06, recorded as 4.9957e+06 (within 9.99e+04)
+    SIGNOFF FAIL rxdsp (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+The command refuses ``--release`` together with ``--record`` ("CI and
+releases compare figures with the record; write it in a run of your own"),
+so the figures were recorded in a run of their own on the same checkout and
+committed as ``1c78a07``, which changes nothing else. That commit was then
+checked out again and taken through ``make signoff`` and the release run.
+
+The GDS of the clean checkout equals the one of the working build except for
+the dates in its headers, and its DEF is byte for byte the same.
+
+Sign-off
+--------
+
+The sign-off lines of the recording run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  bench        16 of 16 items passed
+    PASS  slack        84 of 84 items passed, 401 s
+    PASS  clocks       32 of 32 items passed, 1281 s
+    PASS  exceptions   3 of 3 items passed, 1280 s
+    PASS  ir           2 of 2 items passed, 1076 s
+    PASS  lvs          11 of 11 items passed, 1388 s
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1496 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rxdsp: 30 passed; not applicable: frozen, levels, faults, record
+
+The release run on the clean checkout of ``1c78a07``::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  slack        84 of 84 items passed, 750 s
+    PASS  drc          3 of 3 items passed, 1535 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1548 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, levels, faults
+
+``make signoff`` on that checkout gave the same verdict in 37 min 42 s, with
+every own check passing and every bad case failing as expected.
+
+Worst slack by mode, ns, with extracted parasitics and the long-life set-up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - ``func``
+     - +0.298
+     - +2.489
+     - +0.303
+     - +0.105
+   * - ``func_fresh``
+     - +0.684
+     - +2.544
+     - +0.303
+     - +0.105
+   * - ``shift``
+     - +2.933
+     - +5.755
+     - +0.303
+     - +0.105
+   * - ``shift_fresh``
+     - +3.172
+     - +5.845
+     - +0.303
+     - +0.105
+
+The five worst setup paths at the slow corner and hold paths at the fast
+corner, from the sign-off's timing reports:
+
+- ``func`` setup: the ACS code register into a survivor bank's write data
+  (``u_acs.g_state[0].code_cd_reg[11]`` to ``u_surv_0.ram_data_in[3]``,
+  +0.298 ns) and four ACS loops of state 7 (``code_ab_reg[0]`` to
+  ``pm_reg[1]``, ``[3]``, ``[5]``, ``[0]``, +0.299 to +0.314 ns). Both are the
+  classes that the plan budgets (The ACS loop); the first routed layout's
+  worst path was the first class at +0.150 ns.
+- ``func_fresh`` setup: the same ACS loops (+0.684 ns) and the same survivor
+  write (+0.709 ns).
+- ``shift`` and ``shift_fresh`` setup: the bounded crossing from the
+  management holding registers into the symbol-side read data
+  (``u_cfg.transfer_address[6]`` to ``u_cfg_sym.read_data[12]`` and four
+  more bits), +2.933 and +3.172 ns against the 7.5 ns bound.
+- Hold, every mode: the SRAM inputs (``u_surv_0.ram_address[4]``,
+  ``u_surv_2.ram_enable``, ``ram_read``, ``u_surv_1.ram_write``,
+  ``u_hist_d.write_data[15]``, +0.105 to +0.129 ns), which the flow repairs to
+  0.1 ns on purpose, and the LIFO shift between adjacent entries (+0.114 to
+  +0.116 ns).
+
+No new class appeared, and none is closer than the repair margins that the
+flow keeps (0.25 ns of setup on routes, 0.05 ns of hold, 0.1 ns into SRAMs).
+
+Own checks
+----------
+
+From the log of ``make signoff``::
+
+    floorplan check passed                 (utilization 52.09 %)
+    SCAN PASS 9 chains, 940 cycles         (placed netlist)
+    SCAN PASS 9 chains, 940 cycles         (routed netlist)
+    XPROP PASS after 313 management and 1690 symbol cycles, 313 tentative decisions
+    clock clk_sym    7006 flops 12 SRAM pins  insertion 2.076 ns  skew 0.361 ns
+    clock clk_mgmt    534 flops  0 SRAM pins  insertion 1.335 ns  skew 0.075 ns
+    hold buffers 2159 (2152 named hold*, 7 other delay cells), 24914 um2, 1.99 % of the cell area (budget 8.0 %)
+    trunk wire 56580.2 um: 56118.7 um on Metal4/Metal5 under clock_trunk (99.18 %),
+      461.4 um of stubs within 1.5 um of a pin (farthest 1.27 um), 0.0 um elsewhere
+    all modes  108060 timed endpoints, 4176 matched by path exceptions summed over lines, 2088 distinct
+    VIEWS PASS
+    worst difference slow: setup -18.8 ps (scan_in[1]), hold -13.1 ps (adc_d_data[1]), limit 20 ps
+    worst difference slow_fresh: setup -18.1 ps (scan_in[1]), hold -12.5 ps (corr_a_data[9]), limit 20 ps
+    worst difference fast: setup -18.4 ps (scan_in[1]), hold -9.4 ps (corr_a_data[2]), limit 20 ps
+    hand-off check passed, 0 faults
+
+Each bad case (floorplan, scan shift, four-state run, clocks, hold buffers,
+trunks, exceptions, views, hand-off) failed with exactly its expected list.
+
+The clock trees of the release layout are drawn in
+``runs/images/clock_trees.png`` (``make pictures``): the trunks in yellow,
+the ``clk_sym`` branches below them in green and the ``clk_mgmt`` branches in
+magenta. The ``clk_mgmt`` registers sit west of the middle of the block,
+where placement put the configuration logic beside the register copies it
+feeds, 1.5 mm from the ``clk_mgmt`` pin, so that tree has a long root; its
+40 ns period leaves ample room.
+
+Extra DRC rules
+---------------
+
+``make drc-extra`` runs the sign-off's DRC check alone with the kit's
+extra rules switched on (``signoff/rxdsp_extra_drc.toml``), outside
+``make signoff``. The rules run on one core and take about three hours on
+this die.
+
+- On the layout with the survivor banks in facing pairs (``aac8057``) it ran
+  862 KLayout rules in 10,785 s and found no marker::
+
+      PASS  drc          3 of 3 items passed, 10785 s
+      SIGNOFF PARTIAL rxdsp-extra-drc (not signed off): 1 passed; not run: ...
+
+- On the release layout it was started on the GDS of the working build,
+  whose DEF is byte for byte the clean checkout's and whose GDS differs only
+  in the dates of its headers. That run had not finished when this record
+  was written.
+
+Not checked
+-----------
+
+- Metal density inside the outline; the block holds filler cells and no
+  metal fill.
+- ``scan_in[1]`` setup through the models is 18.8 ps pessimistic, near the
+  20 ps limit of the hand-off check, because its first cell (an inverter that
+  repair placed) lies at the end of a 0.11 pF port net.

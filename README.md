@@ -9,62 +9,96 @@ Tentative decisions and a timing error go back to the clock-recovery loop.
 It is built in IHP SG13G2 at 133.33 MHz with eight kit SRAMs, to a 20-year
 long-life grade, and is handed over as a hard block.
 
-![Placed layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The picture is the placed block, made by `make doc/images/layout.png`: the
-four history memories in the south-west, the four survivor banks in facing
-pairs in the south-east, the logic in the north band under its pins.
+The picture is the routed block, made by `make pictures` from the final
+database: standard cells in grey, the eight SRAMs hatched with their pin
+edges in red, and the clock trunks in yellow. The four history memories
+stand in the south-west in facing pairs, the four survivor banks in the
+south-east in two columns with every bank's pins facing north, and the
+logic fills the north band under its pins.
 
-## Status
+## Status: release 1.0
 
-The sign-off command gives **SIGNOFF PASS** on the routed block, with the
-kit's extra DRC rules left out as at a release of a block of this size. The
-design is **not signed off** yet, because one of the project's own checks
-fails: 89.8 um of the 57,935 um of clock-trunk wire lie off the double-width
-rule on Metal4 and Metal5 (router tapers and short Metal3 jogs on 12 nets).
-That item stands in `signoff/pending`. The RTL is frozen at commit `e6a0b3c`,
-and the outline with it (below). Figures come from the layout built by
-`make gds` from commit `aac8057` and the sign-off run recorded in
-`runs/signoff.csv`.
+Release 1.0 is **signed off**. From a clean checkout, `make signoff`
+rebuilds the block to GDS and the hand-off views and gives **SIGNOFF PASS**
+(31 checks), and every one of the project's own checks passes while each
+still fails on its bad case. The release run on the same checkout gives
+**SIGNOFF PASS** with the release bars. `signoff/pending` is empty. The
+sign-off leaves the kit's extra DRC rules out for a block of over 10,000
+cells; they were run on their own (below). The RTL is frozen at commit
+`e6a0b3c`, and the outline with it.
+
+Figures come from the release run on commit `1c78a07`, made from a clean
+checkout by `make signoff` and then `signoff run signoff/rxdsp.toml
+--release --record` (`runs/release.rst`, `runs/signoff.csv`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, extra DRC rules left out | `make signoff`, `runs/signoff_routed.rst` |
-| setup slack, every mode, slow corner, aged | 0 or more | +0.150 ns (`func`), +0.579 ns (`func_fresh`), +1.742 ns (`shift`) | sign-off `slack` |
-| hold slack, every mode, fast and slow corners | 0 or more | +0.097 ns fast, +0.288 ns slow | sign-off `slack` |
-| sample to tentative decision | at most 10 cycles | 10 at full rate, 9 at half and quarter rate | bench, every streaming run |
-| decoded symbols per cycle, full rate | at least 1.0 | 1.0 | bench, `test=workload` |
-| bench runs, RTL and both netlists | all pass | 12 of 12; gate-level 24 of 24 items | sign-off `bench`, `gatesim` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars applied; kit's extra DRC rules left out as at a release of this size | release run, `runs/release.rst` |
+| setup slack, every mode, slow corner, aged derate and OCV | 0 or more | +0.298 ns `func`, +0.684 ns `func_fresh`, +2.933 ns `shift`, +3.172 ns `shift_fresh` | sign-off `slack` |
+| hold slack, every mode, slow and fast corners | 0 or more | +0.105 ns fast, +0.303 ns slow | sign-off `slack` |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | sign-off `sdc` |
+| input budgets | ADC 4.1 ns, correction 3.4 ns, configuration 18 ns | as specified, met | sign-off `sdc`, `slack` |
+| output budgets | tentative decisions 3.4 ns, decoded data 3.0 ns, configuration 18 ns | as specified, met | sign-off `sdc`, `slack` |
+| maximum transition | 0.8 ns data, 0.35 ns clock | worst 0.592 ns data, 0.150 ns clock; 37 of 37 items | sign-off `electrical`, `clocks` |
+| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 2.076 ns `clk_sym`, 1.335 ns `clk_mgmt` | `make check-clocks` |
+| skew, flops and SRAM clock pins | at most 0.6 ns | 0.361 ns `clk_sym`, 0.075 ns `clk_mgmt` | `make check-clocks` |
+| hold buffers | under 8% of cell area | 1.99% (2,159 cells) | `make check-hold-buffers` |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule of 56,580 um (99.18% on the rule, the rest via stacks within 1.5 um of a pin) | `make check-trunks`, `runs/survivor_banks.rst` |
+| starting utilization | 52% | 52.09% | `make floorplan-check` |
+| outline, fixed at RTL freeze | 2.5:1, die area goal | 2779.20 x 1111.74 um, 3,089,748 um2 | sign-off `goals` |
+| pins | north edge, spine order | 147 pins in the interface order at 18.24 um on Metal2 | `make floorplan-check`, `make check-handoff` |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5, supplies up to TopMetal1 | sign-off `routing` |
+| static IR drop | 3% per rail | 0.049% VDD, 0.054% VSS | sign-off `ir` |
+| sample to tentative decision | at most 10 cycles | 10 at full rate, 9 at half and quarter rate | sign-off `goals`, bench |
+| decoded symbols per cycle, full rate | at least 1.0 | 1.0 | sign-off `goals`, bench |
+| hand-off views against flat timing | within 20 ps at every port | 18.8 ps setup (`scan_in[1]`), 13.1 ps hold, slow aged | `make check-handoff`, `runs/handoff.rst` |
+| timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,176 of 108,060 endpoints | sign-off `exceptions`, `make exceptions` |
+| bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | sign-off `bench`, `gatesim` |
+| mutants | 85%, 70% in control | 30 of 30, 18 of 20 | sign-off `mutants` |
 | coverage, lines and branches | 90% | 99.3%, 97.7% | sign-off `coverage` |
-| equivalence and RTL comparison of the final netlist | proved | 6 of 6, 7 of 7 items | sign-off `equiv`, `rtl` |
-| crossings | all listed and judged | 13 of 13 items | sign-off `crossings` |
-| maximum transition, data and clock | 0.8 ns, 0.35 ns | met, 37 of 37 items | sign-off `electrical` |
-| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 2.280 ns (`clk_sym`), 1.760 ns (`clk_mgmt`) | `make check-clocks` |
-| skew, flops and SRAM clock pins | at most 0.6 ns | 0.450 ns, 0.068 ns | `make check-clocks` |
-| hold buffers | under 8% of cell area | 1.77% | `make check-hold-buffers` |
-| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 99.16%; 89.8 um off the rule on 12 nets (**open**) | `make check-trunks` |
-| static IR drop | 3% per rail | 0.07% (fed over the block's TopMetal1 pins) | sign-off `ir` |
-| power at the workload | (no limit) | 57.8 mW | sign-off `power` |
-| DRC, LVS, antennas, router markers | clean | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| signal layers | Metal1 to Metal5 | nothing above Metal5 | sign-off `routing` |
-| cells (sign-off count, buffers aside) | planned 64,000, at most 96,000 | 71,264 (72,516 with buffers and ties) | `make synth`, `runs/cell_count.rst` |
-| ACS slice, placed, aged slow set-up | 0 or more | +0.447 ns | `make acs-slice`, `runs/acs_slice.rst` |
-| starting utilization | 52% | 52.07% | `make layout` |
-| outline, frozen | 2.5:1 | die 2779.20 x 1111.74 um (3.090 mm2), core 2712.00 x 1084.86 um | `make layout` |
-| pins | north edge, spine order | passes the floorplan check | `make floorplan-check` |
-| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt`, each at its length | 875 to 876 flops each, 534 on `clk_mgmt`; 9 of 9 shift | `make scan-shift` (placed netlist) |
+| equivalence, netlist to synthesis and to RTL | proved | 6 of 6, 7 of 7 items | sign-off `equiv`, `rtl` |
+| crossings | listed and judged | 13 of 13 items | sign-off `crossings` |
+| DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the facing-pairs layout (3 h); the run on the release layout had not finished | `make drc-extra`, `runs/release.rst` |
+| cells, buffers and ties aside | planned 64,000, at most 96,000 | 71,473 (72,449 with buffers and ties) | sign-off `size`, `runs/cell_count.rst` |
+| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 875 to 876 flops, and 534; shift passes on the placed and the routed netlist | `make scan-shift`, `scan-shift-routed` |
 | four-state run, control outputs after reset | never unknown | none unknown | `make xprop` |
+| power at the workload, typical corner | no limit | 57.9 mW | sign-off `power` |
 
-The cell count is over twice the 32,000-cell estimate at every tap count;
-`FFE_TAPS` is 6, which comes nearest (`runs/cell_count.rst`). Open items
-stand in `signoff/pending`. The run records are in `runs/`.
+The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
+which comes nearest, and the plan is sized from the measured count (the
+plan, Planned size; `runs/cell_count.rst`). Open items stand in
+`signoff/pending`, which is empty. The run records are in `runs/`.
+
+## Hand-off
+
+The block is handed to the PHY top owner with these views. `make views`
+builds them from the final routed database into `build/views/`, and the
+small ones that the top reads directly are committed in `views/`, where the
+sign-off command holds them equal to a fresh build. The integration notes
+(`doc/integration.rst`) give placement, supplies, clocks, resets, the
+configuration stream, the test interface and the use of each view.
+
+| view | file | kept in |
+|---|---|---|
+| layout as signed off | `rxdsp.gds` | `build/views/` |
+| abstract, pins on Metal2 along the north edge, supplies on TopMetal1 | `rxdsp.lef` | `views/` |
+| timing models: slow aged (`func`), slow fresh (`func_fresh`), fast | `rxdsp_slow.lib`, `rxdsp_slow_fresh.lib`, `rxdsp_fast.lib` | `views/` |
+| pin order along the north edge, with direction, layer, position, width and group | `pin_order.csv` | `views/` |
+| final netlist with scan | `rxdsp.v` | `build/views/` |
+| parasitics, slow and fast | `rxdsp_slow.spef`, `rxdsp_fast.spef` | `build/views/` |
+| derated constraints by mode, flat | `rxdsp_func.sdc`, `rxdsp_func_fresh.sdc`, `rxdsp_shift.sdc`, `rxdsp_shift_fresh.sdc` | `build/views/` |
+
+`make check-handoff` holds the abstract's pins to the pin order and the
+interface, and every port's slack through each model to flat timing of the
+netlist with its parasitics, within 20 ps (`runs/handoff.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `e6a0b3c`. Later RTL changes need a reason from
-a report, a review or a failing test. The outline is fixed with it in
-`flow/settings.tcl` at 52% starting utilization:
+The RTL is frozen at commit `e6a0b3c`. The outline is fixed with it in
+`flow/settings.tcl` at 52% starting utilization and is a locked goal:
 
 | item | value |
 |---|---|
@@ -82,18 +116,25 @@ It runs the model's own tests, the sign-off command's function checks
 (bench, mutants, coverage), synthesis and the layout stages through detailed
 placement with the floorplan check, equivalence of the placed netlist with
 the RTL, the early sign-off on the placed DEF, the four-state run of the RTL
-and the scan shift of the placed netlist. The floorplan check, the four-state
-run and the scan shift are each also run on a bad case that must fail. It
-takes about 13 minutes on 15 cores.
+and the scan shift of the placed netlist. The floorplan check, the
+four-state run and the scan shift are each also run on a bad case that must
+fail. It takes about 11 minutes on 15 cores.
 
-Other targets: `make synth`, `make layout`, `make gds` (clock trees,
-routing, fill and the merged GDS), `make equiv`, `make acs-slice`,
-`make scan-shift`, `make xprop`, the routed-layout checks `make check-clocks`,
-`check-hold-buffers` and `check-trunks`, `make cases` (regenerates the
-model's cases in `tests/cases/`), `make bench` (every bench run in the
-simulator), and `make signoff`, which rebuilds everything to GDS, runs the
-whole sign-off and then every one of the project's own checks with its bad
-case. It runs outside CI, in about 35 minutes on 15 cores.
+`make signoff` rebuilds everything from the committed files to GDS and the
+hand-off views, runs the whole sign-off, and then every one of the
+project's own checks with its bad case: floorplan, scan shift of the placed
+and the routed netlist, four-state run, clocks, hold buffers, clock trunks,
+timing exceptions, views and the hand-off check. It runs outside CI, in
+about 40 minutes on 15 cores. `make drc-extra` runs the kit's
+extra DRC rules, which the sign-off leaves out for a block of this size
+(over an hour).
+
+Other targets: `make synth`, `make units` (cells by unit), `make layout`,
+`make gds`, `make views`, `make pictures`, `make equiv`, `make acs-slice`,
+`make bench`, `make cases`, and each check on its own (`check-clocks`,
+`check-hold-buffers`, `check-trunks`, `exceptions`, `check-handoff`,
+`scan-shift-routed`). The layout repeats exactly at a fixed thread count,
+8 by default (`THREADS`).
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
@@ -112,14 +153,15 @@ committed files.
 
 | folder | what |
 |---|---|
-| `doc/` | the plan (specification with floorplan and clocking), the interface, the design review table |
+| `doc/` | the plan (specification with floorplan, clocking and timing exceptions), the interface, the design review table, the integration notes |
 | `rtl/` | SystemVerilog, one module per file, top `rxdsp` |
 | `tb/` | self-checking testbench, written from the interface note |
 | `model/` | bit-accurate reference model, line model and case generator |
-| `tests/cases/` | generated test cases and the floorplan check's bad case |
+| `tests/cases/` | generated test cases and every check's bad case |
 | `constraints/` | SDC by mode, arranged by clock and interface |
-| `flow/` | layout stages, settings and make rules |
-| `scripts/` | long-life set-up, floorplan check, layout picture |
+| `flow/` | layout stages, view writers, settings and make rules |
+| `scripts/` | long-life set-up, the project's own checks, pictures |
+| `views/` | the committed hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
