@@ -26,22 +26,24 @@ rebuilds the block to GDS and the hand-off views and gives **SIGNOFF PASS**
 still fails on its bad case. The release run on the same checkout gives
 **SIGNOFF PASS** with the release bars. `signoff/pending` is empty. The
 sign-off leaves the kit's extra DRC rules out for a block of over 10,000
-cells; they were run on their own (below). The RTL is frozen at commit
+cells; they were run on their own (the table and `runs/release.rst`). The RTL is frozen at commit
 `e6a0b3c`, and the outline with it.
 
 Figures come from the release run on commit `1c78a07`, made from a clean
 checkout by `make signoff` and then `signoff run signoff/rxdsp.toml
---release --record` (`runs/release.rst`, `runs/signoff.csv`).
+--release`. The command takes no `--record` in a release run, so the figures
+in `runs/signoff.csv` were recorded in a run of their own on the same layout
+just before (`runs/release.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars applied; kit's extra DRC rules left out as at a release of this size | release run, `runs/release.rst` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars applied; kit's extra DRC rules left out as at a release of this size | release run, `runs/release.rst` |
 | setup slack, every mode, slow corner, aged derate and OCV | 0 or more | +0.298 ns `func`, +0.684 ns `func_fresh`, +2.933 ns `shift`, +3.172 ns `shift_fresh` | sign-off `slack` |
 | hold slack, every mode, slow and fast corners | 0 or more | +0.105 ns fast, +0.303 ns slow | sign-off `slack` |
 | uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | sign-off `sdc` |
 | input budgets | ADC 4.1 ns, correction 3.4 ns, configuration 18 ns | as specified, met | sign-off `sdc`, `slack` |
 | output budgets | tentative decisions 3.4 ns, decoded data 3.0 ns, configuration 18 ns | as specified, met | sign-off `sdc`, `slack` |
-| maximum transition | 0.8 ns data, 0.35 ns clock | worst 0.592 ns data, 0.150 ns clock; 37 of 37 items | sign-off `electrical`, `clocks` |
+| maximum transition | 0.8 ns data, 0.35 ns clock | worst 0.592 ns on data at the slow corner, all clock pins within 0.35 ns; 37 of 37 items; clock slew at the registers 149.7 ps at the typical corner (sign-off bar 150 ps) | sign-off `electrical`, `clocks` |
 | insertion delay, flops and SRAM clock pins | at most 2.7 ns | 2.076 ns `clk_sym`, 1.335 ns `clk_mgmt` | `make check-clocks` |
 | skew, flops and SRAM clock pins | at most 0.6 ns | 0.361 ns `clk_sym`, 0.075 ns `clk_mgmt` | `make check-clocks` |
 | hold buffers | under 8% of cell area | 1.99% (2,159 cells) | `make check-hold-buffers` |
