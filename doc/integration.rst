@@ -529,9 +529,11 @@ the routed block, every one of the project's own checks passes, and the
 pending list is empty. Some items remain that the top owner should know.
 
 - The kit's extra DRC rules, which the sign-off leaves out for a block of
-  over 10,000 cells, found no marker on the previous layout of the block;
-  their run on the release layout had not finished (the run record Release
-  1.0).
+  over 10,000 cells, found no marker on the previous layout of the block.
+  Their run on the release layout stopped at the command's time-out of
+  180 minutes without a verdict, so they are not checked on release 1.0
+  (the run record Release 1.0). The chip's full DRC must therefore run them
+  over the block's area too.
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.

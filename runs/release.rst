@@ -178,7 +178,7 @@ Extra DRC rules
 ``make drc-extra`` runs the sign-off's DRC check alone with the kit's
 extra rules switched on (``signoff/rxdsp_extra_drc.toml``), outside
 ``make signoff``. The rules run on one core and take about three hours on
-this die.
+this die, close to the command's time-out of 180 minutes.
 
 - On the layout with the survivor banks in facing pairs (``aac8057``) it ran
   862 KLayout rules in 10,785 s and found no marker::
@@ -188,8 +188,17 @@ this die.
 
 - On the release layout it was started on the GDS of the working build,
   whose DEF is byte for byte the clean checkout's and whose GDS differs only
-  in the dates of its headers. That run had not finished when this record
-  was written.
+  in the dates of its headers. It did not finish: the deck was stopped at
+  the command's time-out of 180 minutes, so it gives no verdict::
+
+      ERROR drc          2 of 3 items passed, 11153 s
+              error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+      SIGNOFF FAIL rxdsp-extra-drc (not signed off): 0 passed; failed: drc
+
+  The two items that finished hold the GDS to the database (no shape or
+  cell missing). The extra rules on the release layout are therefore not
+  checked. ``signoff/rxdsp_extra_drc.toml`` now doubles the time-outs
+  (``patience = 2``) for the next run of ``make drc-extra``.
 
 Not checked
 -----------

@@ -4,6 +4,9 @@
 include = "signoff/rxdsp.limits.toml"
 design = "design.json"
 name = "rxdsp-extra-drc"
+# On the release layout the extra rules had not finished after the default
+# 180 minutes; on the layout before it they took 179.75. Twice the time-outs.
+patience = 2
 
 [vars]
 layout = "build/layout"

@@ -26,7 +26,10 @@ rebuilds the block to GDS and the hand-off views and gives **SIGNOFF PASS**
 still fails on its bad case. The release run on the same checkout gives
 **SIGNOFF PASS** with the release bars. `signoff/pending` is empty. The
 sign-off leaves the kit's extra DRC rules out for a block of over 10,000
-cells; they were run on their own (the table and `runs/release.rst`). The RTL is frozen at commit
+cells. Run on their own, they found no marker on the previous layout, but
+their run on the release layout stopped at the command's time-out without a
+verdict, so they are **not checked** on release 1.0 (the table and
+`runs/release.rst`). The RTL is frozen at commit
 `e6a0b3c`, and the outline with it.
 
 Figures come from the release run on commit `1c78a07`, made from a clean
@@ -63,7 +66,7 @@ just before (`runs/release.rst`).
 | equivalence, netlist to synthesis and to RTL | proved | 6 of 6, 7 of 7 items | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | 0 markers of 862 rules on the facing-pairs layout (3 h); the run on the release layout had not finished | `make drc-extra`, `runs/release.rst` |
+| kit's extra DRC rules | clean | **not checked on the release layout**: the run stopped at the 180-minute time-out without a verdict; 0 markers of 862 rules on the previous (facing-pairs) layout | `make drc-extra`, `runs/release.rst` |
 | cells, buffers and ties aside | planned 64,000, at most 96,000 | 71,473 (72,449 with buffers and ties) | sign-off `size`, `runs/cell_count.rst` |
 | scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 875 to 876 flops, and 534; shift passes on the placed and the routed netlist | `make scan-shift`, `scan-shift-routed` |
 | four-state run, control outputs after reset | never unknown | none unknown | `make xprop` |
@@ -129,7 +132,7 @@ and the routed netlist, four-state run, clocks, hold buffers, clock trunks,
 timing exceptions, views and the hand-off check. It runs outside CI, in
 about 40 minutes on 15 cores. `make drc-extra` runs the kit's
 extra DRC rules, which the sign-off leaves out for a block of this size
-(over an hour).
+(about three hours).
 
 Other targets: `make synth`, `make units` (cells by unit), `make layout`,
 `make gds`, `make views`, `make pictures`, `make equiv`, `make acs-slice`,
