@@ -127,6 +127,22 @@ build/xprop/bad/files.f: build/xprop/files.f tests/cases/xprop_bad/cfg_out_valid
 	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/xprop_bad/cfg_out_valid.patch
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
+# POWER AT EACH LINE RATE
+# The sign-off's power check on the final layout, once for each rate's case
+# run through the workload test, over the bench's stream window, then the
+# breakdown by group and unit and the clock loads that take every edge.
+POWER_RATES := full half quarter
+
+.PHONY: power-rates
+power-rates: $(LAYOUT)/final.gds
+	for rate in $(POWER_RATES); do \
+	    case=$$rate; [ $$rate = full ] && case=workload; \
+	    signoff run signoff/rxdsp.toml --only power -D power_run="test=workload +case=$$case" \
+	        --out build/signoff/power_$$rate > build/signoff/power_$$rate.log 2>&1 || exit 1; \
+	    python3 scripts/power_breakdown.py build/signoff/power_$$rate \
+	        --json build/signoff/power_$$rate/breakdown.json || exit 1; \
+	done
+
 # KIT'S EXTRA DRC RULES
 # Left out of the sign-off run for a block of this size, and run once on the
 # released layout. They take about three hours, on one core.

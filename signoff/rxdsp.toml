@@ -1,6 +1,17 @@
 include = "signoff/rxdsp.limits.toml"
 design = "design.json"
 
+# Power is read over the symbol stream of one bench run. The full-rate
+# workload is the default; the half- and quarter-rate cases run through the
+# same test with -D power_run="test=workload +case=half" and so on.
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 [files]
 synth = "build/synth/rxdsp.v"
 def = "build/layout/10_final.def"
