@@ -80,3 +80,14 @@ bench:
 	    grep -q 'BENCH PASS' build/bench/$$name.log || { tail -20 build/bench/$$name.log; exit 1; }; \
 	    echo "bench $$plusargs: pass"; \
 	done < build/bench/runs.txt
+
+# LIVE READ CUT BY A SYMBOL RESET
+cut-read:
+	timeout 300 $(SIM_RUN) -f build/cut_read/files.f --top cut_read_tb \
+	    > build/cut_read/cut_read.log 2>&1 || { tail -20 build/cut_read/cut_read.log; exit 1; }
+	grep '^CUT ' build/cut_read/cut_read.log
+	grep -q '^CUT PASS' build/cut_read/cut_read.log
+
+cut-read-bad:
+	! timeout 300 $(SIM_RUN) -f build/cut_read/bad/files.f --top cut_read_tb > build/cut_read/bad/cut_read.log 2>&1
+	grep '^CUT FAIL' build/cut_read/bad/cut_read.log | sed 's/ (.*//' | diff tests/cases/cut_read_bad/expected.txt -
