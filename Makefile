@@ -127,6 +127,27 @@ build/xprop/bad/files.f: build/xprop/files.f tests/cases/xprop_bad/cfg_out_valid
 	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/xprop_bad/cfg_out_valid.patch
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
+# LIVE READ CUT BY A SYMBOL RESET
+# A one-cycle symbol reset is swept across the handshake of a live tap read.
+# The bad case is the RTL with an endpoint that keeps its request raised
+# through the reset, and must fail.
+.PHONY: cut-read cut-read-bad
+cut-read: build/cut_read/files.f
+cut-read-bad: build/cut_read/bad/files.f
+
+build/cut_read/files.f: design.json tb/cut_read_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) > $@
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> $@
+	echo tb/cut_read_tb.sv >> $@
+
+build/cut_read/bad/files.f: build/cut_read/files.f tests/cases/cut_read_bad/keep_request.patch $(RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/cut_read_bad/keep_request.patch
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
 # POWER AT EACH LINE RATE
 # The sign-off's power check on the final layout, once for each rate's case
 # run through the workload test, over the bench's stream window, then the
@@ -158,7 +179,8 @@ drc-extra: $(LAYOUT)/final.gds
 # with its bad case. Each step stops the run when it fails.
 SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-model ci-function layout ci-equiv ci-early floorplan-check-bad \
-            xprop xprop-bad scan-shift scan-shift-bad
+            xprop xprop-bad scan-shift scan-shift-bad \
+            cut-read cut-read-bad
 
 .PHONY: ci $(CI_STEPS) signoff
 ci: $(CI_STEPS)
@@ -181,6 +203,7 @@ ci-early: layout
 # checks of what the command does not measure. Every step runs, and the target
 # fails at the end if any of them failed, so one run lists every miss.
 OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed scan-shift-bad xprop xprop-bad \
+              cut-read cut-read-bad \
               check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
               check-trunks check-trunks-bad exceptions exceptions-bad views views-bad check-handoff check-handoff-bad
 

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan and the requirements added R12 to R15. Each row gives the
+reading of the plan and the requirements added R12 to R16. Each row gives the
 failing case, its severity, the fix now in the specification and the test or
 run that covers it. The state column gives the outcome of the runs listed in ``runs/`` and of
 the bench runs in CI.
@@ -146,3 +146,27 @@ the bench runs in CI.
        decoded.
      - bench run ``mgmt_restart``
      - passed in the bench
+   * - R16
+     - A live coefficient read cut by a symbol reset could be answered with
+       status 0 and the cleared value, if the symbol side took the request
+       after its reset.
+     - serious
+     - None needed. The endpoint drops the transfer at the first
+       ``clk_mgmt`` edge that sees the symbol domain in reset, and counts
+       it done only while it sees it out of reset. The symbol reset pin
+       clears that view directly and holds it low for at least two edges, so
+       the drop always comes first, and ``configured`` is seen low no later
+       than the domain is seen out of reset, so no new read starts on the
+       cleared taps. After its reset the symbol side takes no request until
+       it has seen the request low. Reset before the request crosses, or
+       before its acknowledge is seen: status 1, data 0. Acknowledge seen
+       first: status 0 with the value held before the reset.
+     - bench run ``sym_inflight`` (resets 1 ns and one ``clk_mgmt`` cycle
+       plus 4 ns after the read, both before the request crosses);
+       ``make cut-read``, a one-cycle reset swept in 0.9 ns steps over the
+       whole handshake, so every order occurs
+     - already handled: ``sym_inflight`` passes with status 1 at both
+       delays; ``cut-read`` gives status 1 at 239 offsets up to 199 ns after
+       the address byte and status 0 with the live value at 89 offsets from
+       200 ns on, never the cleared value, and fails on an endpoint that
+       keeps its request through the reset

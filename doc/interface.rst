@@ -622,6 +622,11 @@ Collisions
        reload to its last.
    * - live read and LMS update in one cycle
      - The value before the update.
+   * - live read and ``rst_sym_n``
+     - Status 0 with the value that the tap held before the reset, if the
+       endpoint took the acknowledge at a ``clk_mgmt`` edge before the
+       first one at which it sees the reset; otherwise status 1 and data 0.
+       A read is never answered from the cleared taps.
    * - write of ``CTRL`` with reload and a pending reload
      - One reload.
    * - back-to-back packets
