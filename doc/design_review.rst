@@ -170,3 +170,96 @@ the bench runs in CI.
        the address byte and status 0 with the live value at 89 offsets from
        200 ns on, never the cleared value, and fails on an endpoint that
        keeps its request through the reset
+
+Gated pipeline
+--------------
+
+Gating the stage registers on their valid bits, to lower the power at half
+and quarter rate, changes the architecture, so the plan's section on it
+(Power at reduced rates) was read by one reviewer who had only the
+requirements, the plan, the interface note and the power record. The
+reviewer worked each rate, a rate change, each reset alone and the clear
+level in traffic, scan shift through the new gates, the four-state run, the
+LMS alignment and the survivor writes through it, and recomputed the timing
+and power figures from the kit's Liberty. No case gave a wrong output. The
+plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - With the S1 pin registers on every edge and random data between
+       strobes, the FFE products still switch in every cycle, so the
+       estimate that divided the FFE logic by the cycles per symbol was 3 to
+       4.5 mW low at quarter rate.
+     - minor
+     - The S1 samples and corrections are gated on ``adc_strobe`` from its
+       port buffer, the one gate whose enable is not a flop output, with
+       about 3 ns to spare.
+     - ``make power-rates`` on the gated layout, FFE row against the
+       estimate
+     - open
+   * - G2
+     - At full rate every enable is high, so 48 gates and 7 valid flops add
+       about 0.25 mW and the two seldom-loaded registers give back 0.16 mW:
+       131.5 mW against release 1.0's 131.4 mW.
+     - serious
+     - The LMS decision stages stay on every edge (their 12 gates cost more
+       at full rate than they save at quarter rate), and the LMS's local
+       copies of the settings are gated on a settings write. Estimate 131.2
+       mW, measured on the layout.
+     - ``make power-rates`` at full rate, against 131.4 mW
+     - open
+   * - G3
+     - In shift every scan hop from a free flop into a gated one is a direct
+       path, which at the fast corner tolerates about 0.19 ns of late
+       capture clock.
+     - minor
+     - A delay cell on each such hop, counted in the hold-buffer budget.
+     - hold in every mode at the fast corner; ``make check-hold-buffers``
+     - open
+   * - G4
+     - A gate of 200 flops needs a buffer stage below it; if the tree could
+       not take that depth from above, insertion would be 2.72 ns against
+       2.7 ns.
+     - minor
+     - Insertion and skew per gated branch read after the tree in ``func``
+       and ``shift``.
+     - ``make check-clocks`` on the gated layout
+     - open
+   * - G5
+     - The interface said the whole pipeline is held at its reset values
+       while ``configured`` is low, which no longer holds for stage
+       registers, and said nothing of ``td_*`` and ``dec_data`` between
+       strobes.
+     - minor
+     - The interface now says that valid bits, state and counters are
+       cleared and stage registers keep their data, and that ``td_*`` and
+       ``dec_data`` hold the last symbol's values between strobes.
+     - bench runs ``mgmt_restart`` and ``reload_reset`` (clear in traffic)
+     - open
+   * - G6
+     - The plan's coefficient timing said sample ``32(L + 6)`` arrives 33
+       cycles after the survivor write, and gave 66 and 132 cycles to spare
+       at the lower rates; the figures are 26, 45 and 111. The scan chains
+       and the exception table also change with the new flops and gates.
+     - minor
+     - Figures corrected in the plan; chains and the exception table
+       rebuilt from the gated layout.
+     - ``make exceptions``, scan shift through every chain
+     - open
+   * - G7
+     - A change of ``RATE`` in traffic had no stated outcome for the
+       symbols in the FFE at that moment.
+     - minor
+     - The interface states that a change of line rate is followed by a
+       reload, which restarts the datapath.
+     - bench runs ``half`` and ``quarter`` (rate set before the reload)
+     - open

@@ -400,7 +400,9 @@ Latency
      - ``t(k + 128) + 8 + D_DEC``
 
 ``D_DEC`` is the decode pipeline's fixed depth, 4 cycles. ``td_strobe`` and
-``dec_strobe`` are low in every other cycle. A symbol whose pipeline is
+``dec_strobe`` are low in every other cycle. Between strobes ``td_*`` and
+``dec_data`` hold the values of the last symbol that they carried, and read
+zero after the datapath was cleared until its first symbol. A symbol whose pipeline is
 cleared by ``configured`` falling before it leaves is dropped.
 
 Configured level
@@ -408,9 +410,10 @@ Configured level
 
 The symbol domain holds copies of the programmable registers and a level,
 ``configured``. While ``configured`` is low the datapath is held cleared:
-its pipeline, path metrics, survivor and history sequencing, LIFO, LMS
+its valid bits, path metrics, survivor and history sequencing, LIFO, LMS
 accumulators and sample counters are kept at their reset values, strobes are
-ignored, and ``td_strobe`` and ``dec_strobe`` stay low. When it rises, the
+ignored, and ``td_strobe`` and ``dec_strobe`` stay low. Stage registers
+whose valid bit is low keep whatever they held, which no output uses. When it rises, the
 live taps hold the seeds and sample counting starts at 0 with the next
 strobe. A reload therefore always starts the datapath afresh, and no symbol
 received before it is joined to one received after it.
@@ -533,7 +536,9 @@ Bits not listed read 0 and are ignored on write. The programmable registers
 updates the register and, unless the symbol domain is in reset, transfers
 it to the symbol domain's copy before the endpoint takes the next byte.
 ``CTRL``, ``RATE``, ``MOD_BOUND`` and ``STEP`` act as soon as they arrive
-there. Seeds reach the live taps only at the end of a reload.
+there. A change of ``RATE`` in traffic moves the correction lane's
+alignment for the symbols in the FFE at that moment, so a change of line
+rate is followed by a reload (``CTRL`` bit 3), which restarts the datapath. Seeds reach the live taps only at the end of a reload.
 
 Transfers and reloads
 ~~~~~~~~~~~~~~~~~~~~~

@@ -213,10 +213,10 @@ for sample ``32(L + 5)`` and before the one for sample ``32(L + 6)``:
 
 - Its last final decision leaves the decoder ``D_DEC`` = 4 cycles after the
   survivor write of symbol ``32(L + 6) - 33``, and the last tap lands
-  ``FFE_TAPS + 4`` cycles later. At full rate sample ``32(L + 6)`` arrives
-  33 cycles after that write, which holds while ``D_DEC <= 22 - FFE_TAPS``.
-  With 6 taps there are 12 cycles to spare, and the lower rates have 66 or
-  132 cycles.
+  ``FFE_TAPS + 4`` cycles later. At full rate sample ``32(L + 6)`` enters S2
+  26 cycles after that write, which holds while ``D_DEC <= 22 - FFE_TAPS``.
+  With 6 taps there are 12 cycles to spare, and the lower rates have 45 or
+  111 cycles (G6).
 - The update from segment ``L + 1`` cannot land early, because its last
   decision leaves with the survivor write of the symbol just before sample
   ``32(L + 6)``, after that sample's load.
@@ -283,6 +283,192 @@ Every flop is a scan flop. We stitch eight chains on ``clk_sym`` and one on
 stage. With ``test_mode`` high the reset synchronizers are bypassed. In
 ``shift`` and ``shift_fresh`` both clocks run at 40 ns, ``test_mode`` is held
 high by case analysis and ``scan_en`` is timed as an input.
+
+Power at reduced rates
+----------------------
+
+At half and quarter rate a symbol arrives every second or fourth cycle,
+but in release 1.0 the stage registers from S2 to S9 load in every cycle
+and the bench, like a line, puts random data on the pins between strobes.
+Over the stream window the layout takes 131.4 mW at full rate, 97.1 mW at
+half and 83.7 mW at quarter rate at the typical corner, and 3,317 of the
+7,006 ``clk_sym`` flops take every edge at the lower rates (``runs/power.rst``).
+The SRAMs, the path metrics, the FFE partial sums, the LMS state and the
+survivor engines already follow the symbols.
+
+Stage registers
+~~~~~~~~~~~~~~~
+
+Each stage register loads only in the cycle in which the stage before it
+holds a symbol. Its clock gate takes the valid bit of that stage, which is
+a register that travels with the data, so the enable is a flop output and
+the gate sees a full cycle. Where the valid bit is formed with the clear
+level, the gate also opens while ``clear`` is high, as the state registers'
+gates do today, so the flops also take their reset values in a simulation
+that starts in reset. The data of a stage whose valid bit is low is never
+used.
+
+The S1 pin registers have no stage ahead of them. Their gate takes
+``adc_strobe`` from its port buffer, so the samples and corrections hold
+between strobes and the FFE products behind them stop switching (G1). This
+is the one gate whose enable is not a flop output. The strobe arrives 4.1 ns
+after the edge and the gate needs it about 0.3 ns before its own clock
+edge, which comes 1.3 to 1.5 ns after the ideal one, so the enable has
+about 3 ns to spare. The S1 strobe register itself stays on every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - registers
+     - flops
+     - enable
+     - note
+   * - S1 samples and corrections
+     - 72
+     - ``adc_strobe`` pin
+     - one gate
+   * - FFE products and correction (S2)
+     - 472
+     - S1 strobe register
+     - one gate per lane
+   * - FFE sum (S3) and fold (S4)
+     - 112
+     - S2 and S3 valid
+     - one gate per lane and stage
+   * - S5 fold results of the branch metrics
+     - 300
+     - S4 valid
+     - two gates
+   * - S6 metrics, Y decisions and fold results
+     - 1,540
+     - S5 valid, or clear
+     - eight gates of at most 200 flops each
+   * - output stage ``zt`` of S7
+     - 60
+     - S6 valid
+     -
+   * - sample delay from S1 to S8
+     - 224
+     - valid of the stage that each entry follows
+     - seven valid flops beside it, one gate per entry
+   * - history word (S9) and history write data
+     - 128
+     - S8 and S9 valid
+     - one gate per pair for the write data
+
+Registers that load seldom and take every edge today get a gate on their
+load enable: the applied postcursor taps (32 flops, once a segment), the
+live-read holding register (16, once a live read) and the LMS's local copies
+of the settings (44, once a settings write, on a registered strobe from the
+symbol-domain copies that marks the write). At full rate they give back a
+little more than the new gates cost there (G2).
+
+These stay on every edge: the valid bits and the S1 strobe register, the
+sample counters and the survivor and LMS schedulers, the LMS decision
+stages (36 flops, which would save less at quarter rate than their gates
+cost at full rate), the SRAM address counters, the SRAM data-out capture
+registers (they share a leaf with the macro's clock pin, and their timing
+is the tightest in the block), and the ``td_*`` registers, which load
+from registers that no longer change between symbols. About 350 ``clk_sym`` flops take every edge at the lower
+rates, against 3,317. The new gates number about 44, and the scan chains
+grow by the seven valid flops.
+
+The SRAMs keep their enables. A survivor bank is written only for a
+symbol in S8, and traced back and decoded one word for each symbol. A
+history macro is written for a symbol in S9 and read for a final decision.
+
+Ports between strobes
+~~~~~~~~~~~~~~~~~~~~~
+
+``td_*`` and ``dec_data`` hold the values of the last symbol that they
+carried until the next strobe, and read zero after the datapath was
+cleared until its first symbol. This is as in release 1.0, since ``td_*``
+load from the S8 registers, which already changed only for a symbol. While
+``configured`` is low the valid bits, state registers and counters are
+cleared, and stage registers whose valid bit is low keep whatever they
+held, which no output uses (G5).
+
+A change of ``RATE`` in traffic moves the correction lane's alignment for
+the symbols in the FFE at that moment, so a change of line rate is
+followed by a reload, which restarts the datapath (G7).
+
+Expected power
+~~~~~~~~~~~~~~
+
+``scripts/power_estimate.py`` takes each instance of the release 1.0 layout
+at the measured rate and replaces the power of every flop that goes behind
+a new gate, of every clock leaf that drives mostly such flops (487 leaves),
+and of the logic of the input, FFE, branch-metric, ACS and output units by
+its full-rate power divided by the cycles per symbol, since each does the
+same work per symbol as at full rate once S1 holds between strobes. The
+seldom-loaded registers count as zero, and 44 new gates and 7 valid flops
+are added at the full-rate power of an open gate and of a stage flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - release 1.0 (mW)
+     - expected (mW)
+     - lower by
+   * - full
+     - 131.4
+     - 131.2
+     - 0.2%
+   * - half
+     - 97.1
+     - 64.9
+     - 33.2%
+   * - quarter
+     - 83.7
+     - 35.2
+     - 58.0%
+
+The saving at quarter rate is well over the 10% for which the change is
+worth its risk. At full rate every enable is high: the gates and valid
+flops cost about 0.31 mW and the seldom-loaded registers give about 0.5 mW
+back. The estimate leaves out any change of the clock tree under the gates
+and of the hold buffers, so the full-rate figure has no margin that a
+layout can be trusted to keep, and is measured on the layout (G2).
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+- Enable. A valid flop switches about 0.5 ns after its clock at the slow
+  corner with the aged derate, and reaches at most eight gates through one
+  buffer in well under 1 ns. The gate's latch needs the enable about 0.3 ns
+  before the rising edge at its own clock pin, which arrives early by the
+  gate's delay and the subtree below it, so the enable path has about 5 ns
+  to spare.
+- Insertion delay. ``sg13g2_slgcp_1`` is the kit's only gate with a test
+  input and has one drive strength. It drives at most about 0.054 pF within
+  the 0.35 ns clock transition at the slow corner, and takes 0.31 to
+  0.38 ns (aged) into one buffer input and a short wire, so every gate of
+  more than a few flops drives one buffer stage (a ``buf_8`` into 0.11 pF
+  takes 0.26 ns aged). If the tree builder could not take that depth from
+  the trunk above the gate, the gated branches would reach 2.076 + 0.38 +
+  0.26 = 2.72 ns against the 2.7 ns limit (G4). It balances each sink
+  against the tree's target, so a gate's branch starts higher in the tree;
+  we read insertion and skew per gated branch after the tree is built, in
+  ``func`` and ``shift``, with ``make check-clocks``.
+- Skew. Gated and free branches are balanced only coarsely. The skew target
+  is 0.6 ns, against 0.361 ns today. The S6 metric registers launch into the
+  ACS array, whose state registers are already on gates, so a late S6 branch
+  takes its lateness from the S6 to S7 paths, which have about the ACS
+  loop's margin (+0.30 ns in release 1.0). We read those paths at global
+  route after the tree.
+- Hold. A later capture clock on the gated registers adds hold time on paths
+  from free registers. In function they all have logic between them except
+  the sample delay's first entry, but in shift every scan hop from a free
+  flop into a gated one is a direct path. At the fast corner such a hop
+  tolerates about 0.19 ns of late capture clock, so a gated branch that is
+  0.3 ns late needs a delay cell of about 15 um2 on each such hop. Even 500
+  hops would add 0.7% of cell area, inside the 8% hold-buffer budget beside
+  the SRAM inputs' 2.3 to 3.5% (G3).
+- Scan. Every new gate takes ``scan_en`` on its test input, so in shift all
+  gated flops see every edge. The chains grow by the seven valid flops, and
+  the case analysis on ``scan_en`` reaches the new gates' test inputs.
 
 Long-life set-up
 ----------------

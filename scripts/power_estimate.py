@@ -8,19 +8,23 @@ from power_breakdown import FLOP, CLOCK_GATE, analyse, clock_leaves
 
 # STAGE REGISTERS ON THEIR VALID BIT
 STAGE_REGISTERS = re.compile(
-    r"(g_lane\[\d\]\.u_ffe\.(s2_product|s2_corr|s3_y|out_y)"
+    r"(u_input\.(s1_sample|s1_corr)"
+    r"|g_lane\[\d\]\.u_ffe\.(s2_product|s2_corr|s3_y|out_y)"
     r"|u_bmu\.(s5_z|metric_ab|metric_cd|y_negative|y_nonzero|zval)"
     r"|u_output\.(zt_s7|sample_delay|hist_data)"
-    r"|u_hist_[a-d]\.(write_data|stage_final))[\[$]")
+    r"|u_hist_[a-d]\.write_data)[\[$]")
 
 # REGISTERS THAT LOAD SELDOM
-# Loaded once a segment or once a live read, and held by a multiplexer today.
-SELDOM_REGISTERS = re.compile(r"(u_bmu\.applied_post|u_cfg_sym\.read_data)[\[$]")
+# Loaded once a segment, once a live read or once a settings write, and held
+# by a multiplexer or copied in every cycle today.
+SELDOM_REGISTERS = re.compile(
+    r"(u_bmu\.applied_post|u_cfg_sym\.read_data"
+    r"|u_hist_[a-d]\.(adapt_ffe|adapt_post|freeze|ffe_step|post_step)_local)[\[$]")
 
 # Units whose logic is fed only by stage or state registers that follow the symbols
-SYMBOL_UNITS = {"ffe", "bmu", "acs", "output"}
+SYMBOL_UNITS = {"input", "ffe", "bmu", "acs", "output"}
 
-NEW_GATES = 48            # per stage and lane, the S6 registers split into groups
+NEW_GATES = 44            # per stage and lane, the S6 registers split into groups
 NEW_FREE_FLOPS = 7        # valid bits beside the sample delay
 
 
@@ -30,7 +34,7 @@ def main():
     parser.add_argument("rate", help="power run at the rate to estimate")
     parser.add_argument("--ratio", type=int, required=True, help="clock cycles per symbol at that rate")
     args = parser.parse_args()
-    _, instances, _, full_power, loads, units = analyse(args.full)
+    _, instances, full_activity, full_power, loads, units = analyse(args.full)
     _, rate_instances, _, rate_power, _, _ = analyse(args.rate)
     if set(instances) != set(rate_instances):
         sys.exit("the two runs are not of the same layout")
@@ -56,9 +60,12 @@ def main():
         else:
             expected += rate_power[name]
 
-    gate_power = [full_power[name] for name, (cell, _) in instances.items() if CLOCK_GATE.match(cell)]
-    flop_power = [rate_power[name] for name in instances if name in gated]
-    added = NEW_GATES * sum(gate_power) / len(gate_power) + NEW_FREE_FLOPS * max(flop_power)
+    # An open gate at full rate, and a flop that holds
+    clock = full_activity["clk_sym"]
+    gate_power = [full_power[name] for name, (cell, _) in instances.items()
+                  if CLOCK_GATE.match(cell) and full_activity.get(f"{name}.GCLK", 0.0) >= 0.95 * clock]
+    flop_power = sorted(full_power[name] for name in instances if name in gated)
+    added = NEW_GATES * sum(gate_power) / len(gate_power) + NEW_FREE_FLOPS * flop_power[len(flop_power) // 2]
     expected += added
 
     print(f"stage registers gated: {len(gated)}, seldom-loaded registers gated: {len(seldom)}, "
