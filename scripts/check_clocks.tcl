@@ -81,6 +81,23 @@ proc check_clocks {} {
     }
     if {![dict size $times]} { error "$name reaches no register" }
 
+    # Sinks behind a clock gate and sinks on free branches, apart
+    set gated_nets {}
+    foreach {net gated} [lindex [clock_network [get_name [get_property $clock sources]]] 0] {
+      if {$gated} { dict set gated_nets [$net getName] 1 }
+    }
+    set branch_times [dict create gated {} free {}]
+    foreach pin [dict keys $times] {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      dict lappend branch_times [expr {[dict exists $gated_nets $net] ? "gated" : "free"}] [dict get $times $pin]
+    }
+    foreach branch {free gated} {
+      set values [dict get $branch_times $branch]
+      if {![llength $values]} continue
+      puts [format "clock %-9s %s sinks %5d  arrival %.3f to %.3f ns, median %.3f ns" $name $branch \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [median $values]]
+    }
+
     set ordered [lsort -real -stride 2 -index 1 $times]
     lassign [lrange $ordered 0 1] first_pin first
     lassign [lrange $ordered end-1 end] last_pin last
