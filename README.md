@@ -32,6 +32,16 @@ verdict, so they are **not checked** on release 1.0 (the table and
 `runs/release.rst`). The RTL is frozen at commit
 `e6a0b3c`, and the outline with it.
 
+Main holds work beyond release 1.0, which is not signed off yet: release
+1.1 gates the pipeline's stage registers on their valid bits to lower the
+power at half and quarter line rate, with the same ports, pin order,
+outline, latency and throughput (the plan, Power at reduced rates, and its
+review rows G1 to G7; `runs/power.rst`). The sign-off's power check now
+reads the symbol stream of the workload run, where release 1.0's layout
+takes 131.4 mW at full rate, 97.1 mW at half and 83.7 mW at quarter rate
+(`make power-rates`), against the 57.9 mW averaged over the whole run in
+the table below. Release 1.0 is built from commit `1c78a07`.
+
 Figures come from the release run on commit `1c78a07`, made from a clean
 checkout by `make signoff` and then `signoff run signoff/rxdsp.toml
 --release`. The command takes no `--record` in a release run, so the figures
