@@ -241,8 +241,8 @@ plan was then fixed as below.
        strobes.
      - minor
      - The interface now says that valid bits, state and counters are
-       cleared and stage registers keep their data, and that ``td_*`` and
-       ``dec_data`` hold the last symbol's values between strobes.
+       cleared and stage registers may hold any value, and that ``td_*``
+       and ``dec_data`` hold the last symbol's values between strobes.
      - bench runs ``mgmt_restart`` and ``reload_reset`` (clear in traffic)
      - open
    * - G6

@@ -413,7 +413,7 @@ The symbol domain holds copies of the programmable registers and a level,
 its valid bits, path metrics, survivor and history sequencing, LIFO, LMS
 accumulators and sample counters are kept at their reset values, strobes are
 ignored, and ``td_strobe`` and ``dec_strobe`` stay low. Stage registers
-whose valid bit is low keep whatever they held, which no output uses. When it rises, the
+whose valid bit is low may hold any value, which no output uses. When it rises, the
 live taps hold the seeds and sample counting starts at 0 with the next
 strobe. A reload therefore always starts the datapath afresh, and no symbol
 received before it is joined to one received after it.

@@ -302,11 +302,11 @@ Stage registers
 Each stage register loads only in the cycle in which the stage before it
 holds a symbol. Its clock gate takes the valid bit of that stage, which is
 a register that travels with the data, so the enable is a flop output and
-the gate sees a full cycle. Where the valid bit is formed with the clear
-level, the gate also opens while ``clear`` is high, as the state registers'
-gates do today, so the flops also take their reset values in a simulation
-that starts in reset. The data of a stage whose valid bit is low is never
-used.
+the gate sees a full cycle. Every valid bit is formed with the clear level,
+so each stage gate also opens while ``clear`` is high, as the state
+registers' gates do today, and the flops take their reset values in a
+simulation that starts in reset. The data of a stage whose valid bit is
+low is never used.
 
 The S1 pin registers have no stage ahead of them. Their gate takes
 ``adc_strobe`` from its port buffer, so the samples and corrections hold
@@ -371,8 +371,11 @@ cost at full rate), the SRAM address counters, the SRAM data-out capture
 registers (they share a leaf with the macro's clock pin, and their timing
 is the tightest in the block), and the ``td_*`` registers, which load
 from registers that no longer change between symbols. About 350 ``clk_sym`` flops take every edge at the lower
-rates, against 3,317. The new gates number about 44, and the scan chains
-grow by the seven valid flops.
+rates, against 3,317. The S3 sum shares the gate of the FFE's partial
+sums, which has the same enable, so the new gates number 38 (196 in all).
+The scan chains grow by 11 flops: the seven valid bits beside the sample
+delay, the S3 valid bits of three lanes that now enable their own S4 gates,
+and the settings-write strobe.
 
 The SRAMs keep their enables. A survivor bank is written only for a
 symbol in S8, and traced back and decoded one word for each symbol. A
@@ -386,8 +389,8 @@ carried until the next strobe, and read zero after the datapath was
 cleared until its first symbol. This is as in release 1.0, since ``td_*``
 load from the S8 registers, which already changed only for a symbol. While
 ``configured`` is low the valid bits, state registers and counters are
-cleared, and stage registers whose valid bit is low keep whatever they
-held, which no output uses (G5).
+cleared, and the stage registers load whatever reaches them, which no
+output uses (G5).
 
 A change of ``RATE`` in traffic moves the correction lane's alignment for
 the symbols in the FFE at that moment, so a change of line rate is
@@ -467,8 +470,8 @@ Timing of the gates
   hops would add 0.7% of cell area, inside the 8% hold-buffer budget beside
   the SRAM inputs' 2.3 to 3.5% (G3).
 - Scan. Every new gate takes ``scan_en`` on its test input, so in shift all
-  gated flops see every edge. The chains grow by the seven valid flops, and
-  the case analysis on ``scan_en`` reaches the new gates' test inputs.
+  gated flops see every edge. The chains grow by 11 flops, and the case
+  analysis on ``scan_en`` reaches the new gates' test inputs.
 
 Long-life set-up
 ----------------

@@ -100,6 +100,7 @@ module rxdsp #(
 
   // REGISTER COPIES
   logic                  load_live;
+  logic                  settings_write;
   logic                  adapt_ffe;
   logic                  adapt_post;
   logic                  freeze;
@@ -127,6 +128,7 @@ module rxdsp #(
     .read_data        (cfg_read_data),
     .configured       (configured),
     .load_live        (load_live),
+    .settings_write   (settings_write),
     .adapt_ffe        (adapt_ffe),
     .adapt_post       (adapt_post),
     .freeze           (freeze),
@@ -157,6 +159,7 @@ module rxdsp #(
     .clk          (clk_sym),
     .rst_n        (sym_rst_n),
     .clear        (clear),
+    .scan_en      (scan_en),
     .adc_a_data   (adc_a_data),
     .adc_b_data   (adc_b_data),
     .adc_c_data   (adc_c_data),
@@ -209,6 +212,7 @@ module rxdsp #(
     .clk           (clk_sym),
     .rst_n         (sym_rst_n),
     .clear         (clear),
+    .scan_en       (scan_en),
     .in_valid      (ffe_valid[0]),
     .in_seg_start  (ffe_seg_start[0]),
     .in_y          (ffe_y),
@@ -259,7 +263,9 @@ module rxdsp #(
     .in_valid      (acs_valid),
     .path_metric   (path_metric),
     .state_sym     (state_sym),
+    .zval_valid    (bmu_valid),
     .zval          (zval),
+    .sample_valid  (s1_valid),
     .in_sample     (s1_sample),
     .td_a_sym      (td_a_sym),
     .td_b_sym      (td_b_sym),
@@ -300,93 +306,97 @@ module rxdsp #(
   rxdsp_lms #(
     .TAPS (FFE_TAPS)
   ) u_hist_a (
-    .clk         (clk_sym),
-    .rst_n       (sym_rst_n),
-    .clear       (clear),
-    .scan_en     (scan_en),
-    .hist_valid  (hist_valid),
-    .hist_data   (hist_data[15:0]),
-    .final_valid (final_valid),
-    .final_sym   (final_sym[2:0]),
-    .adapt_ffe   (adapt_ffe),
-    .adapt_post  (adapt_post),
-    .freeze      (freeze),
-    .ffe_step    (ffe_step),
-    .post_step   (post_step),
-    .seed_c16    (seed_c16[TAP_BITS*0 +: TAP_BITS]),
-    .seed_p12    (seed_p12[11:0]),
-    .load_live   (load_live),
-    .live_c16    (live_c16[TAP_BITS*0 +: TAP_BITS]),
-    .live_p12    (live_p12[11:0])
+    .clk            (clk_sym),
+    .rst_n          (sym_rst_n),
+    .clear          (clear),
+    .scan_en        (scan_en),
+    .hist_valid     (hist_valid),
+    .hist_data      (hist_data[15:0]),
+    .final_valid    (final_valid),
+    .final_sym      (final_sym[2:0]),
+    .settings_write (settings_write),
+    .adapt_ffe      (adapt_ffe),
+    .adapt_post     (adapt_post),
+    .freeze         (freeze),
+    .ffe_step       (ffe_step),
+    .post_step      (post_step),
+    .seed_c16       (seed_c16[TAP_BITS*0 +: TAP_BITS]),
+    .seed_p12       (seed_p12[11:0]),
+    .load_live      (load_live),
+    .live_c16       (live_c16[TAP_BITS*0 +: TAP_BITS]),
+    .live_p12       (live_p12[11:0])
   );
 
   rxdsp_lms #(
     .TAPS (FFE_TAPS)
   ) u_hist_b (
-    .clk         (clk_sym),
-    .rst_n       (sym_rst_n),
-    .clear       (clear),
-    .scan_en     (scan_en),
-    .hist_valid  (hist_valid),
-    .hist_data   (hist_data[31:16]),
-    .final_valid (final_valid),
-    .final_sym   (final_sym[5:3]),
-    .adapt_ffe   (adapt_ffe),
-    .adapt_post  (adapt_post),
-    .freeze      (freeze),
-    .ffe_step    (ffe_step),
-    .post_step   (post_step),
-    .seed_c16    (seed_c16[TAP_BITS*1 +: TAP_BITS]),
-    .seed_p12    (seed_p12[23:12]),
-    .load_live   (load_live),
-    .live_c16    (live_c16[TAP_BITS*1 +: TAP_BITS]),
-    .live_p12    (live_p12[23:12])
+    .clk            (clk_sym),
+    .rst_n          (sym_rst_n),
+    .clear          (clear),
+    .scan_en        (scan_en),
+    .hist_valid     (hist_valid),
+    .hist_data      (hist_data[31:16]),
+    .final_valid    (final_valid),
+    .final_sym      (final_sym[5:3]),
+    .settings_write (settings_write),
+    .adapt_ffe      (adapt_ffe),
+    .adapt_post     (adapt_post),
+    .freeze         (freeze),
+    .ffe_step       (ffe_step),
+    .post_step      (post_step),
+    .seed_c16       (seed_c16[TAP_BITS*1 +: TAP_BITS]),
+    .seed_p12       (seed_p12[23:12]),
+    .load_live      (load_live),
+    .live_c16       (live_c16[TAP_BITS*1 +: TAP_BITS]),
+    .live_p12       (live_p12[23:12])
   );
 
   rxdsp_lms #(
     .TAPS (FFE_TAPS)
   ) u_hist_c (
-    .clk         (clk_sym),
-    .rst_n       (sym_rst_n),
-    .clear       (clear),
-    .scan_en     (scan_en),
-    .hist_valid  (hist_valid),
-    .hist_data   (hist_data[47:32]),
-    .final_valid (final_valid),
-    .final_sym   (final_sym[8:6]),
-    .adapt_ffe   (adapt_ffe),
-    .adapt_post  (adapt_post),
-    .freeze      (freeze),
-    .ffe_step    (ffe_step),
-    .post_step   (post_step),
-    .seed_c16    (seed_c16[TAP_BITS*2 +: TAP_BITS]),
-    .seed_p12    (seed_p12[35:24]),
-    .load_live   (load_live),
-    .live_c16    (live_c16[TAP_BITS*2 +: TAP_BITS]),
-    .live_p12    (live_p12[35:24])
+    .clk            (clk_sym),
+    .rst_n          (sym_rst_n),
+    .clear          (clear),
+    .scan_en        (scan_en),
+    .hist_valid     (hist_valid),
+    .hist_data      (hist_data[47:32]),
+    .final_valid    (final_valid),
+    .final_sym      (final_sym[8:6]),
+    .settings_write (settings_write),
+    .adapt_ffe      (adapt_ffe),
+    .adapt_post     (adapt_post),
+    .freeze         (freeze),
+    .ffe_step       (ffe_step),
+    .post_step      (post_step),
+    .seed_c16       (seed_c16[TAP_BITS*2 +: TAP_BITS]),
+    .seed_p12       (seed_p12[35:24]),
+    .load_live      (load_live),
+    .live_c16       (live_c16[TAP_BITS*2 +: TAP_BITS]),
+    .live_p12       (live_p12[35:24])
   );
 
   rxdsp_lms #(
     .TAPS (FFE_TAPS)
   ) u_hist_d (
-    .clk         (clk_sym),
-    .rst_n       (sym_rst_n),
-    .clear       (clear),
-    .scan_en     (scan_en),
-    .hist_valid  (hist_valid),
-    .hist_data   (hist_data[63:48]),
-    .final_valid (final_valid),
-    .final_sym   (final_sym[11:9]),
-    .adapt_ffe   (adapt_ffe),
-    .adapt_post  (adapt_post),
-    .freeze      (freeze),
-    .ffe_step    (ffe_step),
-    .post_step   (post_step),
-    .seed_c16    (seed_c16[TAP_BITS*3 +: TAP_BITS]),
-    .seed_p12    (seed_p12[47:36]),
-    .load_live   (load_live),
-    .live_c16    (live_c16[TAP_BITS*3 +: TAP_BITS]),
-    .live_p12    (live_p12[47:36])
+    .clk            (clk_sym),
+    .rst_n          (sym_rst_n),
+    .clear          (clear),
+    .scan_en        (scan_en),
+    .hist_valid     (hist_valid),
+    .hist_data      (hist_data[63:48]),
+    .final_valid    (final_valid),
+    .final_sym      (final_sym[11:9]),
+    .settings_write (settings_write),
+    .adapt_ffe      (adapt_ffe),
+    .adapt_post     (adapt_post),
+    .freeze         (freeze),
+    .ffe_step       (ffe_step),
+    .post_step      (post_step),
+    .seed_c16       (seed_c16[TAP_BITS*3 +: TAP_BITS]),
+    .seed_p12       (seed_p12[47:36]),
+    .load_live      (load_live),
+    .live_c16       (live_c16[TAP_BITS*3 +: TAP_BITS]),
+    .live_p12       (live_p12[47:36])
   );
 
   // SCAN

@@ -3,6 +3,7 @@ module rxdsp_bmu (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_seg_start,
   input  logic [55:0]  in_y,
@@ -23,6 +24,7 @@ module rxdsp_bmu (
   logic [31:0] live_post;
   logic [31:0] applied_post;
   logic [31:0] post;
+  logic        post_clk;
 
   assign load_post = clear | (in_valid & in_seg_start);
 
@@ -32,10 +34,17 @@ module rxdsp_bmu (
 
   assign post = load_post ? live_post : applied_post;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxdsp_clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (load_post),
+    .test_enable (scan_en),
+    .gated_clk   (post_clk)
+  );
+
+  always_ff @(posedge post_clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_post <= '0;
-    end else if (load_post) begin
+    end else begin
       applied_post <= live_post;
     end
   end
@@ -77,12 +86,36 @@ module rxdsp_bmu (
     if (!rst_n) begin
       s5_valid     <= 1'b0;
       s5_seg_start <= 1'b0;
-      s5_z         <= '0;
     end else begin
       s5_valid     <= in_valid & !clear;
       s5_seg_start <= in_seg_start;
-      s5_z         <= z_next;
     end
+  end
+
+  // Stage registers load only for a symbol in the stage before them, here in one
+  // gate for pairs A and B and one for C and D. Their gates also open while the
+  // datapath is cleared, so they take their reset values in a two-state simulation
+  // that starts in reset.
+  for (genvar half = 0; half < 2; half++) begin : g_fold_group
+    logic         fold_clk;
+    logic [149:0] value;
+
+    rxdsp_clock_gate u_fold_gate (
+      .clk         (clk),
+      .enable      (in_valid | clear),
+      .test_enable (scan_en),
+      .gated_clk   (fold_clk)
+    );
+
+    always_ff @(posedge fold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= z_next[150*half +: 150];
+      end
+    end
+
+    assign s5_z[150*half +: 150] = value;
   end
 
   // S6 SLICING
@@ -144,27 +177,90 @@ module rxdsp_bmu (
     end
   end
 
-  logic [19:0] y_negative;
-  logic [19:0] y_nonzero;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid     <= 1'b0;
       out_seg_start <= 1'b0;
-      metric_ab     <= '0;
-      metric_cd     <= '0;
-      y_negative    <= '0;
-      y_nonzero     <= '0;
-      zval          <= '0;
     end else begin
       out_valid     <= s5_valid & !clear;
       out_seg_start <= s5_seg_start;
-      metric_ab     <= metric_ab_next;
-      metric_cd     <= metric_cd_next;
-      y_negative    <= y_negative_next;
-      y_nonzero     <= y_nonzero_next;
-      zval          <= s5_z;
     end
+  end
+
+  // S6 REGISTERS
+  // Eight gates of at most 200 flops: each metric set in three, and the fold
+  // results with their Y decisions in one for pairs A and B and one for C and D.
+  logic [19:0] y_negative;
+  logic [19:0] y_nonzero;
+
+  for (genvar third = 0; third < 3; third++) begin : g_metric_group
+    logic         ab_clk;
+    logic         cd_clk;
+    logic [199:0] ab_value;
+    logic [199:0] cd_value;
+
+    rxdsp_clock_gate u_ab_gate (
+      .clk         (clk),
+      .enable      (s5_valid | clear),
+      .test_enable (scan_en),
+      .gated_clk   (ab_clk)
+    );
+
+    rxdsp_clock_gate u_cd_gate (
+      .clk         (clk),
+      .enable      (s5_valid | clear),
+      .test_enable (scan_en),
+      .gated_clk   (cd_clk)
+    );
+
+    always_ff @(posedge ab_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ab_value <= '0;
+      end else begin
+        ab_value <= metric_ab_next[200*third +: 200];
+      end
+    end
+
+    always_ff @(posedge cd_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cd_value <= '0;
+      end else begin
+        cd_value <= metric_cd_next[200*third +: 200];
+      end
+    end
+
+    assign metric_ab[200*third +: 200] = ab_value;
+    assign metric_cd[200*third +: 200] = cd_value;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_slice_group
+    logic         slice_clk;
+    logic [149:0] z_value;
+    logic [9:0]   negative_value;
+    logic [9:0]   nonzero_value;
+
+    rxdsp_clock_gate u_slice_gate (
+      .clk         (clk),
+      .enable      (s5_valid | clear),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        z_value        <= '0;
+        negative_value <= '0;
+        nonzero_value  <= '0;
+      end else begin
+        z_value        <= s5_z[150*half +: 150];
+        negative_value <= y_negative_next[10*half +: 10];
+        nonzero_value  <= y_nonzero_next[10*half +: 10];
+      end
+    end
+
+    assign zval[150*half +: 150]     = z_value;
+    assign y_negative[10*half +: 10] = negative_value;
+    assign y_nonzero[10*half +: 10]  = nonzero_value;
   end
 
   for (genvar e = 0; e < 20; e++) begin : g_decision

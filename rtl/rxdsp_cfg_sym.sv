@@ -18,6 +18,7 @@ module rxdsp_cfg_sym #(
   // DATAPATH
   output logic                   configured,
   output logic                   load_live,
+  output logic                   settings_write,
   output logic                   adapt_ffe,
   output logic                   adapt_post,
   output logic                   freeze,
@@ -163,10 +164,17 @@ module rxdsp_cfg_sym #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && (live_tap || live_post)) begin
-      read_data <= live_value;
-    end
+  logic read_clk;
+
+  rxdsp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (take && (live_tap || live_post)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= live_value;
   end
 
   // CONTROL COPIES
@@ -196,6 +204,15 @@ module rxdsp_cfg_sym #(
         2'd2:    mod_bound <= transfer_data[4:0];
         default: step      <= transfer_data[7:0];
       endcase
+    end
+  end
+
+  // Marks the cycle after a settings write, in which the copies hold the new value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_write <= 1'b0;
+    end else begin
+      settings_write <= take && control;
     end
   end
 

@@ -51,21 +51,38 @@ module rxdsp_ffe_lane #(
   end
 
   // S2 PRODUCTS
+  // Stage registers load only for a symbol in the stage before them. Their gates
+  // also open while the datapath is cleared, so they take their reset values in a
+  // two-state simulation that starts in reset.
   logic               s2_valid;
   logic               s2_seg_start;
   logic [9:0]         s2_corr;
   logic [TAPS*18-1:0] s2_product;
+  logic               product_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid     <= 1'b0;
       s2_seg_start <= 1'b0;
-      s2_corr      <= '0;
-      s2_product   <= '0;
     end else begin
       s2_valid     <= in_valid;
       s2_seg_start <= in_seg_start;
-      s2_corr      <= in_corr;
+    end
+  end
+
+  rxdsp_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (in_valid | clear),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_corr    <= '0;
+      s2_product <= '0;
+    end else begin
+      s2_corr <= in_corr;
       for (int j = 0; j < TAPS; j++) begin
         s2_product[18*j +: 18] <= $signed(in_sample) * $signed(coef[10*j +: 10]);
       end
@@ -75,6 +92,7 @@ module rxdsp_ffe_lane #(
   // TRANSPOSED PARTIAL SUMS
   // Partial sum j holds the products of taps j to TAPS-1, each register as
   // wide as its own number of products needs. Index TAPS is the empty sum.
+  // The S3 output sum loads on the same enable, so it shares this gate.
   logic                   tap_clk;
   logic [21*(TAPS+1)-1:0] partial;
   logic [9:0]             corr_last;
@@ -136,11 +154,17 @@ module rxdsp_ffe_lane #(
     if (!rst_n) begin
       s3_valid     <= 1'b0;
       s3_seg_start <= 1'b0;
-      s3_y         <= '0;
     end else begin
       s3_valid     <= s2_valid & !clear;
       s3_seg_start <= s2_seg_start;
-      s3_y         <= total[20:7];
+    end
+  end
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_y <= '0;
+    end else begin
+      s3_y <= total[20:7];
     end
   end
 
@@ -174,15 +198,30 @@ module rxdsp_ffe_lane #(
     end
   end
 
+  logic fold_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid     <= 1'b0;
       out_seg_start <= 1'b0;
-      out_y         <= '0;
     end else begin
       out_valid     <= s3_valid & !clear;
       out_seg_start <= s3_seg_start;
-      out_y         <= folded[13:0];
+    end
+  end
+
+  rxdsp_clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (s3_valid | clear),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_y <= '0;
+    end else begin
+      out_y <= folded[13:0];
     end
   end
 

@@ -10,6 +10,7 @@ module rxdsp_lms #(
   input  logic [15:0]        hist_data,
   input  logic               final_valid,
   input  logic [2:0]         final_sym,
+  input  logic               settings_write,
   input  logic               adapt_ffe,
   input  logic               adapt_post,
   input  logic               freeze,
@@ -28,14 +29,31 @@ module rxdsp_lms #(
   logic        write_enable;
   logic [15:0] write_data;
   logic [7:0]  write_address;
+  logic        write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
-      write_data   <= '0;
     end else begin
       write_enable <= hist_valid & !clear;
-      write_data   <= hist_data;
+    end
+  end
+
+  // The write data loads only for a symbol. The gate also opens while the datapath
+  // is cleared, so the register takes its reset value in a two-state simulation
+  // that starts in reset.
+  rxdsp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (hist_valid | clear),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= hist_data;
     end
   end
 
@@ -221,14 +239,23 @@ module rxdsp_lms #(
 
   // SETTINGS
   // Local copies of the static settings, so that the wire from the register
-  // copies has a cycle of its own ahead of the update logic.
+  // copies has a cycle of its own ahead of the update logic. They load in the
+  // cycle after a settings write, when the copies already hold the new value.
   logic       adapt_ffe_local;
   logic       adapt_post_local;
   logic       freeze_local;
   logic [3:0] ffe_step_local;
   logic [3:0] post_step_local;
+  logic       settings_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxdsp_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_write | clear),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt_ffe_local  <= 1'b0;
       adapt_post_local <= 1'b0;

@@ -7,7 +7,9 @@ module rxdsp_output (
   input  logic         in_valid,      // S7
   input  logic [79:0]  path_metric,
   input  logic [95:0]  state_sym,
+  input  logic         zval_valid,    // S6
   input  logic [299:0] zval,          // S6, pair p and previous value v at [15*(5p+v+2) +: 15]
+  input  logic         sample_valid,  // S1
   input  logic [31:0]  in_sample,     // S1
   output logic [2:0]   td_a_sym,
   output logic [2:0]   td_b_sym,
@@ -111,11 +113,29 @@ module rxdsp_output (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      zt_s7 <= '0;
       s8_valid <= 1'b0;
     end else begin
-      zt_s7 <= zt_next;
       s8_valid <= in_valid & ~clear;
+    end
+  end
+
+  // Stage registers load only for a symbol in the stage before them. Their gates
+  // also open while the datapath is cleared, so they take their reset values in a
+  // two-state simulation that starts in reset.
+  logic zt_clk;
+
+  rxdsp_clock_gate u_zt_gate (
+    .clk         (clk),
+    .enable      (zval_valid | clear),
+    .test_enable (scan_en),
+    .gated_clk   (zt_clk)
+  );
+
+  always_ff @(posedge zt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zt_s7 <= '0;
+    end else begin
+      zt_s7 <= zt_next;
     end
   end
 
@@ -192,24 +212,54 @@ module rxdsp_output (
   end
 
   // SAMPLE DELAY (S1 TO S8)
-
-  logic [31:0] sample_delay [7];   // entry i holds the sample of stage S(i+2)
+  // Each entry carries the valid bit of its stage beside it, and loads when the
+  // entry before it holds a symbol.
+  logic [6:0][31:0] sample_delay;   // entry i holds the sample of stage S(i+2)
+  logic [6:0]       delay_valid;    // bit i: entry i holds a symbol
+  logic [6:0]       delay_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 7; i++) begin
-        sample_delay[i] <= '0;
-      end
+      delay_valid <= '0;
     end else begin
-      sample_delay[0] <= in_sample;
-      for (int i = 1; i < 7; i++) begin
-        sample_delay[i] <= sample_delay[i-1];
-      end
+      delay_valid <= {delay_valid[5:0], sample_valid} & {7{~clear}};
     end
   end
 
-  // S9 OUTPUT REGISTERS
+  assign delay_load = {delay_valid[5:0], sample_valid} | {7{clear}};
 
+  for (genvar i = 0; i < 7; i++) begin : g_delay
+    logic        delay_clk;
+    logic [31:0] entry_in;
+    logic [31:0] entry;
+
+    if (i == 0) begin : g_first
+      assign entry_in = in_sample;
+    end else begin : g_later
+      assign entry_in = sample_delay[i-1];
+    end
+
+    rxdsp_clock_gate u_delay_gate (
+      .clk         (clk),
+      .enable      (delay_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= entry_in;
+      end
+    end
+
+    assign sample_delay[i] = entry;
+  end
+
+  // S9 OUTPUT REGISTERS
+  // The td_* registers load on every edge from S8 registers that change only for
+  // a symbol, so they hold between strobes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       td_a_sym <= '0;
@@ -219,7 +269,6 @@ module rxdsp_output (
       td_terr <= '0;
       td_strobe <= 1'b0;
       hist_valid <= 1'b0;
-      hist_data <= '0;
     end else begin
       td_a_sym <= decision[2:0];
       td_b_sym <= decision[5:3];
@@ -228,6 +277,23 @@ module rxdsp_output (
       td_terr <= terr_next;
       td_strobe <= s8_valid & ~clear;
       hist_valid <= s8_valid & ~clear;
+    end
+  end
+
+  // HISTORY WORD (S9)
+  logic history_clk;
+
+  rxdsp_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (delay_valid[6] | clear),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_data <= '0;
+    end else begin
       for (int p = 0; p < 4; p++) begin
         hist_data[16*p +: 16] <= {sample_delay[6][8*p +: 8], decision[3*p +: 3], error_next[p]};
       end
