@@ -156,6 +156,7 @@ POWER_RATES := full half quarter
 
 .PHONY: power-rates
 power-rates: $(LAYOUT)/final.gds
+	@mkdir -p build/signoff
 	for rate in $(POWER_RATES); do \
 	    case=$$rate; [ $$rate = full ] && case=workload; \
 	    signoff run signoff/rxdsp.toml --only power -D power_run="test=workload +case=$$case" \
