@@ -205,7 +205,8 @@ plan was then fixed as below.
        about 3 ns to spare.
      - ``make power-rates`` on the gated layout, FFE row against the
        estimate
-     - open
+     - passed: FFE 8.05 mW at half and 4.13 mW at quarter rate, against
+       14.51 mW at full rate
    * - G2
      - At full rate every enable is high, so 48 gates and 7 valid flops add
        about 0.25 mW and the two seldom-loaded registers give back 0.16 mW:
@@ -216,7 +217,7 @@ plan was then fixed as below.
        copies of the settings are gated on a settings write. Estimate 131.2
        mW, measured on the layout.
      - ``make power-rates`` at full rate, against 131.4 mW
-     - open
+     - passed: 130.02 mW at full rate
    * - G3
      - In shift every scan hop from a free flop into a gated one is a direct
        path, which at the fast corner tolerates about 0.19 ns of late
@@ -224,7 +225,8 @@ plan was then fixed as below.
      - minor
      - A delay cell on each such hop, counted in the hold-buffer budget.
      - hold in every mode at the fast corner; ``make check-hold-buffers``
-     - open
+     - passed: hold +0.114 ns at the fast corner in every mode, hold
+       buffers 2.03% of cell area
    * - G4
      - A gate of 200 flops needs a buffer stage below it; if the tree could
        not take that depth from above, insertion would be 2.72 ns against
@@ -233,7 +235,8 @@ plan was then fixed as below.
      - Insertion and skew per gated branch read after the tree in ``func``
        and ``shift``.
      - ``make check-clocks`` on the gated layout
-     - open
+     - passed: insertion 1.838 ns, skew 0.340 ns; free sinks 1.498 to
+       1.712 ns, gated sinks 1.526 to 1.838 ns
    * - G5
      - The interface said the whole pipeline is held at its reset values
        while ``configured`` is low, which no longer holds for stage
@@ -244,7 +247,9 @@ plan was then fixed as below.
        cleared and stage registers may hold any value, and that ``td_*``
        and ``dec_data`` hold the last symbol's values between strobes.
      - bench runs ``mgmt_restart`` and ``reload_reset`` (clear in traffic)
-     - open
+     - passed in the bench; a one-off run of release 1.0's RTL beside the
+       new one under the bench's twelve runs showed equal ports in every
+       cycle (not kept as a check)
    * - G6
      - The plan's coefficient timing said sample ``32(L + 6)`` arrives 33
        cycles after the survivor write, and gave 66 and 132 cycles to spare
@@ -254,7 +259,8 @@ plan was then fixed as below.
      - Figures corrected in the plan; chains and the exception table
        rebuilt from the gated layout.
      - ``make exceptions``, scan shift through every chain
-     - open
+     - passed: figures and table updated, scan shift through nine chains
+       of 877 or 878 and 534 flops
    * - G7
      - A change of ``RATE`` in traffic had no stated outcome for the
        symbols in the FFE at that moment.
@@ -262,4 +268,4 @@ plan was then fixed as below.
      - The interface states that a change of line rate is followed by a
        reload, which restarts the datapath.
      - bench runs ``half`` and ``quarter`` (rate set before the reload)
-     - open
+     - stated in the interface

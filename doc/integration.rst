@@ -13,8 +13,10 @@ is, without a change to the pin order.
 
 What is seen at the ports is specified in the interface note, and the views
 are described in the views note (Hand-off views). Measured figures come from
-release 1.0, that is the layout that ``make signoff`` rebuilt from a clean
-checkout and the sign-off runs on it (the run record Release 1.0). Each
+release 1.1, that is the layout that ``make signoff`` rebuilt from a clean
+checkout and the sign-off runs on it (the run record Release 1.1). Release
+1.1 has the same ports, pin order, outline, latency and throughput as
+release 1.0, so a top that used release 1.0 only swaps the views. Each
 table names the file that a figure was read from.
 
 Placement
@@ -107,9 +109,9 @@ over the SRAMs (the plan, Grid).
    * - full-height stripes
      - 36 of each net
      - ``views/rxdsp.lef``
-   * - power at the full-rate workload, typical corner
-     - 57.9 mW
-     - ``build/signoff/rxdsp/report.json``, power
+   * - power over the symbol stream, typical corner: full, half, quarter rate
+     - 130.0, 70.1, 35.9 mW
+     - ``build/signoff/rxdsp/report.json``, power; ``make power-rates``
 
 The chip's grid joins the block from TopMetal2, which runs east to west.
 Where a TopMetal2 stripe crosses a TopMetal1 stripe of its own net, an
@@ -139,13 +141,13 @@ the power.
      - source
    * - VDD
      - 3%
-     - 0.049% (0.58 mV)
-     - 2.95%
+     - 0.090% (1.08 mV)
+     - 2.91%
      - ``build/signoff/rxdsp/report.json``, ir
    * - VSS
      - 3%
-     - 0.054% (0.65 mV)
-     - 2.95%
+     - 0.076% (0.91 mV)
+     - 2.92%
      - ``build/signoff/rxdsp/report.json``, ir
 
 Clocks
@@ -182,32 +184,32 @@ tree is built, the timer takes this delay from the models'
      - 2338.08
      - ``views/pin_order.csv``
    * - mean arrival at the registers, slow corner, ``func`` (ns)
-     - 1.711
-     - 1.189
+     - 1.514
+     - 1.179
      - ``build/signoff/rxdsp/report.json``, clocks
    * - same, slow corner, ``func_fresh`` (ns)
-     - 1.667
-     - 1.157
+     - 1.475
+     - 1.149
      - same
    * - same, typical corner, ``func`` (ns)
-     - 1.074
-     - 0.759
+     - 0.954
+     - 0.779
      - same
    * - same, fast corner, ``func`` (ns)
-     - 0.715
-     - 0.517
+     - 0.632
+     - 0.547
      - same
    * - port register furthest from the mean, slow corner, ``func`` (ns)
-     - -0.131
-     - -0.037
+     - +0.159
+     - -0.045
      - same
    * - latest register or SRAM clock pin, slow corner, ``func`` (ns)
-     - 2.076
-     - 1.335
+     - 1.838
+     - 1.299
      - ``build/checks/clocks.log``
    * - skew over registers and SRAM clock pins (ns)
-     - 0.361
-     - 0.075
+     - 0.340
+     - 0.074
      - ``build/checks/clocks.log``
 
 Like every input, each clock pin was timed with an ``sg13g2_buf_4``
@@ -278,10 +280,14 @@ wires replace them when the block is timed in place.
      - see Resets
 
 ``td_*`` and ``dec_*`` carry a symbol only in a cycle with their strobe
-high, and the strobes are low in every other cycle. At half and quarter rate
-``adc_strobe`` pulses every second or fourth ``clk_sym`` cycle, and the
-clock itself stays at 7.5 ns (the interface note, Rates and symbol
-numbering).
+high, and the strobes are low in every other cycle. Between strobes they
+hold the last symbol's values. At half and quarter rate ``adc_strobe``
+pulses every second or fourth ``clk_sym`` cycle, and the clock itself stays
+at 7.5 ns (the interface note, Rates and symbol numbering). From release
+1.1 ``adc_strobe`` also enables the clock of the sample registers, which
+then hold between strobes, so the lanes may carry any value there. Its
+budget is the ADC lanes' 4.1 ns, as before. A change of line rate is
+followed by a reload (``CTRL`` bit 3).
 
 Resets
 ------

@@ -558,20 +558,20 @@ section does not name, or a path that starts on the endpoint's own clock:
        meaning there.
    * - ``crossings.sdc``, 16
      - ``set_max_delay -ignore_clock_latency -from [get_cells {u_cfg.transfer_*}] -to [get_clocks clk_sym] $crossing_bound``
-     - 500: 471 data pins, 29 clock-gate enables
-     - 500
-     - 500
-     - 500
+     - 502: 472 data pins, 30 clock-gate enables
+     - 502
+     - 502
+     - 502
      - Address, data and flags are loaded before the request rises and held
        until the acknowledge returns. The symbol side reads them only under
        the synchronized request: the register copies and their clock-gate
        enables, the live read data and the handshake state.
    * - ``crossings.sdc``, 18
      - ``set_false_path -hold -from [get_cells {u_cfg.transfer_*}] -to [get_clocks clk_sym]``
-     - 500: 471 data pins, 29 clock-gate enables
-     - 500
-     - 500
-     - 500
+     - 502: 472 data pins, 30 clock-gate enables
+     - 502
+     - 502
+     - 502
      - Held data cannot change near the symbol-side capture.
    * - ``crossings.sdc``, 23
      - ``set_max_delay -ignore_clock_latency -from [get_cells {u_cfg_sym.read_data*}] -to [get_clocks clk_mgmt] $crossing_bound``
@@ -606,16 +606,16 @@ section does not name, or a path that starts on the endpoint's own clock:
      - The second stage of each reset synchronizer resolves the release.
    * - ``func.sdc`` and ``func_fresh.sdc``, 9
      - ``set_case_analysis 0 [get_ports test_mode]``
-     - 7,545: 7,440 clear pins, 58 clock-gate enables, 47 data pins
-     - 7,545
+     - 7,556: 7,445 clear pins, 58 clock-gate enables, 47 data pins, 6 synchronizer clear pins
+     - 7,556
      - not given
      - not given
      - The mission holds the test pins low, so the reset synchronizers and
        the clock gates are timed as they run.
    * - ``func.sdc`` and ``func_fresh.sdc``, 11
      - ``set_case_analysis 0 [get_ports scan_en]``
-     - 7,698: 7,540 scan pins, 158 clock-gate enables
-     - 7,698
+     - 7,747: 7,539 scan pins, 196 clock-gate enables, 12 synchronizer scan pins
+     - 7,747
      - not given
      - not given
      - Shift is timed in its own modes.
@@ -623,8 +623,8 @@ section does not name, or a path that starts on the endpoint's own clock:
      - ``set_case_analysis 1 [get_ports test_mode]``
      - not given
      - not given
-     - 7,545: 7,440 clear pins, 58 clock-gate enables, 47 data pins
-     - 7,545
+     - 7,556: 7,445 clear pins, 58 clock-gate enables, 47 data pins, 6 synchronizer clear pins
+     - 7,556
      - Scan shift runs with ``test_mode`` high, which bypasses the reset
        synchronizers.
 
@@ -637,20 +637,20 @@ section does not name, or a path that starts on the endpoint's own clock:
      - ``shift``
      - ``shift_fresh``
    * - timed
-     - 23,166
-     - 23,166
-     - 30,864
-     - 30,864
+     - 23,237
+     - 23,237
+     - 30,984
+     - 30,984
    * - matched by a path exception
-     - 525
-     - 525
-     - 519
-     - 519
+     - 527
+     - 527
+     - 521
+     - 521
    * - the same, summed over exception lines
-     - 1,050
-     - 1,050
-     - 1,038
-     - 1,038
+     - 1,054
+     - 1,054
+     - 1,042
+     - 1,042
 
 Floorplan
 ---------

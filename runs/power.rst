@@ -151,3 +151,107 @@ What we read
 
 The plan (Power at reduced rates) derives the expected figures of gating
 the stage registers from these tables.
+
+Gated pipeline
+--------------
+
+The stage registers from S1 to S9 now load only for a symbol (the plan,
+Power at reduced rates). The same runs on the gated layout give:
+
+.. list-table:: Power over the stream window (mW)
+   :header-rows: 1
+
+   * - rate
+     - release 1.0
+     - plan's expected
+     - gated, first layout
+     - second attempt
+   * - full
+     - 131.41
+     - 131.2
+     - 130.02
+     - 133.65
+   * - half
+     - 97.12
+     - 64.9
+     - 70.06
+     - 72.67
+   * - quarter
+     - 83.68
+     - 35.2
+     - 35.93
+     - 36.94
+
+.. list-table:: Gated, first layout, by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - full
+     - half
+     - quarter
+   * - input stage
+     - 0.98
+     - 0.79
+     - 0.65
+   * - FFE, four lanes
+     - 14.51
+     - 8.05
+     - 4.13
+   * - branch metrics
+     - 26.57
+     - 13.69
+     - 6.95
+   * - ACS
+     - 25.54
+     - 19.05
+     - 9.57
+   * - output stage
+     - 7.09
+     - 4.12
+     - 2.17
+   * - survivor memory, traceback, LIFO
+     - 19.41
+     - 8.17
+     - 3.62
+   * - LMS and history memories
+     - 23.40
+     - 8.52
+     - 3.66
+   * - configuration, both domains
+     - 0.26
+     - 0.24
+     - 0.23
+   * - clock tree buffers
+     - 11.36
+     - 6.92
+     - 4.68
+   * - cells that reach only ports
+     - 0.89
+     - 0.50
+     - 0.25
+
+The ``clk_sym`` flops that take every edge fell from 3,317 to 328 at half
+and quarter rate, and the clock leaves from 569 to 83. The FFE, the branch
+metrics and the output stage now take half and a quarter of their full-rate
+power, as the plan derived.
+
+The ACS does not. Its logic takes 22.1 mW at full rate, 17.1 mW at half and
+8.6 mW at quarter rate, where one evaluation per symbol would give 11.0 and
+5.5 mW. At full rate the S6 metric registers and the ACS state registers
+change on the same edge. At a lower rate the state registers take symbol
+``k``'s result one or more cycles before the metrics of symbol ``k + 1``
+arrive, so the loop logic evaluates once more on the new state and the old
+metrics. That evaluation costs about 55% of a real one, and the plan's
+estimate left it out. It is 6.1 mW at half rate and 3.1 mW at quarter rate,
+which is the whole miss at half rate (70.06 against 64.9 mW) and more than
+the miss at quarter rate (35.93 against 35.2 mW). Both stand in
+``signoff/pending``.
+
+The second attempt gated the remaining per-symbol registers as well: the
+history address counters, the survivor banks' address registers and the
+``td_*`` registers (13 gates more, 108 flops off the free clock, 220 flops
+on every edge at the lower rates). Synthesis and the same flow then placed
+the ACS array differently, and its logic rose to 24.9 mW at full rate
+(wire capacitance), which outweighed the saving at every rate and broke the
+full-rate target. That layout is identical at four and eight threads. The
+first layout is the best and is the one released.
