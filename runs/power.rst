@@ -255,3 +255,42 @@ the ACS array differently, and its logic rose to 24.9 mW at full rate
 (wire capacitance), which outweighed the saving at every rate and broke the
 full-rate target. That layout is identical at four and eight threads. The
 first layout is the best and is the one released.
+
+The third attempt removed the ACS's second evaluation at its cause. The
+loop registers load, at half and quarter rate, on the edge at which the next
+symbol's metrics enter S6, and only if a symbol has passed S6 since, so the
+loop logic's inputs change once per symbol. A copy of the path metrics,
+state symbols, predecessors and patterns (200 flops) takes each result on
+time for the output stage and the survivor writes, and a multiplexer on the
+full-rate setting picks the loop registers at full rate. The bench passed in
+all twelve runs and the layout closed (+0.269 ns setup, +0.097 ns hold), and
+the ACS logic fell to 11.7 mW at half and 5.9 mW at quarter rate:
+
+.. list-table:: Third attempt (mW)
+   :header-rows: 1
+
+   * - rate
+     - plan's expected
+     - gated, first layout
+     - third attempt
+   * - full
+     - 131.2
+     - 130.02
+     - 132.69
+   * - half
+     - 64.9
+     - 70.06
+     - 66.50
+   * - quarter
+     - 35.2
+     - 35.93
+     - 34.18
+
+It was not taken. At full rate the copy's symbol logic and the multiplexer
+switch in every cycle and the ACS was placed less tightly, so the block took
+132.69 mW, above release 1.0's 131.41 mW. The 202 new flops also raise the
+starting utilization to 52.67%, outside the floorplan check's 0.5 points
+around the 52% fixed at RTL freeze, with the outline frozen. Half rate
+would still miss the plan's figure by 1.6 mW. The first layout therefore
+stays the release layout, and both reduced-rate figures stand in
+``signoff/pending`` with the best attempt beside them.
