@@ -137,3 +137,30 @@ worst at the fast corner.
      - 0
      - 1.250
      - ``release.rst``
+   * - stage registers gated on their valid bits (first attempt, released)
+     - GDS, whole sign-off
+     - +0.269
+     - 0
+     - +0.114
+     - 132 over the reserve
+     - 0
+     - 1.241
+     - ``power.rst``
+   * - per-symbol counters, addresses and ``td_*`` gated as well (second attempt)
+     - GDS
+     - +0.263 (flow)
+     - 0
+     - +0.083
+     - 198 over the reserve
+     - 0 (router)
+     - not read
+     - ``power.rst``
+   * - ACS loop registers loaded with the next metrics, output copy (third attempt)
+     - GDS
+     - +0.269 (flow)
+     - 0
+     - +0.097
+     - 157 over the reserve
+     - 0 (router)
+     - not read
+     - ``power.rst``
