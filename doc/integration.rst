@@ -530,21 +530,22 @@ of the final netlist with its parasitics, within 20 ps.
 Sign-off status
 ---------------
 
-Release 1.0 is signed off: the whole sign-off and the release run pass on
-the routed block, every one of the project's own checks passes, and the
-pending list is empty. Some items remain that the top owner should know.
+Release 1.1 is signed off: the whole sign-off and the release run pass on
+the routed block, and every one of the project's own checks passes. Two of
+its own power targets are not met (the power at half and quarter rate, 70.1
+and 35.9 mW against the 64.9 and 35.2 mW that the plan expected), which
+concerns the chip's power budget only. Some items remain that the top
+owner should know.
 
 - The kit's extra DRC rules, which the sign-off leaves out for a block of
-  over 10,000 cells, found no marker on the previous layout of the block.
-  Their run on the release layout stopped at the command's time-out of
-  180 minutes without a verdict, so they are not checked on release 1.0
-  (the run record Release 1.0). The chip's full DRC must therefore run them
-  over the block's area too.
+  over 10,000 cells, are not checked on release 1.1: their run on its GDS
+  had not ended when these notes were written (the run record Release
+  1.1). The chip's full DRC must therefore run them over the
+  block's area too.
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.
-- Through the models, the setup of ``scan_in[1]`` reads 18.8 ps pessimistic
-  against flat timing, the largest difference of any port, because its
-  first cell lies at the end of a 0.11 pF port net. The setup of
-  ``cfg_in_valid`` grows by about 0.12 ns per pF of load on
+- Through the models, the setup of ``td_b_sym[1]`` reads 15.4 ps
+  pessimistic against flat timing, the largest difference of any port. The
+  setup of ``cfg_in_valid`` grows by about 0.12 ns per pF of load on
   ``cfg_in_ready``, which no Liberty check can carry (the views note).

@@ -451,15 +451,16 @@ Timing of the gates
   more than a few flops drives one buffer stage (a ``buf_8`` into 0.11 pF
   takes 0.26 ns aged). If the tree builder could not take that depth from
   the trunk above the gate, the gated branches would reach 2.076 + 0.38 +
-  0.26 = 2.72 ns against the 2.7 ns limit (G4). It balances each sink
-  against the tree's target, so a gate's branch starts higher in the tree;
-  we read insertion and skew per gated branch after the tree is built, in
-  ``func`` and ``shift``, with ``make check-clocks``.
+  0.26 = 2.72 ns against the 2.7 ns limit (G4), from release 1.0's
+  insertion. It balances each sink against the tree's target, so a gate's
+  branch starts higher in the tree; we read insertion and skew per gated
+  branch after the tree is built, in ``func`` and ``shift``, with ``make
+  check-clocks``.
 - Skew. Gated and free branches are balanced only coarsely. The skew target
-  is 0.6 ns, against 0.361 ns today. The S6 metric registers launch into the
-  ACS array, whose state registers are already on gates, so a late S6 branch
-  takes its lateness from the S6 to S7 paths, which have about the ACS
-  loop's margin (+0.30 ns in release 1.0). We read those paths at global
+  is 0.6 ns, against 0.361 ns in release 1.0. The S6 metric registers
+  launch into the ACS array, whose state registers are already on gates,
+  so a late S6 branch takes its lateness from the S6 to S7 paths, which
+  have about the ACS loop's margin (+0.30 ns in release 1.0). We read those paths at global
   route after the tree.
 - Hold. A later capture clock on the gated registers adds hold time on paths
   from free registers. In function they all have logic between them except
@@ -472,6 +473,11 @@ Timing of the gates
 - Scan. Every new gate takes ``scan_en`` on its test input, so in shift all
   gated flops see every edge. The chains grow by 11 flops, and the case
   analysis on ``scan_en`` reaches the new gates' test inputs.
+
+On the release 1.1 layout the tree came out at 1.838 ns of insertion and
+0.340 ns of skew, with the gated sinks between 1.526 and 1.838 ns and the
+free ones between 1.498 and 1.712 ns, and the ACS loop is no longer among
+the five worst setup paths (the run record Release 1.1).
 
 Long-life set-up
 ----------------

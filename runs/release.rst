@@ -1,5 +1,150 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 gates the stage registers on their valid bits (the plan, Power
+at reduced rates), with the hand-off views rebuilt from its layout. Every
+run below started from a clean checkout in a folder of its own, with no
+build folder, at the default of eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - time
+   * - ``make gds views``, then ``signoff run signoff/rxdsp.toml --record``
+     - ``e4c279c``
+     - SIGNOFF PASS, 30 checks; ``runs/signoff.csv`` written
+     - 8 min, then 29 min
+   * - ``make signoff``
+     - ``e53e351``
+     - SIGNOFF PASS, 31 checks; every own check passed and every bad case
+       failed as expected
+     - 33 min 15 s
+   * - ``signoff run signoff/rxdsp.toml --release``
+     - ``e53e351``
+     - SIGNOFF PASS, 31 checks, release bars
+     - 20 min 30 s
+
+The design files of ``e4c279c`` and ``e53e351`` are the same; the second
+adds the recorded figures and the run records. The DEF of each clean
+checkout is byte for byte the working build's, on which the power at each
+rate was measured (``runs/power.rst``).
+
+``make signoff`` on the clean checkout of ``e53e351``::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 237 s
+    PASS  slack        84 of 84 items passed, 523 s
+    PASS  clocks       32 of 32 items passed, 980 s
+    PASS  power        4 of 4 items passed, 1024 s
+    PASS  ir           2 of 2 items passed, 1155 s
+    PASS  mutants      2 of 2 items passed, 1278 s
+    PASS  drc          3 of 3 items passed, 1402 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, levels, faults
+
+The release run on the same checkout::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  slack        84 of 84 items passed, 392 s
+    PASS  mutants      2 of 2 items passed, 1175 s
+    PASS  drc          3 of 3 items passed, 1217 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, levels, faults
+
+The power at half and quarter rate is the project's own figure and stands
+in ``signoff/pending`` under keys that the command does not judge, so the
+release bars pass with it open. The own checks of ``make signoff``::
+
+    floorplan check passed
+    SCAN PASS 9 chains, 942 cycles
+    XPROP PASS after 313 management and 1690 symbol cycles, 313 tentative decisions
+    CUT PASS 328 offsets from -15.02 to 279.28 ns in steps of 0.90 ns, 72739 management cycles
+    clock check passed
+    hold buffer check passed
+    trunk check passed
+    exception check passed
+    hand-off check passed, 0 faults
+
+Worst slack by mode, ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - ``func``
+     - +0.269
+     - +2.555
+     - +0.308
+     - +0.114
+   * - ``func_fresh``
+     - +0.667
+     - +2.605
+     - +0.342
+     - +0.114
+   * - ``shift``
+     - +2.446
+     - +5.568
+     - +0.308
+     - +0.114
+   * - ``shift_fresh``
+     - +2.706
+     - +5.665
+     - +0.342
+     - +0.114
+
+The five worst paths of each mode, from the sign-off's timing reports:
+
+- ``func`` setup: survivor bank data out into its capture registers
+  (``u_surv_3.u_ram`` to ``read_data[22]``, +0.269 ns, then banks 1, 2 and 3,
+  +0.278 to +0.299 ns). The capture registers sit behind their read gate and
+  the macro's clock pin on the nearest free leaf, as in release 1.0, where
+  this class was just behind the ACS loop. The ACS loop and the ACS to
+  survivor write are no longer among the five, so the gates did not cost
+  the loop its margin.
+- ``func_fresh`` setup: the same SRAM reads, +0.667 to +0.698 ns.
+- ``shift`` and ``shift_fresh`` setup: the bounded crossing from the
+  management holding registers into the live-read register, +2.446 and
+  +2.706 ns, as in release 1.0.
+- Hold, every mode: an SRAM address input (``u_surv_0.ram_address[0]``,
+  +0.114 ns), the S5 valid flop into an S5 fold register (+0.115 ns), two
+  pairs of neighbouring flops beside bank 3 with no logic between them
+  (``ram_data_in[25]`` to ``read_done``, ``ram_data_in[23]`` to
+  ``ram_read``, +0.120 and +0.122 ns), and the sample delay's first entry
+  into its second (+0.121 ns), a direct path between gated registers that
+  the review foresaw (G3). The flow repairs hold to 0.1 ns on purpose.
+
+Clocks: ``clk_sym`` insertion 1.838 ns and skew 0.340 ns over flops and SRAM
+clock pins, the 6,689 gated sinks 1.526 to 1.838 ns and the 340 free ones
+1.498 to 1.712 ns; ``clk_mgmt`` 1.299 and 0.074 ns (``make check-clocks``).
+Hold buffers 2.03% of the cell area.
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+The kit's extra rules were started on the release 1.1 GDS in the
+background, with ``signoff/rxdsp_extra_drc.toml`` and its doubled
+time-outs (``signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2``, on
+a clean checkout of the release's design files with the release GDS and
+DEF). The deck runs on one core, and it had not ended when this record was
+written, so release 1.1 has no verdict on these rules yet.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout with the survivor banks in two columns, the trunk
 cleanup, a buffer at every signal pin and the narrowed reset exceptions,
@@ -8,7 +153,7 @@ checkout in a folder of its own, with no build folder, at the default of
 eight threads.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +198,7 @@ The GDS of the clean checkout equals the one of the working build except for
 the dates in its headers, and its DEF is byte for byte the same.
 
 Sign-off
---------
+~~~~~~~~
 
 The sign-off lines of the recording run::
 
@@ -141,7 +286,7 @@ No new class appeared, and none is closer than the repair margins that the
 flow keeps (0.25 ns of setup on routes, 0.05 ns of hold, 0.1 ns into SRAMs).
 
 Own checks
-----------
+~~~~~~~~~~
 
 From the log of ``make signoff``::
 
@@ -173,7 +318,7 @@ feeds, 1.5 mm from the ``clk_mgmt`` pin, so that tree has a long root; its
 40 ns period leaves ample room.
 
 Extra DRC rules
----------------
+~~~~~~~~~~~~~~~
 
 ``make drc-extra`` runs the sign-off's DRC check alone with the kit's
 extra rules switched on (``signoff/rxdsp_extra_drc.toml``), outside
@@ -201,7 +346,7 @@ this die, close to the command's time-out of 180 minutes.
   (``patience = 2``) for the next run of ``make drc-extra``.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - Metal density inside the outline; the block holds filler cells and no
   metal fill.

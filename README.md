@@ -18,74 +18,90 @@ stand in the south-west in facing pairs, the four survivor banks in the
 south-east in two columns with every bank's pins facing north, and the
 logic fills the north band under its pins.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is **signed off**. From a clean checkout, `make signoff`
-rebuilds the block to GDS and the hand-off views and gives **SIGNOFF PASS**
-(31 checks), and every one of the project's own checks passes while each
-still fails on its bad case. The release run on the same checkout gives
-**SIGNOFF PASS** with the release bars. `signoff/pending` is empty. The
-sign-off leaves the kit's extra DRC rules out for a block of over 10,000
-cells. Run on their own, they found no marker on the previous layout, but
-their run on the release layout stopped at the command's time-out without a
-verdict, so they are **not checked** on release 1.0 (the table and
-`runs/release.rst`). The RTL is frozen at commit
-`e6a0b3c`, and the outline with it.
+Release 1.1 gates the pipeline's stage registers on the valid bit that
+travels with the data, so that at half and quarter line rate they take a
+clock edge only for a symbol (the plan, Power at reduced rates, and its
+review rows G1 to G7). It has the same ports, pin order, outline, latency
+and throughput as release 1.0, so the top owner only swaps the views.
+Release 1.1 is commit `e53e351`. From a clean checkout of it, `make
+signoff` rebuilds the block to GDS and the hand-off views and gives
+**SIGNOFF PASS**, and every one of the project's own checks passes while
+each still fails on its bad case; the release run on the same checkout
+gives **SIGNOFF PASS** with the release bars (`runs/release.rst`).
 
-Main holds work beyond release 1.0, which is not signed off yet: release
-1.1 gates the pipeline's stage registers on their valid bits to lower the
-power at half and quarter line rate, with the same ports, pin order,
-outline, latency and throughput (the plan, Power at reduced rates, and its
-review rows G1 to G7; `runs/power.rst`). The sign-off's power check now
+Two of the release's own power targets are **not met**, and stand in
+`signoff/pending` after three attempts: at half and quarter rate the block
+takes 70.06 and 35.93 mW against the plan's expected 64.9 and 35.2 mW,
+because the ACS loop logic evaluates once more per symbol at a reduced rate,
+which the plan's estimate left out (`runs/power.rst`). The kit's extra DRC
+rules, which the sign-off leaves out for a block of this size, are **not
+checked** on release 1.1: their run on its GDS had not ended when these
+figures were taken (the table and `runs/release.rst`). The RTL is frozen
+at `f9922e9`.
+
+Release 1.0 (commit `1c78a07`) is the previous signed-off release; `git
+checkout 1c78a07 && make signoff` builds it. The sign-off's power check now
 reads the symbol stream of the workload run, where release 1.0's layout
-takes 131.4 mW at full rate, 97.1 mW at half and 83.7 mW at quarter rate
-(`make power-rates`), against the 57.9 mW averaged over the whole run in
-the table below. Release 1.0 is built from commit `1c78a07`.
+takes 131.41 mW; the 57.9 mW given for release 1.0 was the average over the
+whole run, configuration and drain included.
 
-Figures come from the release run on commit `1c78a07`, made from a clean
+Figures come from the release runs on commit `e53e351`, made from a clean
 checkout by `make signoff` and then `signoff run signoff/rxdsp.toml
 --release`. The command takes no `--record` in a release run, so the figures
-in `runs/signoff.csv` were recorded in a run of their own on the same layout
-just before (`runs/release.rst`).
+in `runs/signoff.csv` were recorded in a run of their own on a clean
+checkout of the same design files just before (`runs/release.rst`). The
+power at half and quarter rate comes from `make power-rates` on the same
+layout.
+
+| power over the symbol stream, typical corner | release 1.0 | plan's expected | release 1.1 | run |
+|---|---|---|---|---|
+| full rate (target: not above release 1.0) | 131.41 mW | 131.2 mW | 130.02 mW | sign-off `power`, `make power-rates` |
+| half rate | 97.12 mW | 64.9 mW | **70.06 mW, not met** | `make power-rates`, `runs/power.rst` |
+| quarter rate | 83.68 mW | 35.2 mW | **35.93 mW, not met** | `make power-rates`, `runs/power.rst` |
+| `clk_sym` flops on every edge at half and quarter rate | 3,317 of 7,006 | about 350 | 328 of 7,017 | `scripts/power_breakdown.py` |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars applied; kit's extra DRC rules left out as at a release of this size | release run, `runs/release.rst` |
-| setup slack, every mode, slow corner, aged derate and OCV | 0 or more | +0.298 ns `func`, +0.684 ns `func_fresh`, +2.933 ns `shift`, +3.172 ns `shift_fresh` | sign-off `slack` |
-| hold slack, every mode, slow and fast corners | 0 or more | +0.105 ns fast, +0.303 ns slow | sign-off `slack` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars applied; kit's extra DRC rules left out as at a release of this size | release run, `runs/release.rst` |
+| setup slack, every mode, slow corner, aged derate and OCV | 0 or more | +0.269 ns `func`, +0.667 ns `func_fresh`, +2.446 ns `shift`, +2.706 ns `shift_fresh` | sign-off `slack` |
+| hold slack, every mode, slow and fast corners | 0 or more | +0.114 ns fast, +0.308 ns slow | sign-off `slack` |
 | uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | sign-off `sdc` |
 | input budgets | ADC 4.1 ns, correction 3.4 ns, configuration 18 ns | as specified, met | sign-off `sdc`, `slack` |
 | output budgets | tentative decisions 3.4 ns, decoded data 3.0 ns, configuration 18 ns | as specified, met | sign-off `sdc`, `slack` |
-| maximum transition | 0.8 ns data, 0.35 ns clock | worst 0.592 ns on data at the slow corner, all clock pins within 0.35 ns; 37 of 37 items; clock slew at the registers 149.7 ps at the typical corner (sign-off bar 150 ps) | sign-off `electrical`, `clocks` |
-| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 2.076 ns `clk_sym`, 1.335 ns `clk_mgmt` | `make check-clocks` |
-| skew, flops and SRAM clock pins | at most 0.6 ns | 0.361 ns `clk_sym`, 0.075 ns `clk_mgmt` | `make check-clocks` |
-| hold buffers | under 8% of cell area | 1.99% (2,159 cells) | `make check-hold-buffers` |
-| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule of 56,580 um (99.18% on the rule, the rest via stacks within 1.5 um of a pin) | `make check-trunks`, `runs/survivor_banks.rst` |
-| starting utilization | 52% | 52.09% | `make floorplan-check` |
+| maximum transition | 0.8 ns data, 0.35 ns clock | worst 0.659 ns on data at the slow corner, all clock pins within 0.35 ns; 37 of 37 items; clock slew at the registers 119.0 ps at the typical corner (sign-off bar 150 ps) | sign-off `electrical`, `clocks` |
+| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 1.838 ns `clk_sym`, 1.299 ns `clk_mgmt` | `make check-clocks` |
+| skew, flops and SRAM clock pins | at most 0.6 ns | 0.340 ns `clk_sym`, 0.074 ns `clk_mgmt`; gated sinks 1.526 to 1.838 ns, free sinks 1.498 to 1.712 ns | `make check-clocks` |
+| hold buffers | under 8% of cell area | 2.03% (2,290 cells) | `make check-hold-buffers` |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule of 38,168 um (99.47% on the rule, the rest via stacks within 1.5 um of a pin) | `make check-trunks` |
+| starting utilization | 52% | 52.00% | `make floorplan-check` |
 | outline, fixed at RTL freeze | 2.5:1, die area goal | 2779.20 x 1111.74 um, 3,089,748 um2 | sign-off `goals` |
 | pins | north edge, spine order | 147 pins in the interface order at 18.24 um on Metal2 | `make floorplan-check`, `make check-handoff` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5, supplies up to TopMetal1 | sign-off `routing` |
-| static IR drop | 3% per rail | 0.049% VDD, 0.054% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.090% VDD, 0.076% VSS, at the stream's 130.0 mW | sign-off `ir` |
 | sample to tentative decision | at most 10 cycles | 10 at full rate, 9 at half and quarter rate | sign-off `goals`, bench |
 | decoded symbols per cycle, full rate | at least 1.0 | 1.0 | sign-off `goals`, bench |
-| hand-off views against flat timing | within 20 ps at every port | 18.8 ps setup (`scan_in[1]`), 13.1 ps hold, slow aged | `make check-handoff`, `runs/handoff.rst` |
-| timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,176 of 108,060 endpoints | sign-off `exceptions`, `make exceptions` |
+| hand-off views against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold, slow aged | `make check-handoff` |
+| timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | sign-off `exceptions`, `make exceptions` |
 | bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | sign-off `bench`, `gatesim` |
-| mutants | 85%, 70% in control | 30 of 30, 18 of 20 | sign-off `mutants` |
-| coverage, lines and branches | 90% | 99.3%, 97.7% | sign-off `coverage` |
+| mutants | 85%, 70% in control | 29 of 30, 18 of 20 (the survivors in `tb/README.rst`) | sign-off `mutants` |
+| coverage, lines and branches | 90% | 99.4%, 97.9% | sign-off `coverage` |
 | equivalence, netlist to synthesis and to RTL | proved | 6 of 6, 7 of 7 items | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | **not checked on the release layout**: the run stopped at the 180-minute time-out without a verdict; 0 markers of 862 rules on the previous (facing-pairs) layout | `make drc-extra`, `runs/release.rst` |
-| cells, buffers and ties aside | planned 64,000, at most 96,000 | 71,473 (72,449 with buffers and ties) | sign-off `size`, `runs/cell_count.rst` |
-| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 875 to 876 flops, and 534; shift passes on the placed and the routed netlist | `make scan-shift`, `scan-shift-routed` |
+| kit's extra DRC rules | clean | **not checked on release 1.1**: the run on its GDS had not ended when the figures were taken; see `runs/release.rst` for release 1.0 | `make drc-extra`, `runs/release.rst` |
+| cells, buffers and ties aside | planned 64,000, at most 96,000 | 70,754 (71,864 with buffers and ties) | sign-off `size`, `runs/cell_count.rst` |
+| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534; shift passes on the placed and the routed netlist | `make scan-shift`, `scan-shift-routed` |
 | four-state run, control outputs after reset | never unknown | none unknown | `make xprop` |
-| power at the workload, typical corner | no limit | 57.9 mW | sign-off `power` |
+| live read cut by a symbol reset | status 0 with the old value, or status 1 | never the cleared value, 328 reset times | `make cut-read` |
+| power over the symbol stream, typical corner | see the power table | 130.02 mW at full rate | sign-off `power` |
 
 The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
 which comes nearest, and the plan is sized from the measured count (the
 plan, Planned size; `runs/cell_count.rst`). Open items stand in
-`signoff/pending`, which is empty. The run records are in `runs/`.
+`signoff/pending`: the power at half and quarter rate. The run records are
+in `runs/`.
 
 ## Hand-off
 
@@ -112,8 +128,10 @@ netlist with its parasitics, within 20 ps (`runs/handoff.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `e6a0b3c`. The outline is fixed with it in
-`flow/settings.tcl` at 52% starting utilization and is a locked goal:
+The RTL of release 1.1 is frozen at commit `f9922e9` (release 1.0's at
+`e6a0b3c`). The outline was fixed at the first freeze in
+`flow/settings.tcl` at 52% starting utilization, is a locked goal, and is
+unchanged:
 
 | item | value |
 |---|---|
@@ -130,19 +148,21 @@ The test command, which CI runs on every landing:
 It runs the model's own tests, the sign-off command's function checks
 (bench, mutants, coverage), synthesis and the layout stages through detailed
 placement with the floorplan check, equivalence of the placed netlist with
-the RTL, the early sign-off on the placed DEF, the four-state run of the RTL
-and the scan shift of the placed netlist. The floorplan check, the
-four-state run and the scan shift are each also run on a bad case that must
-fail. It takes about 11 minutes on 15 cores.
+the RTL, the early sign-off on the placed DEF, the four-state run of the RTL,
+the scan shift of the placed netlist and the sweep of a symbol reset across
+a live read. The floorplan check, the four-state run, the scan shift and the
+sweep are each also run on a bad case that must fail. It takes about 11
+minutes on 15 cores.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
 project's own checks with its bad case: floorplan, scan shift of the placed
-and the routed netlist, four-state run, clocks, hold buffers, clock trunks,
-timing exceptions, views and the hand-off check. It runs outside CI, in
-about 40 minutes on 15 cores. `make drc-extra` runs the kit's
-extra DRC rules, which the sign-off leaves out for a block of this size
-(about three hours).
+and the routed netlist, four-state run, live-read sweep, clocks, hold
+buffers, clock trunks, timing exceptions, views and the hand-off check. It
+runs outside CI, in about 40 minutes on 15 cores. `make power-rates` gives
+the power at full, half and quarter rate by group and unit, and `make
+drc-extra` runs the kit's extra DRC rules, which the sign-off leaves out
+for a block of this size (over three hours).
 
 Other targets: `make synth`, `make units` (cells by unit), `make layout`,
 `make gds`, `make views`, `make pictures`, `make equiv`, `make acs-slice`,
