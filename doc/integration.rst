@@ -345,28 +345,28 @@ bypassed and the reset pins act on the flops directly.
      - flops
    * - 0
      - ``clk_sym``
-     - 876
+     - 877
    * - 1
      - ``clk_sym``
-     - 876
+     - 877
    * - 2
      - ``clk_sym``
-     - 875
+     - 877
    * - 3
      - ``clk_sym``
-     - 876
+     - 878
    * - 4
      - ``clk_sym``
-     - 876
+     - 877
    * - 5
      - ``clk_sym``
-     - 876
+     - 877
    * - 6
      - ``clk_sym``
-     - 875
+     - 877
    * - 7
      - ``clk_sym``
-     - 876
+     - 877
    * - 8
      - ``clk_mgmt``
      - 534
