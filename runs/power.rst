@@ -294,3 +294,11 @@ around the 52% fixed at RTL freeze, with the outline frozen. Half rate
 would still miss the plan's figure by 1.6 mW. The first layout therefore
 stays the release layout, and both reduced-rate figures stand in
 ``signoff/pending`` with the best attempt beside them.
+
+The second and third attempts are kept as diffs of the release RTL,
+``runs/patches/power_second_attempt.patch`` and
+``runs/patches/power_third_attempt.patch``, made with ``git diff -- rtl``
+in their working copies. Applied to a checkout of release 1.1 (``git apply``
+then ``make gds power-rates``), each gives its attempt's RTL; the flow
+repeats exactly, but the figures were not rebuilt from the patches.
+
