@@ -331,19 +331,35 @@ this die, close to the command's time-out of 180 minutes.
       PASS  drc          3 of 3 items passed, 10785 s
       SIGNOFF PARTIAL rxdsp-extra-drc (not signed off): 1 passed; not run: ...
 
-- On the release layout it was started on the GDS of the working build,
-  whose DEF is byte for byte the clean checkout's and whose GDS differs only
-  in the dates of its headers. It did not finish: the deck was stopped at
-  the command's time-out of 180 minutes, so it gives no verdict::
+- On the release layout a first run was started on the GDS of the working
+  build, whose DEF is byte for byte the clean checkout's and whose GDS
+  differs only in the dates of its headers. It did not finish: the deck was
+  stopped at the command's time-out of 180 minutes, so it gave no verdict::
 
       ERROR drc          2 of 3 items passed, 11153 s
               error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
       SIGNOFF FAIL rxdsp-extra-drc (not signed off): 0 passed; failed: drc
 
-  The two items that finished hold the GDS to the database (no shape or
-  cell missing). The extra rules on the release layout are therefore not
-  checked. ``signoff/rxdsp_extra_drc.toml`` now doubles the time-outs
-  (``patience = 2``) for the next run of ``make drc-extra``.
+- The second run rebuilt the release layout from a clean checkout in a
+  folder of its own, at the design files of ``1c78a07`` (``git diff --stat
+  1c78a07 -- rtl constraints flow tools scripts design.json
+  signoff/rxdsp.toml views`` is empty for the checkout used), with the
+  time-outs doubled (``patience = 2``) and eight threads. Its DEF is byte
+  for byte the release build's. The command ran 862 KLayout rules, the
+  extra deck on one core in 11,941 s, and found no marker, so the release
+  1.0 layout is clean under the kit's extra rules::
+
+      PASS  drc          3 of 3 items passed, 12288 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+              note: density was not checked
+      SIGNOFF PARTIAL rxdsp-extra-drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+  The deck's own log ends with ``Number of DRC errors for maximum rule set:
+  0`` and ``KLayout DRC run for maximum ruleSet completed in 11940.75
+  seconds``. The whole ``make drc-extra`` took 3 h 30 min, synthesis and
+  layout included. The log gives no time for each rule, so which rules take
+  the time is not known; the first run's 180 minutes fell about 20 minutes
+  short.
 
 Not checked
 ~~~~~~~~~~~

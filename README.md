@@ -90,7 +90,7 @@ layout.
 | equivalence, netlist to synthesis and to RTL | proved | 6 of 6, 7 of 7 items | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | **not checked on release 1.1**: the run on its GDS had not ended when the figures were taken; see `runs/release.rst` for release 1.0 | `make drc-extra`, `runs/release.rst` |
+| kit's extra DRC rules | clean | **not checked on release 1.1**: the run on its GDS had not ended when the figures were taken. Release 1.0's layout, rebuilt from a clean checkout: 0 markers of 862 rules (12,288 s) | `make drc-extra`, `runs/release.rst` |
 | cells, buffers and ties aside | planned 64,000, at most 96,000 | 70,754 (71,864 with buffers and ties) | sign-off `size`, `runs/cell_count.rst` |
 | scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534; shift passes on the placed and the routed netlist | `make scan-shift`, `scan-shift-routed` |
 | four-state run, control outputs after reset | never unknown | none unknown | `make xprop` |
