@@ -167,7 +167,7 @@ power-rates: $(LAYOUT)/final.gds
 
 # KIT'S EXTRA DRC RULES
 # Left out of the sign-off run for a block of this size, and run once on the
-# released layout. They take about three hours, on one core.
+# released layout. They take about three and a half hours, on one core.
 .PHONY: drc-extra
 drc-extra: $(LAYOUT)/final.gds
 	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
