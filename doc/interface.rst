@@ -538,7 +538,8 @@ it to the symbol domain's copy before the endpoint takes the next byte.
 ``CTRL``, ``RATE``, ``MOD_BOUND`` and ``STEP`` act as soon as they arrive
 there. A change of ``RATE`` in traffic moves the correction lane's
 alignment for the symbols in the FFE at that moment, so a change of line
-rate is followed by a reload (``CTRL`` bit 3), which restarts the datapath. Seeds reach the live taps only at the end of a reload.
+rate is followed by a reload (``CTRL`` bit 3), which restarts the datapath.
+Seeds reach the live taps only at the end of a reload.
 
 Transfers and reloads
 ~~~~~~~~~~~~~~~~~~~~~
