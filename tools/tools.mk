@@ -91,3 +91,14 @@ cut-read:
 cut-read-bad:
 	! timeout 300 $(SIM_RUN) -f build/cut_read/bad/files.f --top cut_read_tb > build/cut_read/bad/cut_read.log 2>&1
 	grep '^CUT FAIL' build/cut_read/bad/cut_read.log | sed 's/ (.*//' | diff tests/cases/cut_read_bad/expected.txt -
+
+# CONTROL WRITTEN IN TRAFFIC
+settings:
+	timeout 300 $(SIM_RUN) -f build/settings/files.f --top settings_tb \
+	    > build/settings/settings.log 2>&1 || { tail -20 build/settings/settings.log; exit 1; }
+	grep '^SETTINGS ' build/settings/settings.log
+	grep -q '^SETTINGS PASS' build/settings/settings.log
+
+settings-bad:
+	! timeout 300 $(SIM_RUN) -f build/settings/bad/files.f --top settings_tb > build/settings/bad/settings.log 2>&1
+	grep '^SETTINGS FAIL' build/settings/bad/settings.log | sed 's/ (.*//' | diff tests/cases/settings_bad/expected.txt -
