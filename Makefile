@@ -148,6 +148,28 @@ build/cut_read/bad/files.f: build/cut_read/files.f tests/cases/cut_read_bad/keep
 	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/cut_read_bad/keep_request.patch
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
+# CONTROL WRITTEN IN TRAFFIC
+# CTRL is written with freeze set and then cleared while the workload case
+# streams, outside a reload, and the live taps must stop and then move again.
+# The bad case is the RTL with the settings-write strobe of the symbol-domain
+# copies held at 0, and must fail.
+.PHONY: settings settings-bad
+settings: build/settings/files.f
+settings-bad: build/settings/bad/files.f
+
+build/settings/files.f: design.json tb/settings_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) > $@
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> $@
+	echo tb/settings_tb.sv >> $@
+
+build/settings/bad/files.f: build/settings/files.f tests/cases/settings_bad/stuck_settings_write.patch $(RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/settings_bad/stuck_settings_write.patch
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
 # POWER AT EACH LINE RATE
 # The sign-off's power check on the final layout, once for each rate's case
 # run through the workload test, over the bench's stream window, then the
@@ -181,7 +203,7 @@ drc-extra: $(LAYOUT)/final.gds
 SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-model ci-function layout ci-equiv ci-early floorplan-check-bad \
             xprop xprop-bad scan-shift scan-shift-bad \
-            cut-read cut-read-bad
+            cut-read cut-read-bad settings settings-bad
 
 .PHONY: ci $(CI_STEPS) signoff
 ci: $(CI_STEPS)
@@ -204,7 +226,7 @@ ci-early: layout
 # checks of what the command does not measure. Every step runs, and the target
 # fails at the end if any of them failed, so one run lists every miss.
 OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed scan-shift-bad xprop xprop-bad \
-              cut-read cut-read-bad \
+              cut-read cut-read-bad settings settings-bad \
               check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
               check-trunks check-trunks-bad exceptions exceptions-bad views views-bad check-handoff check-handoff-bad
 
