@@ -39,7 +39,10 @@ which the plan's estimate left out (`runs/power.rst`). The kit's extra DRC
 rules, which the sign-off leaves out for a block of this size, are **not
 checked** on release 1.1: their run on its GDS had not ended when these
 figures were taken (the table and `runs/release.rst`). The RTL is frozen
-at `f9922e9`.
+at `f9922e9`. Main holds, beyond release 1.1, run records, documents and
+one own bench added after the release runs (`make settings`, which closes a
+gap of the locked bench, `tb/README.rst`); the design files are release
+1.1's.
 
 Release 1.0 (commit `1c78a07`) is the previous signed-off release; `git
 checkout 1c78a07 && make signoff` builds it. The sign-off's power check now
@@ -95,6 +98,7 @@ layout.
 | scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534; shift passes on the placed and the routed netlist | `make scan-shift`, `scan-shift-routed` |
 | four-state run, control outputs after reset | never unknown | none unknown | `make xprop` |
 | live read cut by a symbol reset | status 0 with the old value, or status 1 | never the cleared value, 328 reset times | `make cut-read` |
+| CTRL written in traffic, outside a reload | acts at once | freeze stops pair A's live taps over 15 segments, clearing it moves them again (added after the release run, on the same RTL) | `make settings` |
 | power over the symbol stream, typical corner | see the power table | 130.02 mW at full rate | sign-off `power` |
 
 The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
@@ -149,16 +153,17 @@ It runs the model's own tests, the sign-off command's function checks
 (bench, mutants, coverage), synthesis and the layout stages through detailed
 placement with the floorplan check, equivalence of the placed netlist with
 the RTL, the early sign-off on the placed DEF, the four-state run of the RTL,
-the scan shift of the placed netlist and the sweep of a symbol reset across
-a live read. The floorplan check, the four-state run, the scan shift and the
-sweep are each also run on a bad case that must fail. It takes about 11
+the scan shift of the placed netlist, the sweep of a symbol reset across a
+live read and the control write in traffic. The floorplan check, the
+four-state run, the scan shift, the sweep and the control write are each
+also run on a bad case that must fail. It takes about 11
 minutes on 15 cores.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
 project's own checks with its bad case: floorplan, scan shift of the placed
-and the routed netlist, four-state run, live-read sweep, clocks, hold
-buffers, clock trunks, timing exceptions, views and the hand-off check. It
+and the routed netlist, four-state run, live-read sweep, control write in
+traffic, clocks, hold buffers, clock trunks, timing exceptions, views and the hand-off check. It
 runs outside CI, in about 40 minutes on 15 cores. `make power-rates` gives
 the power at full, half and quarter rate by group and unit, and `make
 drc-extra` runs the kit's extra DRC rules, which the sign-off leaves out
