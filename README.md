@@ -41,8 +41,8 @@ checked** on release 1.1: their run on its GDS had not ended when these
 figures were taken (the table and `runs/release.rst`). The RTL is frozen
 at `f9922e9`. Main holds, beyond release 1.1, run records, documents and
 one own bench added after the release runs (`make settings`, which closes a
-gap of the locked bench, `tb/README.rst`); the design files are release
-1.1's.
+gap of the locked bench, `tb/README.rst`); the RTL, constraints and layout
+scripts are release 1.1's.
 
 Release 1.0 (commit `1c78a07`) is the previous signed-off release; `git
 checkout 1c78a07 && make signoff` builds it. The sign-off's power check now
