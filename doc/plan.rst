@@ -435,6 +435,16 @@ back. The estimate leaves out any change of the clock tree under the gates
 and of the hold buffers, so the full-rate figure has no margin that a
 layout can be trusted to keep, and is measured on the layout (G2).
 
+Measured on the release 1.1 layout, the block takes 130.0, 70.1 and 35.9 mW
+at full, half and quarter rate. The estimate left out that at a reduced
+rate the ACS loop logic evaluates once more per symbol: its state registers
+take a result one or more cycles before the next metrics reach S6, so the
+logic runs on the new state and the old metrics. That costs 6.1 mW at half
+and 3.1 mW at quarter rate, so both figures miss the table above. A loop
+copy that loads with the next metrics removed it (66.5 and 34.2 mW) but
+cost 2.7 mW at full rate and 0.67 points of starting utilization, and was
+not taken (``runs/power.rst``).
+
 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~
 
