@@ -210,9 +210,11 @@ repository root::
 
 The files must not be edited by hand. Each holds one hexadecimal value per
 line, so that ``$readmemh`` and ``$fscanf`` read them alike. The folders
-``floorplan_bad``, ``scan_bad`` and ``xprop_bad`` are not cases of the block:
-they hold the bad inputs on which the floorplan check, the scan shift and the
-four-state run must fail, each with a note on how it was made.
+whose names end in ``_bad`` are not cases of the block: they hold the bad
+inputs on which the project's own checks must fail (floorplan, scan shift,
+four-state run, live-read sweep, settings written in traffic, clocks, hold
+buffers, trunks, exceptions, views and hand-off), each with a note on how it
+was made.
 
 .. list-table::
    :header-rows: 1
