@@ -243,8 +243,8 @@ change on the same edge. At a lower rate the state registers take symbol
 arrive, so the loop logic evaluates once more on the new state and the old
 metrics. That evaluation costs about 55% of a real one, and the plan's
 estimate left it out. It is 6.1 mW at half rate and 3.1 mW at quarter rate,
-which is the whole miss at half rate (70.06 against 64.9 mW) and more than
-the miss at quarter rate (35.93 against 35.2 mW). Both stand in
+more than the miss at either rate (70.06 against 64.9 mW at half rate,
+35.93 against 35.2 mW at quarter rate). Both stand in
 ``signoff/pending``.
 
 The second attempt gated the remaining per-symbol registers as well: the
