@@ -538,10 +538,8 @@ concerns the chip's power budget only. Some items remain that the top
 owner should know.
 
 - The kit's extra DRC rules, which the sign-off leaves out for a block of
-  over 10,000 cells, are not checked on release 1.1: their run on its GDS
-  had not ended when these notes were written (the run record Release
-  1.1). On release 1.0's layout they ran to the end and found no marker.
-  The chip's full DRC must therefore run them over the block's area too.
+  over 10,000 cells, were run on their own on the release 1.1 GDS: 862
+  rules, no marker (the run record Release 1.1).
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.

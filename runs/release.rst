@@ -136,12 +136,23 @@ Hold buffers 2.03% of the cell area.
 Extra DRC rules
 ~~~~~~~~~~~~~~~
 
-The kit's extra rules were started on the release 1.1 GDS in the
-background, with ``signoff/rxdsp_extra_drc.toml`` and its doubled
-time-outs (``signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2``, on
-a clean checkout of the release's design files with the release GDS and
-DEF). The deck runs on one core, and it had not ended when this record was
-written, so release 1.1 has no verdict on these rules yet.
+The kit's extra rules ran on the release 1.1 GDS with
+``signoff/rxdsp_extra_drc.toml`` and its doubled time-outs (``signoff run
+signoff/rxdsp_extra_drc.toml --only drc -j 2``), in a checkout of the
+release's design files holding the working build's GDS and DEF. That DEF is
+byte for byte the clean release checkout's, and the GDS equals the
+release's in every record but the dates of its library and cell headers.
+The command ran 862 KLayout rules, the extra deck on one core in 10,754 s,
+and found no marker::
+
+    PASS  drc          3 of 3 items passed, 11212 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL rxdsp-extra-drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The deck's own log ends with ``Number of DRC errors for maximum rule set:
+0`` and ``KLayout DRC run for maximum ruleSet completed in 10753.84
+seconds``.
 
 Release 1.0
 -----------

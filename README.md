@@ -36,10 +36,9 @@ Two of the release's own power targets are **not met**, and stand in
 takes 70.06 and 35.93 mW against the plan's expected 64.9 and 35.2 mW,
 because the ACS loop logic evaluates once more per symbol at a reduced rate,
 which the plan's estimate left out (`runs/power.rst`). The kit's extra DRC
-rules, which the sign-off leaves out for a block of this size, are **not
-checked** on release 1.1: their run on its GDS had not ended when these
-figures were taken (the table and `runs/release.rst`). The RTL is frozen
-at `f9922e9`. Main holds, beyond release 1.1, run records, documents and
+rules, which the sign-off leaves out for a block of this size, were run on
+their own on the release 1.1 GDS and found no marker (the table and
+`runs/release.rst`). The RTL is frozen at `f9922e9`. Main holds, beyond release 1.1, run records, documents and
 one own bench added after the release runs (`make settings`, which closes a
 gap of the locked bench, `tb/README.rst`); the RTL, constraints and layout
 scripts are release 1.1's.
@@ -93,7 +92,7 @@ layout.
 | equivalence, netlist to synthesis and to RTL | proved | 6 of 6, 7 of 7 items | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | **not checked on release 1.1**: the run on its GDS had not ended when the figures were taken. Release 1.0's layout, rebuilt from a clean checkout: 0 markers of 862 rules (12,288 s) | `make drc-extra`, `runs/release.rst` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS (11,212 s); also 0 on release 1.0's layout, rebuilt from a clean checkout (12,288 s) | `make drc-extra`, `runs/release.rst` |
 | cells, buffers and ties aside | planned 64,000, at most 96,000 | 70,754 (71,864 with buffers and ties) | sign-off `size`, `runs/cell_count.rst` |
 | scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534; shift passes on the placed and the routed netlist | `make scan-shift`, `scan-shift-routed` |
 | four-state run, control outputs after reset | never unknown | none unknown | `make xprop` |
