@@ -71,10 +71,16 @@ build/bench/runs.txt: tb/runs.json
 	python3 -c 'import json; print("\n".join(run if isinstance(run, str) else run["plusargs"] for run in json.load(open("tb/runs.json"))))' \
 	    | sed 's/$$/ +period_ns=7.5/' > $@
 
+# SIGNAL-QUALITY ECO
+# Its build folder is named here, because the tool rules use it too.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # SCAN SHIFT
 # Every chain of the placed netlist is flushed at its listed length. The bad case
@@ -148,14 +154,16 @@ build/cut_read/bad/files.f: build/cut_read/files.f tests/cases/cut_read_bad/keep
 	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/cut_read_bad/keep_request.patch
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
-# CONTROL WRITTEN IN TRAFFIC
+# SETTINGS WRITTEN IN TRAFFIC
 # CTRL is written with freeze set and then cleared while the workload case
 # streams, outside a reload, and the live taps must stop and then move again.
-# The bad case is the RTL with the settings-write strobe of the symbol-domain
-# copies held at 0, and must fail.
-.PHONY: settings settings-bad
+# STEP is written while frozen, and the updates after the resume must follow
+# it. One bad case holds the settings-write strobe of the symbol-domain copies
+# at 0, the other loads the STEP copy only in a reload, and both must fail.
+.PHONY: settings settings-bad step-bad
 settings: build/settings/files.f
 settings-bad: build/settings/bad/files.f
+step-bad: build/settings/step_bad/files.f
 
 build/settings/files.f: design.json tb/settings_tb.sv
 	@mkdir -p $(@D)
@@ -168,6 +176,13 @@ build/settings/bad/files.f: build/settings/files.f tests/cases/settings_bad/stuc
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
 	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/settings_bad/stuck_settings_write.patch
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
+build/settings/step_bad/files.f: build/settings/files.f tests/cases/step_bad/step_copy_reload_only.patch $(RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -d $(@D) -p1 --batch --forward --quiet < tests/cases/step_bad/step_copy_reload_only.patch
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
 # POWER AT EACH LINE RATE
@@ -203,7 +218,7 @@ drc-extra: $(LAYOUT)/final.gds
 SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-model ci-function layout ci-equiv ci-early floorplan-check-bad \
             xprop xprop-bad scan-shift scan-shift-bad \
-            cut-read cut-read-bad settings settings-bad
+            cut-read cut-read-bad settings settings-bad step-bad
 
 .PHONY: ci $(CI_STEPS) signoff
 ci: $(CI_STEPS)
@@ -226,7 +241,7 @@ ci-early: layout
 # checks of what the command does not measure. Every step runs, and the target
 # fails at the end if any of them failed, so one run lists every miss.
 OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed scan-shift-bad xprop xprop-bad \
-              cut-read cut-read-bad settings settings-bad \
+              cut-read cut-read-bad settings settings-bad step-bad \
               check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
               check-trunks check-trunks-bad exceptions exceptions-bad views views-bad check-handoff check-handoff-bad
 

@@ -372,6 +372,39 @@ accumulators cleared:
     c16[j] <- sat_16(c16[j] - ((acc[j] << FFE_STEP) >>> 8))
     p12    <- sat_12(p12 + ((accp << POST_STEP) >>> 8))
 
+Signal quality
+~~~~~~~~~~~~~~
+
+From release 1.2 each pair measures its mean squared final error for the
+management firmware, which chooses the line rate and decides when to
+retrain. The final decisions of a pair are counted in windows of 1,024,
+which are 32 LMS segments: window ``w`` holds the decisions of symbols
+``1024w`` to ``1024w + 1023``. Over each window the pair sums ``ef[k]^2``,
+and after the window's last decision ``SQ`` takes
+
+    SQ = (sum over the window of ef[k]^2) >> 6
+
+and the sum restarts at 0 for the next window. Because ``ef`` is in units
+of 4 LSB, ``SQ`` is the window's mean squared final error in squared LSB of
+the FFE output, truncated (a level spacing is 32 LSB).
+
+``et`` lies in -16 to 15 and ``a[k] - af[k]`` in -4 to 4, so ``|ef| <= 48``
+and ``ef^2 <= 2,304``. A window sums to at most 2,359,296, which needs 22
+bits, and ``SQ`` is at most 36,864, which fits 16 bits unsigned with no
+saturation.
+
+The measurement runs whatever ``CTRL`` says: adaptation on, off or frozen.
+``SQ`` reads 0 from a symbol reset and while the datapath is held cleared,
+so after every reload it reads 0 until the first window after the reload
+completes. A partial window is never shown.
+
+``SQ`` is read through the live-read path with its statuses (status 1 while
+the symbol domain is in reset or not configured). With ``dec_strobe`` of the
+window's last symbol in cycle ``c``, ``SQ`` holds the new value from cycle
+``c + 5``. A live read returns the value held in the cycle in which the
+symbol domain takes the request, so a request taken in cycle ``c + 4`` or
+earlier returns the old window and one taken from ``c + 5`` on the new.
+
 Coefficient timing
 ~~~~~~~~~~~~~~~~~~
 
@@ -524,6 +557,11 @@ addresses are not mapped.
      - live postcursor
      - ro
      - ``p12``, sign-extended
+   * - ``0xD4 + p``
+     - ``SQ``
+     - ro
+     - signal quality of the pair (see `Signal quality`_); reset 0;
+       from release 1.2
    * - ``0xF0``
      - ``STATUS``
      - ro
@@ -586,8 +624,8 @@ one-cycle pulse shows there for at least two ``clk_mgmt`` cycles. With
    * - case
      - outcome
    * - ``rst_sym_n`` alone
-     - The datapath, its survivor, history and LMS state and the register
-       copies clear, and ``configured`` falls. The endpoint keeps accepting
+     - The datapath, its survivor, history and LMS state, ``SQ`` and the
+       register copies clear, and ``configured`` falls. The endpoint keeps accepting
        packets: writes update its registers, reads of its own registers
        answer normally and live reads answer status 1. A transfer that was
        waiting is dropped by the endpoint and may still complete on the
@@ -628,6 +666,14 @@ Collisions
        reload to its last.
    * - live read and LMS update in one cycle
      - The value before the update.
+   * - live read of ``SQ`` and a window end
+     - The symbol domain takes the request in one cycle and returns the
+       value held then. Taken in or before cycle ``c + 4`` of `Signal
+       quality`_ it returns the old window, from ``c + 5`` the new one. All
+       16 bits load at one edge, so the value is never a mix.
+   * - live read of ``SQ`` and a reload
+     - The read waits for the reload and answers 0 unless a window has
+       completed since.
    * - live read and ``rst_sym_n``
      - Status 0 with the value that the tap held before the reset, if the
        endpoint took the acknowledge at a ``clk_mgmt`` edge before the

@@ -5,7 +5,7 @@ RXDSP_BUILD ?= build
 RXDSP_NETLIST ?= build/synth/rxdsp.v
 RXDSP_SDC ?= constraints/func.sdc
 RXDSP_THREADS ?= $(THREADS)
-export RXDSP_BUILD RXDSP_NETLIST RXDSP_SDC RXDSP_THREADS
+export RXDSP_BUILD RXDSP_NETLIST RXDSP_SDC RXDSP_THREADS RXDSP_ECO_START RXDSP_ECO_CHAINS
 
 LAYOUT := $(RXDSP_BUILD)/layout
 LAYOUT_INPUTS := flow/settings.tcl $(RXDSP_SDC) $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc)) $(SETUP)
@@ -23,6 +23,9 @@ $(LAYOUT)/$(1).odb: flow/$(2).tcl $(3) $(LAYOUT_INPUTS)
 	$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(LAYOUT)/logs/$(1).log
 endef
 
+# An ECO build (RXDSP_ECO=1, see flow/eco.mk) starts from the released routed
+# database in place of the first nine stages.
+ifeq ($(RXDSP_ECO),)
 $(eval $(call layout_stage,1_floorplan,floorplan,$(RXDSP_NETLIST)))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,$(LAYOUT)/2_pdn.odb))
@@ -32,9 +35,19 @@ $(eval $(call layout_stage,6_place_detail,place_detail,$(LAYOUT)/5_scan_stitch.o
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place_detail.odb))
 $(eval $(call layout_stage,8_route_global,route_global,$(LAYOUT)/7_cts.odb))
 $(eval $(call layout_stage,9_route_detail,route_detail,$(LAYOUT)/8_route_global.odb scripts/trunk_reroute_nets.py scripts/check_trunks.py))
-$(eval $(call layout_stage,10_final,finish,$(LAYOUT)/9_route_detail.odb))
 
 $(LAYOUT)/reports/scan_chains.txt: $(LAYOUT)/5_scan_stitch.odb
+else
+$(eval $(call layout_stage,9_route_detail,eco_edit,$(LAYOUT)/eco_netlist.v $(RXDSP_ECO_START) $(RXDSP_ECO_CHAINS)))
+
+$(LAYOUT)/eco_netlist.v: scripts/eco_netlist.py $(RXDSP_NETLIST) $(RXDSP_ECO_CHAINS)
+	@mkdir -p $(@D)
+	python3 scripts/eco_netlist.py $(RXDSP_NETLIST) --chains $(RXDSP_ECO_CHAINS) --out $@ \
+	    --new-flops $(LAYOUT)/eco_new_flops.txt
+
+$(LAYOUT)/reports/scan_chains.txt: $(LAYOUT)/9_route_detail.odb
+endif
+$(eval $(call layout_stage,10_final,finish,$(LAYOUT)/9_route_detail.odb))
 
 # GDS
 # The final stage lists the LEF and GDS files and the layer set-up that the

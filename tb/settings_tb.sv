@@ -3,10 +3,17 @@ module settings_tb;
 
   localparam string CASE_FOLDER = "tests/cases/workload/";
   localparam logic [7:0] CTRL_ADDRESS = 8'h00;
+  localparam logic [7:0] STEP_ADDRESS = 8'h03;
   localparam logic [7:0] STATUS_ADDRESS = 8'hF0;
   localparam logic [7:0] LIVE_FFE_ADDRESS = 8'h90;   // pair A, tap 0
   localparam logic [7:0] LIVE_POST_ADDRESS = 8'hD0;  // pair A
   localparam int SEGMENT = 32;
+
+  // A step of 12 makes every update 16 times its sum, so a live value can only move by a
+  // multiple of 16. The case's own steps are finer and move the values by any amount.
+  localparam int FFE_STEP_WRITTEN = 12;
+  localparam int POST_STEP_WRITTEN = 12;
+  localparam logic [15:0] STEP_WRITTEN = {8'h00, 4'(POST_STEP_WRITTEN), 4'(FFE_STEP_WRITTEN)};
 
   // Symbols at full rate, so sample and symbol numbers are the same. The first LMS update is
   // ready about 170 symbols after the first sample, and the whole sequence fits in the case.
@@ -289,19 +296,45 @@ module settings_tb;
     return text;
   endfunction
 
+  // Lists the live values whose move does not fit an update made with the written step. Every
+  // such update moves a value by a multiple of 1 << (step - 8) unless it saturates.
+  function automatic string step_misses(input logic [15:0] earlier [$], input logic [15:0] later [$]);
+    string text = "";
+    int grain;
+    int delta;
+    int moved_taps = 0;
+    foreach (earlier[index]) begin
+      grain = 1 << ((index < taps ? FFE_STEP_WRITTEN : POST_STEP_WRITTEN) - 8);
+      delta = int'($signed(later[index])) - int'($signed(earlier[index]));
+      if (index < taps && delta != 0)
+        moved_taps++;
+      if (delta % grain != 0)
+        text = {text, text == "" ? "" : ", ", $sformatf("%s moved by %0d", live_name(index), delta)};
+    end
+    if (moved_taps == 0)
+      text = {text, text == "" ? "" : ", ", "no FFE tap moved"};
+    if (later[taps] === earlier[taps])
+      text = {text, text == "" ? "" : ", ", "p did not move"};
+    return text;
+  endfunction
+
   // SEQUENCE
   initial begin
     logic [71:0] words [$];
     logic [15:0] status_value;
     logic [15:0] control;
     logic [15:0] control_read;
+    logic [15:0] case_step;
+    logic [15:0] step_read;
     logic [3:0] status;
     logic [15:0] adapting [$];
     logic [15:0] adapted [$];
     logic [15:0] frozen_first [$];
     logic [15:0] frozen_last [$];
-    logic [15:0] resumed [$];
+    logic [15:0] stepped [$];
+    string misses;
     int transfer_sample;
+    int resume_sample;
     int previous_first;
     int segments;
 
@@ -317,6 +350,12 @@ module settings_tb;
     if (control[1:0] == 2'b00 || control[2])
       fail($sformatf("case does not adapt (CTRL %h)", control));
     control = control & 16'h0003;
+    case_step = 16'h0000;
+    foreach (config_words[index])
+      if (config_words[index][23:16] == STEP_ADDRESS)
+        case_step = config_words[index][15:0];
+    if (case_step[3:0] >= FFE_STEP_WRITTEN || case_step[7:4] >= POST_STEP_WRITTEN)
+      fail($sformatf("case step is as coarse as the one written (STEP %h)", case_step));
 
     // Reset both domains
     #2;
@@ -376,22 +415,50 @@ module settings_tb;
       fail($sformatf("live taps of pair A changed while frozen (%s)", change_text(frozen_first, frozen_last)));
     $display("SETTINGS frozen over %0d segments: equal", segments);
 
+    // Step written while frozen
+    // No update is made while frozen, so the first one after the resume is the next update after
+    // the STEP write, and it starts from the values in frozen_last.
+    write_register(STEP_ADDRESS, STEP_WRITTEN);
+    read_register(STEP_ADDRESS, status, step_read, transfer_sample);
+    if (status != 4'd0 || step_read != STEP_WRITTEN)
+      fail($sformatf("STEP reads back wrong after the write (status %0d, %h)", status, step_read));
+    $display("SETTINGS STEP %h written over the case's %h, transfer done by sample %0d", step_read, case_step,
+             transfer_sample);
+
     // Resume
     write_register(CTRL_ADDRESS, control);
     read_register(CTRL_ADDRESS, status, control_read, transfer_sample);
     if (status != 4'd0 || control_read != control)
       fail($sformatf("CTRL reads back wrong after the resume write (status %0d, %h)", status, control_read));
     $display("SETTINGS freeze cleared, CTRL %h, transfer done by sample %0d", control_read, transfer_sample);
+    resume_sample = transfer_sample;
     wait_samples(transfer_sample + RESUME_SEGMENTS * SEGMENT);
-    read_live(resumed);
-    segments = (snapshot_first - transfer_sample) / SEGMENT;
-    $display("SETTINGS taps after resume, samples %0d to %0d:%s", snapshot_first, snapshot_last,
-             snapshot_text(resumed));
-    if (changed_count(frozen_last, resumed) == 0)
-      fail($sformatf("live taps of pair A did not adapt after the freeze was cleared (%0d segments after the write)",
-                     segments));
-    $display("SETTINGS resumed, first read %0d segments after the write: %0d of %0d changed", segments,
-             changed_count(frozen_last, resumed), resumed.size());
+
+    // Freeze again
+    // The written step lets the taps run away within a few segments, so pair A is frozen again
+    // after a few updates and every value is read over the same ones.
+    write_register(CTRL_ADDRESS, control | 16'h0004);
+    read_register(CTRL_ADDRESS, status, control_read, transfer_sample);
+    if (status != 4'd0 || control_read != (control | 16'h0004))
+      fail($sformatf("CTRL reads back wrong after the second freeze write (status %0d, %h)", status, control_read));
+    segments = (transfer_sample - resume_sample) / SEGMENT;
+    $display("SETTINGS frozen again, CTRL %h, transfer done by sample %0d, about %0d segments after the resume",
+             control_read, transfer_sample, segments);
+    wait_samples(transfer_sample + SETTLE_SEGMENTS * SEGMENT);
+    read_live(stepped);
+    $display("SETTINGS taps after the updates with the written step, samples %0d to %0d:%s", snapshot_first,
+             snapshot_last, snapshot_text(stepped));
+    if (changed_count(frozen_last, stepped) == 0)
+      fail($sformatf("live taps of pair A did not adapt after the freeze was cleared (about %0d segments)", segments));
+    $display("SETTINGS resumed: %0d of %0d changed (%s)", changed_count(frozen_last, stepped), stepped.size(),
+             change_text(frozen_last, stepped));
+
+    // Step followed
+    misses = step_misses(frozen_last, stepped);
+    if (misses != "")
+      fail($sformatf("live taps of pair A did not follow the STEP written in traffic (%s)", misses));
+    $display("SETTINGS step followed: every move a multiple of %0d for FFE_STEP %0d and %0d for POST_STEP %0d",
+             1 << (FFE_STEP_WRITTEN - 8), FFE_STEP_WRITTEN, 1 << (POST_STEP_WRITTEN - 8), POST_STEP_WRITTEN);
 
     // Datapath never restarted
     streaming = 1'b0;

@@ -1,0 +1,45 @@
+# SIGNAL-QUALITY ECO
+# Release 1.1's sources stay as they are. The RTL, model and bench changes are
+# patches in eco/, applied to a copy under $(ECO)/src, and the ECO runs on
+# release 1.1's routed database.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL) $(sort $(wildcard model/*.py tb/*.sv tb/*.json)) design.json
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO)/synth/rxdsp.v
+
+$(ECO)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_SOURCES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The copy's design file names its own sources, relative to the project.
+$(ECO_SRC)/design.json: $(ECO)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --batch --forward --quiet < $$patch || exit 1; \
+	done
+	sed -i 's|"rtl/|"$(ECO_SRC)/rtl/|; s|"tb/|"$(ECO_SRC)/tb/|' $@
+
+$(ECO)/synth/inputs.sha: $(ECO_SRC)/design.json $(SETUP) FORCE
+	@mkdir -p $(@D)
+	@{ echo "FFE_TAPS=$(FFE_TAPS)"; sha256sum $(ECO_SRC)/rtl/*.sv $(filter-out rtl/%,$(SYNTH_INPUTS)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO LAYOUT
+# The released layout is built first. The ECO's own build folder then takes
+# its routed database through the ECO stage, and the finish stage, the GDS
+# merge, the views and the layout checks of the release flow run there
+# unchanged.
+ECO_MAKE = $(MAKE) --no-print-directory RXDSP_BUILD=$(ECO) RXDSP_ECO=1 RXDSP_NETLIST=$(ECO)/synth/rxdsp.v \
+           RXDSP_ECO_START=$(LAYOUT)/10_final.odb RXDSP_ECO_CHAINS=$(LAYOUT)/reports/scan_chains.txt
+
+.PHONY: eco-gds eco-views eco-pictures
+eco-gds: eco-synth gds
+	$(ECO_MAKE) gds
+
+eco-views: eco-gds
+	$(ECO_MAKE) views

@@ -1,0 +1,127 @@
+include = "signoff/rxdsp.limits.toml"
+design = "build/eco/src/design.json"
+
+# Power is read over the symbol stream of one bench run. The full-rate
+# workload is the default; the half- and quarter-rate cases run through the
+# same test with -D power_run="test=workload +case=half" and so on.
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+[files]
+synth = "build/eco/synth/rxdsp.v"
+def = "build/eco/layout/10_final.def"
+gds = "build/eco/layout/final.gds"
+
+# RELEASED LAYOUT
+# The ECO starts from release 1.1's routed database. Ports, pins, their order,
+# the outline and the place of every released cell stay as they were.
+[frozen]
+start = "build/layout/10_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "cells of the released netlist that the netlist update took out or that the ECO stage swept as dead: gates of the changed fan-in cones, the ties that held the new flops' scan inputs until they were stitched, and hold buffers of scan links that changed"
+# The list below is written by scripts/eco_frozen.py from the ECO stage's
+# list of removed cells.
+# BEGIN REMOVED CELLS
+except = []
+# END REMOVED CELLS
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "func_fresh"
+sdc = ["constraints/func_fresh.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "shift_fresh"
+sdc = ["constraints/shift_fresh.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout"
+
+# TEST RESETS
+# In shift the reset synchronizers are bypassed and the tester drives both
+# resets like its other test inputs, so they take the test interface's budget.
+[[timing.port]]
+name = ["rst_sym_n", "rst_mgmt_n"]
+modes = ["shift", "shift_fresh"]
+input_pct = [0.0, 40.0]
+
+# HAND-OFF VIEWS
+# The committed views are the ECO's, built again from its final layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/eco/views/pin_order.csv"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request", "u_cfg_sym.acknowledge", "u_cfg_sym.configured"]
+reason = "the four-phase handshake and the configured level, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n", "rst_mgmt_n"]
+modes = ["func", "func_fresh"]
+reason = "asserted asynchronously and released through the reset synchronizers; rst_sym_n also clears the management domain's view of it directly"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.transfer_address", "u_cfg.transfer_data", "u_cfg.transfer_first", "u_cfg.transfer_last"]
+modes = ["func", "func_fresh"]
+reason = "holding registers without reset, stable while the request crosses and taken only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sym.read_data"]
+modes = ["func", "func_fresh"]
+reason = "read-data holding register, stable while the acknowledge crosses and taken only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sym_n", "rst_mgmt_n", "u_cfg.transfer_address", "u_cfg.transfer_data", "u_cfg.transfer_first", "u_cfg.transfer_last", "u_cfg_sym.read_data"]
+modes = ["shift", "shift_fresh"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives the resets in step with the shift clocks, timed as test inputs with the scan budget; the holding registers load through their scan inputs and the handshake does not run"
+
+# The kit's extra DRC rules run on one core each and take over a quarter of
+# an hour on this die; they are left out as at a release of a block of this
+# size, and the run says so.
+[decks]
+extra_rules = false
