@@ -35,3 +35,22 @@ proc load_extraction_rules {rules} {
 proc extract_for_timing {} {
   extract_parasitics -for_timing
 }
+
+# ECO
+# The router follows the nets that an edit touches from the first call on.
+proc open_layout_edits {} {
+  follow_edits
+}
+
+proc take_netlist {netlist} {
+  update_netlist $netlist
+}
+
+proc follow_layout_edits {args} {
+  follow_edits {*}$args
+}
+
+# Area that repair may spend for each percent of the period it wins.
+proc set_repair_price {area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+}

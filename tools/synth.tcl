@@ -27,7 +27,9 @@ if {[info exists ::env(KEEP_UNITS)]} {
     set_keep_hierarchy {rxdsp_acs rxdsp_bmu rxdsp_ffe_lane rxdsp_lms rxdsp_output rxdsp_survivor
                         rxdsp_cfg rxdsp_cfg_sym rxdsp_input rxdsp_hist_mem}
 }
-read_rtl -top rxdsp -parameter FFE_TAPS=$::env(FFE_TAPS) [lsort [glob rtl/*.sv]]
+# The ECO synthesizes a patched copy of the RTL from another folder.
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+read_rtl -top rxdsp -parameter FFE_TAPS=$::env(FFE_TAPS) [lsort [glob $rtl_dir/*.sv]]
 set_thread_count $::env(THREADS)
 set_reset_inputs {rst_sym_n rst_mgmt_n}
 

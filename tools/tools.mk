@@ -92,7 +92,7 @@ cut-read-bad:
 	! timeout 300 $(SIM_RUN) -f build/cut_read/bad/files.f --top cut_read_tb > build/cut_read/bad/cut_read.log 2>&1
 	grep '^CUT FAIL' build/cut_read/bad/cut_read.log | sed 's/ (.*//' | diff tests/cases/cut_read_bad/expected.txt -
 
-# CONTROL WRITTEN IN TRAFFIC
+# SETTINGS WRITTEN IN TRAFFIC
 settings:
 	timeout 300 $(SIM_RUN) -f build/settings/files.f --top settings_tb \
 	    > build/settings/settings.log 2>&1 || { tail -20 build/settings/settings.log; exit 1; }
@@ -102,3 +102,13 @@ settings:
 settings-bad:
 	! timeout 300 $(SIM_RUN) -f build/settings/bad/files.f --top settings_tb > build/settings/bad/settings.log 2>&1
 	grep '^SETTINGS FAIL' build/settings/bad/settings.log | sed 's/ (.*//' | diff tests/cases/settings_bad/expected.txt -
+
+step-bad:
+	! timeout 300 $(SIM_RUN) -f build/settings/step_bad/files.f --top settings_tb > build/settings/step_bad/settings.log 2>&1
+	grep '^SETTINGS FAIL' build/settings/step_bad/settings.log | sed 's/ (.*//' | diff tests/cases/step_bad/expected.txt -
+
+# ECO SYNTHESIS
+# The patched copy of the RTL, with the release's script and constraints.
+$(ECO)/synth/rxdsp.v: $(ECO)/synth/inputs.sha
+	OUT=$(ECO)/synth RTL_DIR=$(ECO_SRC)/rtl FFE_TAPS=$(FFE_TAPS) THREADS=$(THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(ECO)/synth/synth.log
+	! grep 'SDC-002' $(ECO)/synth/synth.log
