@@ -245,10 +245,25 @@ OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed s
               check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
               check-trunks check-trunks-bad exceptions exceptions-bad views views-bad check-handoff check-handoff-bad
 
-signoff: gds views
+# Release 1.1 is built and judged first, then the ECO on its routed database
+# with its own configuration, the layout checks in the ECO's build folder and
+# the checks of the patched design.
+ECO_LAYOUT_CHECKS := check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
+                     check-trunks check-trunks-bad exceptions exceptions-bad views views-bad \
+                     check-handoff check-handoff-bad
+ECO_OWN_CHECKS := eco-frozen-check eco-scan-shift eco-xprop eco-model eco-bench eco-bench-bad
+
+signoff: gds views eco-views
 	status=0; \
 	signoff run signoff/rxdsp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/rxdsp_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(ECO_LAYOUT_CHECKS); do \
+	    $(ECO_MAKE) $$check || { echo "own check failed on the ECO: $$check"; status=1; }; \
+	done; \
+	for check in $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -269,3 +269,120 @@ plan was then fixed as below.
        reload, which restarts the datapath.
      - bench runs ``half`` and ``quarter`` (rate set before the reload)
      - stated in the interface
+
+Signal quality
+--------------
+
+The signal-quality registers of release 1.2 were read by one reviewer who
+had only the requirements, the plan's section on them (Signal quality) and
+the interface. The reviewer worked each rate, a reload and each reset alone
+in mid-window, reads at a window end and in the first cycle after each
+reset, freeze and adaptation off, the bound of the sum, scan shift through
+the new flops, the new clock sinks, hold on the new flops and power at the
+lower rates, by hand from the documents. The bound and widths, the units,
+the reload and reset cases, the read at a window end, the clock tree and
+the chain balance were found sound. The plan and the interface were then
+fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - At half rate the window ends a cycle before the next decision. As
+       the plan read, the held square of the window's last decision could
+       be added again with that decision, or the held register could load
+       the invalid stage-3 word at the window end: a last ``ef`` of -48
+       would put 36 too much in the next window.
+     - serious
+     - The plan states that the held square is cleared at the window-end
+       edge unless a decision arrives in that cycle, as the RTL does.
+     - patched bench at ``half`` and ``quarter`` (``SQ`` of each pair
+       against the model)
+     - see the ECO record
+   * - S2
+     - The plan tied the window end to the LMS's segment update, which
+       happens only with adaptation on and not frozen; after a management
+       reset ``CTRL`` is 0 and ``SQ`` would never change.
+     - serious
+     - The window end is the cycle after the window's last decision
+       whatever ``CTRL`` says; ``CTRL`` bit 2 stops coefficient updates,
+       not the measurement.
+     - patched bench, frozen case and adaptation off
+     - see the ECO record
+   * - S3
+     - "Mean squared error, truncated" overstates small errors: ``ef`` is
+       floored to 4 LSB, so a steady -1 LSB reads 16.
+     - minor
+     - The interface says ``SQ`` is 16 times the mean of ``ef^2`` and gives
+       the example.
+     - text
+     - fixed
+   * - S4
+     - The cycle in which the symbol domain takes a read sits behind a
+       synchronizer and cannot be seen at the pins.
+     - minor
+     - None in the text beyond the rule itself; a read near a window end
+       may return either window, and the bench accepts either, never a
+       third value.
+     - patched bench, reads swept across a window end
+     - see the ECO record
+   * - S5
+     - 0 means both "no window yet" and a near-perfect channel, and the
+       time to the first window was not given.
+     - minor
+     - The interface gives the time to the first window at each rate and
+       says that a low value and 0 look alike.
+     - text
+     - fixed
+   * - S6
+     - Four reads of the four pairs can straddle a window end.
+     - minor
+     - Stated in the interface.
+     - text
+     - fixed
+   * - S7
+     - The first window after a reload holds the start-up symbols.
+     - minor
+     - Stated in the interface.
+     - text
+     - fixed
+   * - S8
+     - The collision row for a read and a reload said the read waits, but
+       a read taken while ``configured`` is low, as in the first cycle
+       after ``rst_sym_n``, answers status 1 at once.
+     - minor
+     - The row now gives both outcomes.
+     - patched bench, read in the first cycle after each reset
+     - see the ECO record
+   * - S9
+     - Cutting the chains again at balanced points can end a chain on a
+       synchronizer's first stage; a new flop near the management flops
+       could join chain 8.
+     - minor
+     - The plan says that such a cut moves one flop on, and that new flops
+       join only ``clk_sym`` chains.
+     - ECO scan shift through nine chains; sign-off crossings
+     - see the ECO record
+   * - S10
+     - The plan counted two gates without saying per pair, gave the new
+       branch the released depth where it is one level shorter, and
+       understated the edges at a window end.
+     - minor
+     - Text corrected: eight gates, the depth stated, the edges per window
+       end given.
+     - ``make check-clocks`` on the ECO layout
+     - see the ECO record
+   * - S11
+     - The register table did not say that ``SQ`` is unsigned; 36,864
+       reads negative as a signed value.
+     - minor
+     - ``unsigned`` in the register row.
+     - text
+     - fixed

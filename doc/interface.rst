@@ -384,26 +384,40 @@ and after the window's last decision ``SQ`` takes
 
     SQ = (sum over the window of ef[k]^2) >> 6
 
-and the sum restarts at 0 for the next window. Because ``ef`` is in units
-of 4 LSB, ``SQ`` is the window's mean squared final error in squared LSB of
-the FFE output, truncated (a level spacing is 32 LSB).
+and the sum restarts at 0 for the next window. ``SQ`` is 16 times the mean
+of ``ef^2``, so with ``ef`` in units of 4 LSB it reads as a mean squared
+error in squared LSB of the FFE output (a level spacing is 32 LSB). Note
+that ``ef`` is the error floored to a multiple of 4 LSB, so small errors
+read high: a steady error of -1 LSB gives ``SQ`` = 16.
 
 ``et`` lies in -16 to 15 and ``a[k] - af[k]`` in -4 to 4, so ``|ef| <= 48``
 and ``ef^2 <= 2,304``. A window sums to at most 2,359,296, which needs 22
 bits, and ``SQ`` is at most 36,864, which fits 16 bits unsigned with no
 saturation.
 
-The measurement runs whatever ``CTRL`` says: adaptation on, off or frozen.
-``SQ`` reads 0 from a symbol reset and while the datapath is held cleared,
-so after every reload it reads 0 until the first window after the reload
-completes. A partial window is never shown.
+A window ends in the cycle after its last decision whatever ``CTRL`` says,
+with adaptation on, off or frozen (``CTRL`` bit 2 stops the coefficient
+updates, not the measurement). ``SQ`` reads 0 from a symbol reset and while
+the datapath is held cleared, so after every reload it reads 0 until the
+first window after the reload completes. That is after symbol 1023 leaves
+the decoder, about 1,170 cycles after the first strobe at full rate, 2,320
+at half and 4,620 at quarter rate. A read of a pair whose current window is
+open returns the last completed window, and a partial window is never
+shown. The first window after a reload holds the start-up symbols too
+(symbol 0 at full rate has no meaningful decision), so it can read higher
+than the windows after it. A low value and 0 look alike: an error that
+stays within 0 to 3 LSB sums to 0.
+
+All four pairs end their windows in the same cycle, but four reads are
+four transfers, so a read of pair A and a later read of pair D can fall on
+either side of a window end.
 
 ``SQ`` is read through the live-read path with its statuses (status 1 while
 the symbol domain is in reset or not configured). With ``dec_strobe`` of the
 window's last symbol in cycle ``c``, ``SQ`` holds the new value from cycle
-``c + 5``. A live read returns the value held in the cycle in which the
-symbol domain takes the request, so a request taken in cycle ``c + 4`` or
-earlier returns the old window and one taken from ``c + 5`` on the new.
+``c + 6``. A live read returns the value held in the cycle in which the
+symbol domain takes the request, so a request taken in cycle ``c + 5`` or
+earlier returns the old window and one taken from ``c + 6`` on the new.
 
 Coefficient timing
 ~~~~~~~~~~~~~~~~~~
@@ -560,8 +574,8 @@ addresses are not mapped.
    * - ``0xD4 + p``
      - ``SQ``
      - ro
-     - signal quality of the pair (see `Signal quality`_); reset 0;
-       from release 1.2
+     - signal quality of the pair, unsigned (see `Signal quality`_);
+       reset 0; from release 1.2
    * - ``0xF0``
      - ``STATUS``
      - ro
@@ -668,12 +682,14 @@ Collisions
      - The value before the update.
    * - live read of ``SQ`` and a window end
      - The symbol domain takes the request in one cycle and returns the
-       value held then. Taken in or before cycle ``c + 4`` of `Signal
-       quality`_ it returns the old window, from ``c + 5`` the new one. All
+       value held then. Taken in or before cycle ``c + 5`` of `Signal
+       quality`_ it returns the old window, from ``c + 6`` the new one. All
        16 bits load at one edge, so the value is never a mix.
    * - live read of ``SQ`` and a reload
-     - The read waits for the reload and answers 0 unless a window has
-       completed since.
+     - A read that arrives while a reload runs waits for it (``cfg_in_ready``
+       is low) and answers 0 unless a window has completed since. A read
+       taken while ``configured`` is low, such as one in the first cycle
+       after ``rst_sym_n`` ends, answers status 1 and data 0.
    * - live read and ``rst_sym_n``
      - Status 0 with the value that the tap held before the reset, if the
        endpoint took the acknowledge at a ``clk_mgmt`` edge before the

@@ -668,6 +668,99 @@ section does not name, or a path that starts on the endpoint's own clock:
      - 1,042
      - 1,042
 
+Signal quality (release 1.2)
+----------------------------
+
+The PHY's management firmware picks the line rate and decides when to
+retrain from the quality of each pair, so release 1.2 adds the four ``SQ``
+registers of the interface as a functional ECO on release 1.1's routed
+layout. The pins, their order, the outline and every released cell's place
+stay as they are, and the top owner only swaps the views.
+
+Logic
+~~~~~
+
+Each LMS instance gets a unit of its own, ``rxdsp_quality``, fed by the
+final error that the LMS already forms from the captured history word and
+the final decision, by its stage-3 valid bit and by its segment position.
+
+- A 5-bit segment count steps with the last decision of each segment, so
+  it wraps to 0 with the window's last decision, and the window ends in the
+  cycle after it, which is the LMS's segment-done cycle whatever ``CTRL``
+  says about the coefficient update.
+- The square of ``ef`` comes from a table of all 128 values of the 7-bit
+  error, which maps to a few levels of logic where a multiplier would take
+  a dozen. It is held for one decision and added to the 22-bit sum with the
+  next one, so the squaring and the adder each get a cycle of their own.
+- The window's last square is added at the window-end edge, where the
+  held square is cleared unless a decision arrives in that same cycle, so
+  at half and quarter rate no square is added twice. One edge later, the
+  closing edge, ``SQ`` takes bits 21 to 6 of the complete sum
+  and the sum restarts from the square still held, so ``SQ`` loads from a
+  register with no adder in front of it.
+
+The bound of the sum follows from the interface: 1,024 times 48 squared is
+2,359,296, under 2 to the 22nd, and its top 16 bits hold at most 36,864.
+Each pair adds 56 flops (segment 5, closing flag 1, held square 12, sum 22,
+``SQ`` 16), 224 in all, and two clock gates.
+
+The read path grows by four 16-bit inputs at the live-read mux of
+``rxdsp_cfg_sym``, whose read-data register takes the value in the cycle in
+which it takes the request, as for the live taps. The management side maps
+``0xD4`` to ``0xD7`` as live registers, so they answer status 1 while the
+symbol domain is in reset or not configured, and a write to them sets
+``STATUS`` bit 3.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+Both gates use ``rxdsp_clock_gate`` with ``scan_en`` on the test input. The
+sum gate opens for a final decision, a window end and the closing edge
+after it, the ``SQ`` gate for the closing edge only, and both open while the
+datapath is held cleared (which includes reset), as every LMS gate does, so
+that a reload clears them. At quarter rate the sum gate passes one edge in
+four cycles, plus two at each window end, and the ``SQ`` gate one edge in
+4,096 cycles. The 224 flops add 3% to the block's 7,551, with a full-rate
+activity like that of the LMS accumulators, and we expect well under 1 mW
+at full rate. ``make power-rates`` measures it.
+
+The sum gate of each pair drives 40 flops and its ``SQ`` gate 16. Each of
+the eight gates hangs on a
+net of the symbol-clock tree that already drives released clock gates,
+with room under the kit's fanout of 8, and drives a root buffer beside it,
+which drives leaf buffers of at most 6 flops each, the tree's leaf size.
+That is one level less than the released gated branches (gate, buffer, two
+inverter levels), which the later start of a gate-level net makes up, so
+the new sinks land near the released spread of 1.50 to 1.84 ns and within
+the skew target of 0.6 ns.
+
+Scan
+~~~~
+
+The 224 new flops join the ``clk_sym`` chains. Each joins behind its
+nearest released flop, then the eight chains, which are strips in the
+released order, are cut again into lengths that differ by one at most,
+unless a cut would end a chain on a synchronizer's first stage, which moves
+it one flop on. Only the nearest released ``clk_sym`` flop is taken, so no
+new flop joins the management chain. Only
+the scan inputs whose source changes are wired again, and a link that now
+runs more than 40 um starts at a buffer beside its source, so that a
+functional net does not take the long scan wire. The management chain does
+not change.
+
+ECO flow
+~~~~~~~~
+
+The patched RTL is synthesized with the release's script and constraints.
+The layout tool's netlist update then pairs registers by name and proves
+the other nets equal to the routed netlist's, so only the new registers,
+the fan-in cones that changed and the gates that no longer drive anything
+change. Before it, a copy of the new netlist is given the released scan
+chains and scan flops, since the update would otherwise remove them. The
+new cells are placed with every released cell held, stitched, clocked and
+routed, and repair may add or size new cells only. The stage then hands its
+routed database to the release's finish stage.
+
 Floorplan
 ---------
 

@@ -166,7 +166,7 @@ diff -ruN a/rtl/rxdsp_lms.sv b/rtl/rxdsp_lms.sv
 diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 --- a/rtl/rxdsp_quality.sv
 +++ b/rtl/rxdsp_quality.sv
-@@ -0,0 +1,87 @@
+@@ -0,0 +1,96 @@
 +// Mean squared final error of one pair over windows of 1,024 final decisions.
 +module rxdsp_quality (
 +  input  logic              clk,
@@ -182,9 +182,11 @@ diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 +
 +  // WINDOW
 +  // The segment count steps with the last decision of each segment, so it has
-+  // wrapped to 0 by the cycle after the window's last decision.
++  // wrapped to 0 by the cycle after the window's last decision. The window's
++  // total is complete one edge later, and SQ takes it in the cycle after that.
 +  logic [4:0]  segment;
 +  logic        window_end;
++  logic        closing;
 +  logic [21:0] sum;              // at most 1024 * 48^2
 +  logic        sum_clk;
 +  logic        quality_clk;
@@ -193,7 +195,7 @@ diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 +
 +  rxdsp_clock_gate u_sum_gate (
 +    .clk         (clk),
-+    .enable      (decision | window_end | clear),
++    .enable      (decision | window_end | closing | clear),
 +    .test_enable (scan_en),
 +    .gated_clk   (sum_clk)
 +  );
@@ -201,26 +203,33 @@ diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 +  always_ff @(posedge sum_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      segment <= '0;
++      closing <= 1'b0;
 +    end else if (clear) begin
 +      segment <= '0;
-+    end else if (decision && segment_last) begin
-+      segment <= segment + 5'd1;
++      closing <= 1'b0;
++    end else begin
++      closing <= window_end;
++      if (decision && segment_last) begin
++        segment <= segment + 5'd1;
++      end
 +    end
 +  end
 +
 +  // SUM OF SQUARES
 +  // The square of each decision is held for one decision and added with the
-+  // next, so that the squarer and the adder each have a cycle of their own.
-+  // At a window end the held square is still owed to the old window, whose
-+  // total is taken from the same adder.
-+  logic [5:0]  magnitude;
-+  logic [11:0] square;
-+  logic [11:0] held;
-+  logic [21:0] total;
++  // next, so that the squaring and the adder each have a cycle of their own.
++  // The squares come from a table of every 7-bit error, which maps to fewer
++  // levels of logic than a multiplier. At the edge after a window ends, the
++  // sum restarts with the square that is still held.
++  function automatic logic [127:0][11:0] square_table();
++    for (int value = -64; value < 64; value++) begin
++      square_table[7'(value)] = 12'(value * value);
++    end
++  endfunction
 +
-+  assign magnitude = final_error[6] ? 6'(-final_error) : 6'(final_error);
-+  assign square    = 12'(magnitude * magnitude);
-+  assign total     = sum + 22'(held);
++  localparam logic [127:0][11:0] SQUARES = square_table();
++
++  logic [11:0] held;
 +
 +  always_ff @(posedge sum_clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -230,15 +239,15 @@ diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 +      held <= '0;
 +      sum  <= '0;
 +    end else begin
-+      held <= decision ? square : 12'd0;
-+      sum  <= window_end ? 22'd0 : total;
++      held <= decision ? SQUARES[final_error] : 12'd0;
++      sum  <= closing ? 22'(held) : sum + 22'(held);
 +    end
 +  end
 +
 +  // QUALITY REGISTER
 +  rxdsp_clock_gate u_quality_gate (
 +    .clk         (clk),
-+    .enable      (window_end | clear),
++    .enable      (closing | clear),
 +    .test_enable (scan_en),
 +    .gated_clk   (quality_clk)
 +  );
@@ -249,7 +258,7 @@ diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 +    end else if (clear) begin
 +      quality <= '0;
 +    end else begin
-+      quality <= total[21:6];
++      quality <= sum[21:6];
 +    end
 +  end
 +

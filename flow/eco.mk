@@ -43,3 +43,36 @@ eco-gds: eco-synth gds
 
 eco-views: eco-gds
 	$(ECO_MAKE) views
+
+# SCAN SHIFT AND FOUR-STATE RUN OF THE ECO
+# The routed netlist of the ECO, with the chains that its stage wrote, and
+# the patched RTL from X through both resets.
+ECO_LAYOUT := $(ECO)/layout
+
+.PHONY: eco-scan-shift eco-xprop
+eco-scan-shift: $(ECO)/scan/files.f $(ECO)/scan/lengths.txt
+eco-xprop: $(ECO)/xprop/files.f
+
+$(ECO)/scan/lengths.txt: scripts/scan_lengths.py $(ECO_LAYOUT)/10_final.odb
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py $(ECO_LAYOUT)/reports/scan_chains.txt --expect 9 --out $@
+
+$(ECO)/scan/files.f: $(ECO_LAYOUT)/10_final.odb tb/scan_shift_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) $(ECO_LAYOUT)/10_final.v tb/scan_shift_tb.sv > $@
+
+$(ECO)/xprop/files.f: $(ECO_SRC)/design.json tb/xprop_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' >> $@
+	echo tb/xprop_tb.sv >> $@
+
+# FROZEN TABLE
+# The except list of the ECO's sign-off holds exactly the cells that its
+# stage removed; eco-frozen writes it and eco-frozen-check compares.
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_LAYOUT)/10_final.odb
+	python3 scripts/eco_frozen.py $(ECO_LAYOUT)/reports/eco_removed.txt
+
+eco-frozen-check: $(ECO_LAYOUT)/10_final.odb
+	python3 scripts/eco_frozen.py $(ECO_LAYOUT)/reports/eco_removed.txt --check

@@ -351,8 +351,49 @@ puts $report "scan chains: [llength $new_flops] flops joined, $rewired scan inpu
 puts $report "clock: $moved_gates gates moved to leaves with room, $leaf_buffers leaf buffers added"
 puts $report "after routing the edits:"
 report_slack $report
-set_repair_price $eco_area_per_period
 repair_routed_design $routed_setup_margin $hold_margin $route_slew_margin $route_seed
+
+# TRUNK CLEANUP
+# The router reroutes trunk wires beside the edits too, so the release's
+# cleanup rounds run again.
+set trunk {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq $trunk_rule} { lappend trunk [$net getName] }
+}
+for {set round 1} {$round <= $trunk_cleanup_rounds} {incr round} {
+  write_def $layout_dir/9_trunks.def
+  puts $report "trunk cleanup round $round: [exec python3 scripts/trunk_reroute_nets.py \
+    --def $layout_dir/9_trunks.def --out $layout_dir/9_trunks.txt --margin [expr {1.5 * $round}] \
+    --places $layout_dir/9_trunk_places.txt]"
+  set channel [open $layout_dir/9_trunks.txt]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  if {![llength $names]} break
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "trunk cleanup: no net $name" }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  set blocked {}
+  if {$round >= 3} {
+    set channel [open $layout_dir/9_trunk_places.txt]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign $line layer x1 y1 x2 y2
+      lassign [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] \
+        { expr {round($value * $dbu)} }] x1 y1 x2 y2
+      lappend blocked [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+    close $channel
+  }
+  detailed_route -first_nets $trunk -or_seed [expr {$route_seed + $round}] \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  foreach obstruction $blocked { odb::dbObstruction_destroy $obstruction }
+}
+file delete $layout_dir/9_trunks.def $layout_dir/9_trunk_places.txt
+
 extract_for_timing
 puts $report "after repair on extracted wires:"
 report_slack $report

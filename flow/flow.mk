@@ -38,7 +38,7 @@ $(eval $(call layout_stage,9_route_detail,route_detail,$(LAYOUT)/8_route_global.
 
 $(LAYOUT)/reports/scan_chains.txt: $(LAYOUT)/5_scan_stitch.odb
 else
-$(eval $(call layout_stage,9_route_detail,eco_edit,$(LAYOUT)/eco_netlist.v $(RXDSP_ECO_START) $(RXDSP_ECO_CHAINS)))
+$(eval $(call layout_stage,9_route_detail,eco_edit,$(LAYOUT)/eco_netlist.v $(RXDSP_ECO_START) $(RXDSP_ECO_CHAINS) scripts/trunk_reroute_nets.py))
 
 $(LAYOUT)/eco_netlist.v: scripts/eco_netlist.py $(RXDSP_NETLIST) $(RXDSP_ECO_CHAINS)
 	@mkdir -p $(@D)
