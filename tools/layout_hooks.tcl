@@ -49,8 +49,3 @@ proc take_netlist {netlist} {
 proc follow_layout_edits {args} {
   follow_edits {*}$args
 }
-
-# Area that repair may spend for each percent of the period it wins.
-proc set_repair_price {area_per_period} {
-  set_opt_config -area_per_period $area_per_period
-}

@@ -112,3 +112,15 @@ step-bad:
 $(ECO)/synth/rxdsp.v: $(ECO)/synth/inputs.sha
 	OUT=$(ECO)/synth RTL_DIR=$(ECO_SRC)/rtl FFE_TAPS=$(FFE_TAPS) THREADS=$(THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(ECO)/synth/synth.log
 	! grep 'SDC-002' $(ECO)/synth/synth.log
+
+# ECO SCAN SHIFT AND FOUR-STATE RUN
+eco-scan-shift:
+	$(SCAN_SIM_RUN) -f $(ECO)/scan/files.f --top scan_shift_tb +lengths=$(ECO)/scan/lengths.txt \
+	    > $(ECO)/scan/scan_shift.log 2>&1 || { tail -20 $(ECO)/scan/scan_shift.log; exit 1; }
+	grep -q '^SCAN PASS' $(ECO)/scan/scan_shift.log
+	grep '^chain\|^SCAN' $(ECO)/scan/scan_shift.log
+
+eco-xprop:
+	timeout 300 $(SIM_RUN) -f $(ECO)/xprop/files.f --top xprop_tb \
+	    > $(ECO)/xprop/xprop.log 2>&1 || { tail -20 $(ECO)/xprop/xprop.log; exit 1; }
+	grep '^XPROP PASS' $(ECO)/xprop/xprop.log
