@@ -210,7 +210,9 @@ drc-extra: $(LAYOUT)/final.gds
 	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks, the model's own tests, the flow
+# The sign-off command's function checks, the model's own tests and those of
+# the patched model, the patched bench on the patched RTL with its bad case,
+# the flow
 # through detailed placement with its checks, equivalence of the placed
 # netlist, the early sign-off on the placed DEF, the floorplan check on
 # the good and the bad layout, and the four-state run and the scan shift, each
@@ -218,7 +220,8 @@ drc-extra: $(LAYOUT)/final.gds
 SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-model ci-function layout ci-equiv ci-early floorplan-check-bad \
             xprop xprop-bad scan-shift scan-shift-bad \
-            cut-read cut-read-bad settings settings-bad step-bad
+            cut-read cut-read-bad settings settings-bad step-bad \
+            eco-model eco-bench eco-bench-bad
 
 .PHONY: ci $(CI_STEPS) signoff
 ci: $(CI_STEPS)

@@ -166,7 +166,7 @@ diff -ruN a/rtl/rxdsp_lms.sv b/rtl/rxdsp_lms.sv
 diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 --- a/rtl/rxdsp_quality.sv
 +++ b/rtl/rxdsp_quality.sv
-@@ -0,0 +1,96 @@
+@@ -0,0 +1,99 @@
 +// Mean squared final error of one pair over windows of 1,024 final decisions.
 +module rxdsp_quality (
 +  input  logic              clk,
@@ -222,14 +222,17 @@ diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 +  // levels of logic than a multiplier. At the edge after a window ends, the
 +  // sum restarts with the square that is still held.
 +  function automatic logic [127:0][11:0] square_table();
-+    for (int value = -64; value < 64; value++) begin
-+      square_table[7'(value)] = 12'(value * value);
++    for (int code = 0; code < 128; code++) begin
++      square_table[code] = 12'((code - 128 * (code / 64)) * (code - 128 * (code / 64)));
 +    end
 +  endfunction
 +
 +  localparam logic [127:0][11:0] SQUARES = square_table();
 +
++  logic [6:0]  error_code;       // two's complement bits as a table index
 +  logic [11:0] held;
++
++  assign error_code = final_error;
 +
 +  always_ff @(posedge sum_clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -239,7 +242,7 @@ diff -ruN a/rtl/rxdsp_quality.sv b/rtl/rxdsp_quality.sv
 +      held <= '0;
 +      sum  <= '0;
 +    end else begin
-+      held <= decision ? SQUARES[final_error] : 12'd0;
++      held <= decision ? SQUARES[error_code] : 12'd0;
 +      sum  <= closing ? 22'(held) : sum + 22'(held);
 +    end
 +  end

@@ -76,3 +76,37 @@ eco-frozen: $(ECO_LAYOUT)/10_final.odb
 
 eco-frozen-check: $(ECO_LAYOUT)/10_final.odb
 	python3 scripts/eco_frozen.py $(ECO_LAYOUT)/reports/eco_removed.txt --check
+
+# PATCHED MODEL AND BENCH
+# The patched model writes its cases into the copy, where the patched bench
+# reads them; the committed cases stay release 1.1's. The bad case keeps the
+# sum of squares across window ends, which only the new checks can see.
+ECO_BENCH_BAD := tests/cases/eco_bench_bad
+
+.PHONY: eco-cases eco-model eco-bench eco-bench-bad
+eco-cases: $(ECO_SRC)/tests/cases/README.rst
+eco-bench: eco-cases $(ECO)/bench/files.f $(ECO)/bench/runs.txt
+eco-bench-bad: eco-cases $(ECO)/bench/bad/files.f $(ECO)/bench/runs.txt
+
+$(ECO_SRC)/tests/cases/README.rst: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_SRC)/tests/cases > $(ECO)/cases.log
+
+eco-model: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && python3 -m pytest -q model
+
+$(ECO)/bench/files.f: $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) > $@
+	python3 -c 'import json; design = json.load(open("$<")); print("\n".join(design["files"] + design["bench"]["files"]))' >> $@
+
+$(ECO)/bench/runs.txt: $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(run if isinstance(run, str) else run["plusargs"] for run in json.load(open("$(ECO_SRC)/tb/runs.json"))))' \
+	    | sed 's/$$/ +period_ns=7.5/' > $@
+
+$(ECO)/bench/bad/files.f: $(ECO)/bench/files.f $(ECO_BENCH_BAD)/window_sum.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(ECO_SRC)/rtl $(@D)/rtl
+	patch -d $(@D) -p1 --batch --forward --quiet < $(ECO_BENCH_BAD)/window_sum.patch
+	sed 's|^$(ECO_SRC)/rtl/|$(@D)/rtl/|' $< > $@

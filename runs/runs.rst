@@ -164,3 +164,12 @@ worst at the fast corner.
      - 0 (router)
      - not read
      - ``power.rst``
+   * - signal-quality ECO on release 1.1's routed database, final RTL (run 7)
+     - detailed route; finish stopped
+     - -0.449
+     - -8.457
+     - -0.032
+     - 0 (routed)
+     - 0 (router)
+     - not read
+     - ``eco.rst``

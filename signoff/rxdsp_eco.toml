@@ -27,7 +27,464 @@ reason = "cells of the released netlist that the netlist update took out or that
 # The list below is written by scripts/eco_frozen.py from the ECO stage's
 # list of removed cells.
 # BEGIN REMOVED CELLS
-except = []
+except = [
+  "_064813_",
+  "_064966_",
+  "_069243_",
+  "_069273_",
+  "_069382_",
+  "_069578_",
+  "_071282_",
+  "_089596_",
+  "_089603_",
+  "_089625_",
+  "_089641_",
+  "_089662_",
+  "_089670_",
+  "_089674_",
+  "_089675_",
+  "_089676_",
+  "_089678_",
+  "_089679_",
+  "_089755_",
+  "_089956_",
+  "_089959_",
+  "_089979_",
+  "_089983_",
+  "_089984_",
+  "_089985_",
+  "_089986_",
+  "_089989_",
+  "_089990_",
+  "_089991_",
+  "_089992_",
+  "_089993_",
+  "_090083_",
+  "_090084_",
+  "_090089_",
+  "_090583_",
+  "_090626_",
+  "_090627_",
+  "_090631_",
+  "_090632_",
+  "_090823_",
+  "_090824_",
+  "_090828_",
+  "_090830_",
+  "_090831_",
+  "_090836_",
+  "_090837_",
+  "_090840_",
+  "_090842_",
+  "_090843_",
+  "_090848_",
+  "_090849_",
+  "_090856_",
+  "_090858_",
+  "_090861_",
+  "_090862_",
+  "_090864_",
+  "_090865_",
+  "_090869_",
+  "_090872_",
+  "_090879_",
+  "_090882_",
+  "_090906_",
+  "_090907_",
+  "_090908_",
+  "_090921_",
+  "_090922_",
+  "_090923_",
+  "_090925_",
+  "_090926_",
+  "_090928_",
+  "_090929_",
+  "_090931_",
+  "_090932_",
+  "_090933_",
+  "_090934_",
+  "_090935_",
+  "_090936_",
+  "_090937_",
+  "_090939_",
+  "_091529_",
+  "_091821_",
+  "_091822_",
+  "_091823_",
+  "_091824_",
+  "_091837_",
+  "_091847_",
+  "_091863_",
+  "_091864_",
+  "_091865_",
+  "_091866_",
+  "_091867_",
+  "_092655_",
+  "_098147_",
+  "_098282_",
+  "_098283_",
+  "_098284_",
+  "_098531_",
+  "_098532_",
+  "_098533_",
+  "_098535_",
+  "_098538_",
+  "_098539_",
+  "_098540_",
+  "_098541_",
+  "_098627_",
+  "_098630_",
+  "_098631_",
+  "_098640_",
+  "_098645_",
+  "_098647_",
+  "_098648_",
+  "_098652_",
+  "_098653_",
+  "_098655_",
+  "_098981_",
+  "_099287_",
+  "_099972_",
+  "_100306_",
+  "_105692_",
+  "_105695_",
+  "_105699_",
+  "_105702_",
+  "_105703_",
+  "_105786_",
+  "_105787_",
+  "_105857_",
+  "_106243_",
+  "_106244_",
+  "_106252_",
+  "_106254_",
+  "_106256_",
+  "_111695_",
+  "_111696_",
+  "_111697_",
+  "eco37131",
+  "eco37132",
+  "eco37133",
+  "eco37134",
+  "eco37135",
+  "eco37137",
+  "eco37138",
+  "eco37139",
+  "eco37140",
+  "eco37141",
+  "eco37142",
+  "eco37143",
+  "eco37144",
+  "eco37145",
+  "eco37146",
+  "eco37147",
+  "eco37148",
+  "eco37149",
+  "eco37150",
+  "eco37151",
+  "eco37152",
+  "eco37153",
+  "eco37154",
+  "eco37155",
+  "eco37156",
+  "eco37157",
+  "eco37158",
+  "eco37159",
+  "eco37160",
+  "eco37161",
+  "eco37162",
+  "eco37163",
+  "eco37164",
+  "eco37165",
+  "eco37166",
+  "eco37167",
+  "eco37169",
+  "eco37171",
+  "eco37172",
+  "eco37173",
+  "eco37174",
+  "eco37175",
+  "eco37176",
+  "eco37177",
+  "eco37178",
+  "eco37179",
+  "eco37181",
+  "eco37182",
+  "eco37183",
+  "eco37185",
+  "eco37187",
+  "eco37189",
+  "eco37191",
+  "eco37193",
+  "eco37195",
+  "eco37197",
+  "eco37199",
+  "eco37200",
+  "eco37201",
+  "eco37202",
+  "eco37203",
+  "eco37205",
+  "eco37206",
+  "eco37207",
+  "eco37208",
+  "eco37209",
+  "eco37210",
+  "eco37211",
+  "eco37212",
+  "eco37213",
+  "eco37214",
+  "eco37215",
+  "eco37216",
+  "eco37217",
+  "eco37218",
+  "eco37219",
+  "eco37220",
+  "eco37221",
+  "eco37222",
+  "eco37223",
+  "eco37224",
+  "eco37225",
+  "eco37226",
+  "eco37227",
+  "eco37228",
+  "eco37229",
+  "eco37230",
+  "eco37231",
+  "eco37232",
+  "eco37233",
+  "eco37234",
+  "eco37235",
+  "eco37237",
+  "eco37239",
+  "eco37240",
+  "eco37241",
+  "eco37242",
+  "eco37243",
+  "eco37244",
+  "eco37245",
+  "eco37246",
+  "eco37247",
+  "eco37249",
+  "eco37250",
+  "eco37251",
+  "eco37253",
+  "eco37255",
+  "eco37257",
+  "eco37259",
+  "eco37261",
+  "eco37263",
+  "eco37265",
+  "eco37267",
+  "eco37268",
+  "eco37270",
+  "eco37271",
+  "eco37272",
+  "eco37274",
+  "eco37275",
+  "eco37276",
+  "eco37277",
+  "eco37278",
+  "eco37279",
+  "eco37280",
+  "eco37281",
+  "eco37282",
+  "eco37283",
+  "eco37284",
+  "eco37285",
+  "eco37286",
+  "eco37287",
+  "eco37288",
+  "eco37289",
+  "eco37290",
+  "eco37291",
+  "eco37292",
+  "eco37293",
+  "eco37294",
+  "eco37295",
+  "eco37296",
+  "eco37297",
+  "eco37298",
+  "eco37299",
+  "eco37300",
+  "eco37301",
+  "eco37302",
+  "eco37303",
+  "eco37304",
+  "eco37306",
+  "eco37308",
+  "eco37309",
+  "eco37310",
+  "eco37311",
+  "eco37312",
+  "eco37313",
+  "eco37314",
+  "eco37315",
+  "eco37316",
+  "eco37318",
+  "eco37319",
+  "eco37320",
+  "eco37322",
+  "eco37324",
+  "eco37326",
+  "eco37328",
+  "eco37330",
+  "eco37332",
+  "eco37334",
+  "eco37336",
+  "eco37337",
+  "eco37338",
+  "eco37339",
+  "eco37340",
+  "eco37342",
+  "eco37343",
+  "eco37344",
+  "eco37345",
+  "eco37346",
+  "eco37347",
+  "eco37348",
+  "eco37349",
+  "eco37350",
+  "eco37351",
+  "eco37352",
+  "eco37353",
+  "eco37354",
+  "eco37355",
+  "eco37356",
+  "eco37357",
+  "eco37358",
+  "eco37359",
+  "eco37360",
+  "eco37361",
+  "eco37362",
+  "eco37363",
+  "eco37364",
+  "eco37365",
+  "eco37366",
+  "eco37367",
+  "eco37368",
+  "eco37369",
+  "eco37370",
+  "eco37371",
+  "eco37372",
+  "eco37374",
+  "eco37376",
+  "eco37377",
+  "eco37378",
+  "eco37379",
+  "eco37380",
+  "eco37381",
+  "eco37382",
+  "eco37383",
+  "eco37384",
+  "eco37386",
+  "eco37387",
+  "eco37388",
+  "eco37390",
+  "eco37392",
+  "eco37394",
+  "eco37396",
+  "eco37398",
+  "eco37400",
+  "eco37402",
+  "fanout18881",
+  "fanout18884",
+  "fanout19053",
+  "hold35267",
+  "hold35270",
+  "hold35272",
+  "hold35965",
+  "hold36021",
+  "hold36036",
+  "hold36167",
+  "hold36235",
+  "hold36238",
+  "hold36245",
+  "hold36268",
+  "hold36289",
+  "hold36415",
+  "hold36461",
+  "hold36465",
+  "hold36468",
+  "hold36470",
+  "hold36558",
+  "hold36608",
+  "hold36691",
+  "hold36737",
+  "hold36762",
+  "hold36786",
+  "hold36843",
+  "hold36844",
+  "hold36873",
+  "hold36882",
+  "hold36915",
+  "hold36967",
+  "hold36969",
+  "hold37006",
+  "load_slew18617",
+  "load_slew18618",
+  "load_slew18620",
+  "load_slew18684",
+  "load_slew18853",
+  "load_slew18865",
+  "rebuffer10688",
+  "rebuffer10729",
+  "rebuffer11285",
+  "rebuffer13011",
+  "rebuffer13292",
+  "rebuffer13785",
+  "rebuffer1493",
+  "rebuffer15315",
+  "rebuffer16156",
+  "rebuffer16296",
+  "rebuffer20819",
+  "rebuffer20844",
+  "rebuffer20845",
+  "rebuffer20846",
+  "rebuffer20847",
+  "rebuffer20906",
+  "rebuffer21062",
+  "rebuffer21064",
+  "rebuffer21467",
+  "rebuffer21475",
+  "rebuffer21478",
+  "rebuffer21705",
+  "rebuffer21763",
+  "rebuffer21764",
+  "rebuffer21765",
+  "rebuffer21766",
+  "rebuffer21770",
+  "rebuffer21771",
+  "rebuffer21807",
+  "rebuffer21808",
+  "rebuffer21809",
+  "rebuffer21810",
+  "rebuffer21815",
+  "rebuffer21816",
+  "rebuffer21817",
+  "rebuffer21818",
+  "rebuffer21819",
+  "rebuffer21820",
+  "rebuffer21821",
+  "rebuffer21822",
+  "rebuffer21823",
+  "rebuffer21824",
+  "rebuffer21848",
+  "rebuffer21850",
+  "rebuffer2225",
+  "rebuffer29628",
+  "rebuffer29866",
+  "rebuffer29867",
+  "rebuffer29965",
+  "rebuffer30392",
+  "rebuffer30393",
+  "rebuffer5833",
+  "rebuffer6009",
+  "rebuffer6010",
+  "rebuffer6011",
+  "rebuffer6513",
+  "rebuffer6659",
+  "rebuffer7175",
+]
 # END REMOVED CELLS
 
 [[goal]]

@@ -1,0 +1,137 @@
+Signal-quality ECO
+==================
+
+Release 1.2 adds the four ``SQ`` registers (the interface, Signal quality)
+as a functional ECO on release 1.1's routed database. The RTL change is
+``eco/rtl.patch``: a new unit ``rxdsp_quality`` in each LMS instance, four
+more inputs at the live-read mux of ``rxdsp_cfg_sym`` and the wider live
+range of ``rxdsp_cfg``. ``make eco-gds`` synthesizes the patched copy,
+gives a copy of that netlist the released scan flops and chains
+(``scripts/eco_netlist.py``), and runs the ECO stage (``flow/eco_edit.tcl``)
+and then the release's finish stage in ``build/eco``.
+
+The ECO is not closed. The last layout misses setup by 0.449 ns and its
+finish stage stops on six cells off the site grid, so the ECO's sign-off
+configuration has not been run on a finished layout and release 1.2 is not
+cut. Release 1.1 stays the signed-off release.
+
+Patch
+-----
+
+Synthesis of the patched RTL, against release 1.1's 71,872 cells and 7,551
+registers (its own log, FLOW-040):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patched RTL
+     - cells
+     - registers
+     - note
+   * - first form (product of the magnitude, sum into ``SQ``)
+     - 72,731
+     - 7,723
+     - 172 new flops, 8 gates
+   * - held square, adder in front of ``SQ``
+     - 72,324
+     - 7,771
+     - 220 new flops
+   * - square table, closing edge (final RTL)
+     - 73,084
+     - 7,775
+     - 224 new flops: 56 a pair
+
+By unit, each pair's ``rxdsp_quality`` holds 56 flops (segment count 5,
+closing flag 1, held square 12, sum 22, ``SQ`` 16) and two clock gates. The
+layout's netlist update on the final RTL brought in 1,787 cells and took out
+138, and the stage swept 318 more that were left without a load (the ties
+that held the new scan inputs, and hold buffers of scan links that moved).
+
+Runs
+----
+
+Each run starts from release 1.1's ``10_final.odb`` (its DEF byte-identical
+to the release build's, rebuilt three times this way). Slack is the layout
+tool's own, slow corner ``func``, on extracted wires after the stage's
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup after routing (ns)
+     - after repair (ns)
+     - clock insertion / skew (ns)
+     - outcome
+   * - 1
+     - first RTL; netlist update on the plain synthesized netlist
+     - -4.60
+     - -0.033
+     - 2.817 / 1.317
+     - the update replaced every scan flop and rebuilt the reset tree
+       until the target netlist was given the released chains and a plain
+       reset mux; new gates on weak leaves and driving five buffers made
+       the new sinks 1.2 ns late
+   * - 2
+     - held square; gate on a net that drives released gates, root and
+       leaf buffers
+     - -6.12
+     - -5.48
+     - 2.507 / 1.007
+     - new cells spread up to 400 um (0.06 pF on a 2-input gate): the
+       update's rough places were legalized where rows had room
+   * - 3
+     - new cells placed by the placer alone, released cells held
+     - -0.83
+     - -0.122
+     - 1.861 / 0.369
+     - an ACS register lost 0.11 ns to a scan link of 0.1 pF across a moved
+       chain boundary; held squares -0.12
+   * - 4
+     - long scan links start at a buffer beside their source
+     - -0.85
+     - -0.144
+     - 1.859 / 0.366
+     - ACS back to its released slack; squarer depth remains
+   * - 5
+     - square table, ``SQ`` loads one edge after the sum is complete
+     - -1.19
+     - +0.306
+     - 2.082 / 0.594
+     - met, but 5,400 buffers from a repair price raised for the run;
+       the table index was signed, so negative errors read from outside
+       the table (found by the patched bench: ``SQ`` read X)
+   * - 6
+     - repair price back to the release's; trunk cleanup after the edits
+     - -1.19
+     - +0.263
+     - 2.087 / 0.595
+     - met, 2,230 cells net; same wrong table index
+   * - 7
+     - table indexed by the error's bits (final RTL)
+     - -0.449
+     - -0.449
+     - 1.890 / 0.394
+     - misses, and finish stops (DPL-0033, six cells off the site grid)
+
+Run 7's worst paths are released LMS paths of pair D, from the history
+read capture through the final error into the tap accumulators
+(``u_hist_d.g_acc[0].value[11]`` -0.449 ns, the other taps -0.35 to -0.41
+ns). The new table now loads the released final-error nets, and the stage
+holds every released cell, so repair can neither size those drivers nor
+move them. The next attempt takes the final error into the quality unit
+through its own buffers, so the released nets keep their load, and
+legalizes every new cell again after repair, which is where the six
+off-grid cells come from.
+
+Not done
+--------
+
+- The ECO's sign-off (``signoff/rxdsp_eco.toml``) has not been run to its
+  end; the one started on run 6 was stopped when the table fault was found.
+- Views, power at each rate, scan shift through the ECO netlist and the
+  layout checks in ``build/eco`` were not run on a finished ECO layout. The
+  four-state run passed on the patched RTL (``make eco-xprop``).
+- The kit's extra DRC rules were not run on an ECO GDS.
+- No picture of the new cells was made.

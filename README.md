@@ -38,10 +38,37 @@ because the ACS loop logic evaluates once more per symbol at a reduced rate,
 which the plan's estimate left out (`runs/power.rst`). The kit's extra DRC
 rules, which the sign-off leaves out for a block of this size, were run on
 their own on the release 1.1 GDS and found no marker (the table and
-`runs/release.rst`). The RTL is frozen at `f9922e9`. Main holds, beyond release 1.1, run records, documents and
-one own bench added after the release runs (`make settings`, which closes a
-gap of the locked bench, `tb/README.rst`); the RTL, constraints and layout
-scripts are release 1.1's.
+`runs/release.rst`). The RTL is frozen at `f9922e9`. Main holds, beyond release 1.1, run records, documents,
+one own bench added after the release runs (`make settings`, which now also
+writes `STEP` in traffic, with `make step-bad`; `tb/README.rst`) and the
+signal-quality ECO below; the RTL, constraints and layout scripts of
+release 1.1 are unchanged, and its DEF rebuilds byte-identical.
+
+### Release 1.2, signal-quality ECO: open, not signed off
+
+Release 1.2 adds four read-only registers, `SQ` of each pair at `0xD4 + p`,
+with the mean squared final error over windows of 1,024 decisions (the
+interface, Signal quality; the plan, Signal quality (release 1.2); review
+rows S1 to S11). It is built as an ECO on release 1.1's routed database:
+the RTL, model and bench changes are patches in `eco/`, applied to a copy
+under `build/eco/src`, and `make eco-gds` runs the ECO stage
+(`flow/eco_edit.tcl`) and the release's finish stage in `build/eco`. Its
+sign-off configuration is `signoff/rxdsp_eco.toml`, with a `[frozen]`
+table on release 1.1's layout. The patched bench passes all twelve runs on
+the patched RTL and its bad case fails (`make eco-bench`, `make
+eco-bench-bad`, both in CI), the patched model's tests pass (`make
+eco-model`) and the four-state run passes on the patched RTL (`make
+eco-xprop`).
+
+Release 1.2 is **not cut**: the last ECO layout misses setup by 0.449 ns on
+released LMS paths that now also drive the new logic, and its finish stage
+stops on six new cells off the site grid (`signoff/pending`,
+`runs/eco.rst`, which gives the seven ECO runs, their causes and the next
+fix). The ECO's sign-off, views, power at each rate, scan shift and layout
+checks have not been run on a finished ECO layout, and the kit's extra DRC
+rules have not been run on an ECO GDS. `make signoff` now builds release
+1.1 and then the ECO and runs both configurations and the own checks of
+both, so it fails at the ECO until that closes.
 
 Release 1.0 (commit `1c78a07`) is the previous signed-off release; `git
 checkout 1c78a07 && make signoff` builds it. The sign-off's power check now
@@ -153,17 +180,20 @@ It runs the model's own tests, the sign-off command's function checks
 placement with the floorplan check, equivalence of the placed netlist with
 the RTL, the early sign-off on the placed DEF, the four-state run of the RTL,
 the scan shift of the placed netlist, the sweep of a symbol reset across a
-live read and the control write in traffic. The floorplan check, the
-four-state run, the scan shift, the sweep and the control write are each
-also run on a bad case that must fail. It takes about 11
-minutes on 15 cores.
+live read, the control and step writes in traffic, and the patched model's
+tests and bench of the signal-quality ECO on the patched RTL. The floorplan
+check, the four-state run, the scan shift, the sweep, the control and step
+writes and the patched bench are each also run on a bad case that must
+fail. It takes about 12 minutes on 15 cores.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
 project's own checks with its bad case: floorplan, scan shift of the placed
 and the routed netlist, four-state run, live-read sweep, control write in
-traffic, clocks, hold buffers, clock trunks, timing exceptions, views and the hand-off check. It
-runs outside CI, in about 40 minutes on 15 cores. `make power-rates` gives
+traffic, clocks, hold buffers, clock trunks, timing exceptions, views and the hand-off check.
+It then builds the ECO in `build/eco`, runs its sign-off configuration and
+the layout checks there, and the ECO's own checks (frozen list, scan shift,
+four-state run, patched model and bench). It runs outside CI. `make power-rates` gives
 the power at full, half and quarter rate by group and unit, and `make
 drc-extra` runs the kit's extra DRC rules, which the sign-off leaves out
 for a block of this size (over three hours).
@@ -201,6 +231,7 @@ committed files.
 | `flow/` | layout stages, view writers, settings and make rules |
 | `scripts/` | long-life set-up, the project's own checks, pictures |
 | `views/` | the committed hand-off views |
+| `eco/` | the signal-quality ECO's patches to the RTL, model and bench |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
