@@ -124,3 +124,27 @@ eco-xprop:
 	timeout 300 $(SIM_RUN) -f $(ECO)/xprop/files.f --top xprop_tb \
 	    > $(ECO)/xprop/xprop.log 2>&1 || { tail -20 $(ECO)/xprop/xprop.log; exit 1; }
 	grep '^XPROP PASS' $(ECO)/xprop/xprop.log
+
+# PATCHED BENCH
+# Every run of the patched bench on the patched RTL, stopping at the first
+# failure. The bad case runs them all and keeps each run's first failure.
+eco-bench:
+	@while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g' | tr -c 'A-Za-z0-9=,\n' '_'); \
+	    $(SIM_RUN) -f $(ECO)/bench/files.f --top $(BENCH_TOP) $$plusargs \
+	        > $(ECO)/bench/$$name.log 2>&1 || { tail -20 $(ECO)/bench/$$name.log; exit 1; }; \
+	    grep -q 'BENCH PASS' $(ECO)/bench/$$name.log || { tail -20 $(ECO)/bench/$$name.log; exit 1; }; \
+	    echo "eco bench $$plusargs: pass"; \
+	done < $(ECO)/bench/runs.txt
+
+eco-bench-bad:
+	@while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g; s/^test=//' | tr -c 'A-Za-z0-9=,\n' '_'); \
+	    $(SIM_RUN) -f $(ECO)/bench/bad/files.f --top $(BENCH_TOP) $$plusargs > $(ECO)/bench/bad/$$name.log 2>&1; \
+	    if grep -q 'BENCH PASS' $(ECO)/bench/bad/$$name.log; then \
+	        echo "$$name: passed"; \
+	    else \
+	        grep '^ERROR \[' $(ECO)/bench/bad/$$name.log | sed 's/^ERROR \[\([a-z_]*\)\] [^:]*: /\1: /'; \
+	    fi; \
+	done < $(ECO)/bench/runs.txt > $(ECO)/bench/bad/failures.txt
+	diff $(ECO_BENCH_BAD)/expected.txt $(ECO)/bench/bad/failures.txt
