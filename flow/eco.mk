@@ -91,7 +91,7 @@ eco-bench-bad: eco-cases $(ECO)/bench/bad/files.f $(ECO)/bench/runs.txt
 $(ECO_SRC)/tests/cases/README.rst: $(ECO_SRC)/design.json
 	python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_SRC)/tests/cases > $(ECO)/cases.log
 
-eco-model: $(ECO_SRC)/design.json
+eco-model: $(ECO_SRC)/tests/cases/README.rst
 	cd $(ECO_SRC) && python3 -m pytest -q model
 
 $(ECO)/bench/files.f: $(ECO_SRC)/design.json
@@ -110,3 +110,27 @@ $(ECO)/bench/bad/files.f: $(ECO)/bench/files.f $(ECO_BENCH_BAD)/window_sum.patch
 	cp -r $(ECO_SRC)/rtl $(@D)/rtl
 	patch -d $(@D) -p1 --batch --forward --quiet < $(ECO_BENCH_BAD)/window_sum.patch
 	sed 's|^$(ECO_SRC)/rtl/|$(@D)/rtl/|' $< > $@
+
+# PICTURE AND POWER OF THE ECO
+# The ECO's layout with the cells that its stage added marked in green, and
+# the power at each line rate from its own sign-off configuration.
+.PHONY: eco-picture eco-power-rates
+eco-picture: runs/images/eco_cells.png
+
+$(ECO_LAYOUT)/eco_cells.png: $(ECO_LAYOUT)/10_final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_MARK=$(ECO_LAYOUT)/reports/eco_added.txt LAYOUT_WIDTH=1400 \
+	    $(PICTURE_RUN) scripts/layout_picture.tcl > $(ECO_LAYOUT)/logs/eco_picture.log 2>&1 \
+	    || { tail -5 $(ECO_LAYOUT)/logs/eco_picture.log; exit 1; }
+
+runs/images/eco_cells.png: $(ECO_LAYOUT)/eco_cells.png
+	cp $< $@
+
+eco-power-rates: $(ECO_LAYOUT)/final.gds
+	@mkdir -p build/signoff
+	for rate in $(POWER_RATES); do \
+	    case=$$rate; [ $$rate = full ] && case=workload; \
+	    signoff run signoff/rxdsp_eco.toml --only power -D power_run="test=workload +case=$$case" \
+	        --out build/signoff/eco_power_$$rate > build/signoff/eco_power_$$rate.log 2>&1 || exit 1; \
+	    python3 scripts/power_breakdown.py build/signoff/eco_power_$$rate \
+	        --json build/signoff/eco_power_$$rate/breakdown.json || exit 1; \
+	done

@@ -73,6 +73,40 @@ set new_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 set new_gates [lmap inst $new_cells { expr {[is_clock_gate [$inst getMaster]] ? $inst : [continue]} }]
 puts "netlist update: [llength $new_cells] cells added, [llength $removed] removed, [llength $new_flops] flops, [llength $new_gates] clock gates"
 
+# RELEASED NETS
+# New logic that reads a released data net hangs on a buffer of its own,
+# placed beside the net's driver, so the released path keeps its load. The
+# clock, reset, scan and test-enable pins of new cells stay on the released
+# trees.
+set isolation_master [$db findMaster $eco_isolation_buffer]
+set isolated 0
+set tapped [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![dict exists $start_cells [[$driver getInst] getName]]} continue
+    dict lappend tapped [$net getName] $iterm
+  }
+}
+dict for {name loads} $tapped {
+  set net [$block findNet $name]
+  set source [[driver_of $net] getInst]
+  lassign [center_of $source] x y
+  set buffer [odb::dbInst_create $block $isolation_master "eco_tap_buffer_$isolated"]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set tap [odb::dbNet_create $block "eco_tap_$isolated"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap
+  foreach load $loads { $load connect $tap }
+  lappend new_cells $buffer
+  incr isolated
+}
+puts "released nets read by new logic through their own buffer: $isolated"
+
 # PLACEMENT OF THE NEW CELLS
 # Released cells are held where they stand while the placer spreads the new
 # ones among them from their first places, and the legalizer moves only the
@@ -349,6 +383,7 @@ set report [open $report_dir/11_eco_edit.rpt w]
 puts $report "netlist update: [llength $new_cells] cells added, [llength $removed] removed"
 puts $report "scan chains: [llength $new_flops] flops joined, $rewired scan inputs wired again, $scan_buffers through buffers; dead cells swept: $swept"
 puts $report "clock: $moved_gates gates moved to leaves with room, $leaf_buffers leaf buffers added"
+puts $report "released nets read by new logic through their own buffer: $isolated"
 puts $report "after routing the edits:"
 report_slack $report
 repair_routed_design $routed_setup_margin $hold_margin $route_slew_margin $route_seed
@@ -406,6 +441,11 @@ foreach inst [$block getInsts] {
 set channel [open $report_dir/eco_removed.txt w]
 foreach name [lsort $removed] { puts $channel $name }
 foreach name [lsort $swept_names] { puts $channel $name }
+close $channel
+set channel [open $report_dir/eco_added.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} { puts $channel "[$inst getName] [[$inst getMaster] getName]" }
+}
 close $channel
 
 # The finish stage of the release flow takes the routed database by this name.

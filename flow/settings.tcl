@@ -169,6 +169,7 @@ set eco_clock_root sg13g2_buf_8
 set eco_clock_buffer sg13g2_buf_4
 # A scan link longer than this, in um, is driven by a buffer at its source.
 set eco_scan_hop 40.0
+set eco_isolation_buffer sg13g2_buf_2
 
 # FINISH
 # Plain fill only. The kit's decap cells break rule M1.b next to some cells.

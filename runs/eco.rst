@@ -10,10 +10,10 @@ gives a copy of that netlist the released scan flops and chains
 (``scripts/eco_netlist.py``), and runs the ECO stage (``flow/eco_edit.tcl``)
 and then the release's finish stage in ``build/eco``.
 
-The ECO is not closed. The last layout misses setup by 0.449 ns and its
-finish stage stops on six cells off the site grid, so the ECO's sign-off
-configuration has not been run on a finished layout and release 1.2 is not
-cut. Release 1.1 stays the signed-off release.
+The ninth ECO layout meets setup and hold in every mode at both corners in
+the layout tool's own timing (``func`` slow +0.241 ns, fast hold +0.056 ns),
+with the released cells where they were. Its sign-off figures are under
+Sign-off below.
 
 Patch
 -----
@@ -43,9 +43,15 @@ registers (its own log, FLOW-040):
 
 By unit, each pair's ``rxdsp_quality`` holds 56 flops (segment count 5,
 closing flag 1, held square 12, sum 22, ``SQ`` 16) and two clock gates. The
-layout's netlist update on the final RTL brought in 1,787 cells and took out
-138, and the stage swept 318 more that were left without a load (the ties
-that held the new scan inputs, and hold buffers of scan links that moved).
+layout's netlist update on the final RTL brought in 1,793 cells and took
+out 144, and the stage swept 319 more that were left without a load (the
+224 ties that held the new scan inputs until they were stitched, and hold
+buffers of scan links that moved): 463 released cells are gone, every one
+in the frozen table's except list. The final layout holds 2,755 cells that
+release 1.1 does not (by type: 520 ``buf_2``, of which 474 are the buffers
+through which new logic reads released nets, 455 ``buf_1``, 224 scan
+flops, then the gates of the patch), where synthesis of the patched RTL
+gives 1,212 cells more than release 1.1's.
 
 Runs
 ----
@@ -113,17 +119,34 @@ repair.
      - -0.449
      - -0.449
      - 1.890 / 0.394
-     - misses, and finish stops (DPL-0033, six cells off the site grid)
+     - released LMS paths of pair D slower; finish stops (DPL-0033, six
+       cells off the site grid)
+   * - 8
+     - new logic reads released nets through buffers of its own
+     - -1.026
+     - -1.026
+     - 1.882 / 0.389
+     - repair undone at once (DPL-0033): the off-grid cells were new gates
+       that took the names of released gates that the update had removed,
+       so the stage held them where the update left them
+   * - 9
+     - gates of the new netlist renamed ``eco_N_`` before the update (final)
+     - -0.002
+     - +0.241
+     - 1.879 / 0.386
+     - met; finish and GDS clean
 
-Run 7's worst paths are released LMS paths of pair D, from the history
+Run 7's worst paths were released LMS paths of pair D, from the history
 read capture through the final error into the tap accumulators
-(``u_hist_d.g_acc[0].value[11]`` -0.449 ns, the other taps -0.35 to -0.41
-ns). The new table now loads the released final-error nets, and the stage
-holds every released cell, so repair can neither size those drivers nor
-move them. The next attempt takes the final error into the quality unit
-through its own buffers, so the released nets keep their load, and
-legalizes every new cell again after repair, which is where the six
-off-grid cells come from.
+(``u_hist_d.g_acc[0].value[11]`` -0.449 ns). The new table loaded the
+released final-error nets, and the stage holds every released cell, so
+repair could neither size those drivers nor move them. From run 8 every
+released data net that new logic reads feeds it through a ``buf_2`` beside
+its driver, so a released path sees one small load. Run 8 then showed that
+six new gates had taken the names of released gates removed by the update
+in the same step; the stage took them for released cells and held them off
+the site grid, and every repair round was undone on the placement check.
+The ECO netlist now gives every gate of the patched netlist a prefix.
 
 Not done
 --------

@@ -103,9 +103,13 @@ def main():
     print(f"{len(retyped)} reset muxes written in the plain form")
 
     # REWRITE
+    # Gates take a prefix, because the layout update removes a released gate
+    # before it adds one, and a new gate could take the name of one it removed.
     def rewrite(match):
         indent, master, raw_name, body = match.groups()
         name = plain(raw_name)
+        if re.fullmatch(r"_\d+_", name) and name not in flops:
+            raw_name = "eco" + name + " "
         if name in retyped:
             pins = instances[name][1]
             return f"{indent}{retyped[name]} {raw_name}(.X({net_text(pins['Y'])}), .A({net_text(pins['A'])}));"

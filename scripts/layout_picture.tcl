@@ -91,6 +91,20 @@ foreach net $trunks {
 }
 gui::highlight_net [$edge_net getName] 4  ;# red
 
+# An ECO's picture marks the cells that it added, listed one a line.
+set marked 0
+if {[info exists ::env(LAYOUT_MARK)]} {
+  set channel [open $::env(LAYOUT_MARK)]
+  foreach line [split [read $channel] \n] {
+    set name [lindex $line 0]
+    if {$name eq "" || [$block findInst $name] eq "NULL"} continue
+    gui::highlight_inst $name 2  ;# green
+    incr marked
+  }
+  close $channel
+  if {!$marked} { error "none of the cells in $::env(LAYOUT_MARK) is in $def_file" }
+}
+
 # IMAGE
 set die [$block getDieArea]
 set area [lmap coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
@@ -100,4 +114,4 @@ set area [lmap coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 file delete $png_file
 save_image -area $area -width $width $png_file
 if {![file exists $png_file] || [file size $png_file] == 0} { error "no picture written to $png_file" }
-puts "picture $png_file: [llength $trunks] trunk nets, $macros macros"
+puts "picture $png_file: [llength $trunks] trunk nets, $macros macros, $marked cells marked"

@@ -54,15 +54,14 @@ modes = ["shift", "shift_fresh"]
 input_pct = [0.0, 40.0]
 
 # HAND-OFF VIEWS
-# The small views that the top owner reads are committed; make views builds
-# them again from the final layout.
+# The committed views are release 1.2's, built from the ECO's layout. Its
+# abstract and pin order are release 1.1's too, so this configuration holds
+# those two equal to a fresh build of release 1.1; the timing models differ
+# and are held by signoff/rxdsp_eco.toml. Release 1.1's own models are at
+# its commit.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
 
 [[rebuilt]]
 committed = "views/pin_order.csv"

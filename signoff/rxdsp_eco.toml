@@ -114,6 +114,12 @@ except = [
   "_091824_",
   "_091837_",
   "_091847_",
+  "_091852_",
+  "_091853_",
+  "_091854_",
+  "_091855_",
+  "_091856_",
+  "_091857_",
   "_091863_",
   "_091864_",
   "_091865_",
@@ -390,24 +396,26 @@ except = [
   "fanout18884",
   "fanout19053",
   "hold35267",
-  "hold35270",
   "hold35272",
+  "hold35279",
   "hold35965",
   "hold36021",
-  "hold36036",
+  "hold36105",
   "hold36167",
   "hold36235",
   "hold36238",
   "hold36245",
+  "hold36249",
   "hold36268",
-  "hold36289",
+  "hold36317",
   "hold36415",
-  "hold36461",
   "hold36465",
   "hold36468",
   "hold36470",
+  "hold36535",
   "hold36558",
   "hold36608",
+  "hold36679",
   "hold36691",
   "hold36737",
   "hold36762",
@@ -415,11 +423,10 @@ except = [
   "hold36843",
   "hold36844",
   "hold36873",
-  "hold36882",
-  "hold36915",
   "hold36967",
   "hold36969",
   "hold37006",
+  "hold37051",
   "load_slew18617",
   "load_slew18618",
   "load_slew18620",
