@@ -304,8 +304,8 @@ fixed as below.
      - The plan states that the held square is cleared at the window-end
        edge unless a decision arrives in that cycle, as the RTL does.
      - patched bench at ``half`` and ``quarter`` (``SQ`` of each pair
-       against the model)
-     - see the ECO record
+       against the model), ``make eco-bench``
+     - passed on the patched RTL
    * - S2
      - The plan tied the window end to the LMS's segment update, which
        happens only with adaptation on and not frozen; after a management
@@ -314,8 +314,9 @@ fixed as below.
      - The window end is the cycle after the window's last decision
        whatever ``CTRL`` says; ``CTRL`` bit 2 stops coefficient updates,
        not the measurement.
-     - patched bench, frozen case and adaptation off
-     - see the ECO record
+     - patched bench, case ``fixed`` (quarter rate, adaptation off) and
+       the same with freeze on, in ``seed_reload``
+     - passed on the patched RTL
    * - S3
      - "Mean squared error, truncated" overstates small errors: ``ef`` is
        floored to 4 LSB, so a steady -1 LSB reads 16.
@@ -331,8 +332,9 @@ fixed as below.
      - None in the text beyond the rule itself; a read near a window end
        may return either window, and the bench accepts either, never a
        third value.
-     - patched bench, reads swept across a window end
-     - see the ECO record
+     - patched bench, 13 reads swept across a window end in ``config``
+     - passed: every answer the old or the new window's value, old
+       before new; the exact take cycle is not seen at the pins
    * - S5
      - 0 means both "no window yet" and a near-perfect channel, and the
        time to the first window was not given.
@@ -359,8 +361,8 @@ fixed as below.
        after ``rst_sym_n``, answers status 1 at once.
      - minor
      - The row now gives both outcomes.
-     - patched bench, read in the first cycle after each reset
-     - see the ECO record
+     - patched bench, ``first_cycle``
+     - passed on the patched RTL
    * - S9
      - Cutting the chains again at balanced points can end a chain on a
        synchronizer's first stage; a new flop near the management flops
@@ -368,8 +370,9 @@ fixed as below.
      - minor
      - The plan says that such a cut moves one flop on, and that new flops
        join only ``clk_sym`` chains.
-     - ECO scan shift through nine chains; sign-off crossings
-     - see the ECO record
+     - ``make eco-scan-shift``; sign-off crossings on the ECO
+     - passed: nine chains of 905 (seven), 906 and 534 flops; crossings
+       13 of 13
    * - S10
      - The plan counted two gates without saying per pair, gave the new
        branch the released depth where it is one level shorter, and
@@ -378,7 +381,7 @@ fixed as below.
      - Text corrected: eight gates, the depth stated, the edges per window
        end given.
      - ``make check-clocks`` on the ECO layout
-     - see the ECO record
+     - passed: insertion 1.879 ns, skew 0.386 ns
    * - S11
      - The register table did not say that ``SQ`` is unsigned; 36,864
        reads negative as a signed value.

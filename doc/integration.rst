@@ -315,6 +315,26 @@ Configured level). Tentative decisions then follow their samples at the
 latency that the interface note gives under Latency, and decoded data
 starts after the first segments have been traced back.
 
+Release 1.2
+-----------
+
+Release 1.2 adds four read-only registers, ``SQ`` of pairs A to D at
+``0xD4`` to ``0xD7``, for the management firmware. Each holds the mean
+squared final error of its pair over the last complete window of 1,024
+decoded symbols, in squared LSB of the FFE output (the interface, Signal
+quality). It is read like the live taps and answers status 1 while the
+symbol domain is in reset or not configured. The firmware can read it to
+choose the line rate and to decide when to retrain. It reads 0 after every
+reload until the first window completes, about 8.8, 17.4 and 34.7 us at
+full, half and quarter rate.
+
+Nothing changes at the ports. The block was changed by an ECO on release
+1.1's routed layout: the pins, their order, the outline, the abstract and
+every released cell's place are release 1.1's, so the LEF view and the pin
+order are byte-identical, and the top swaps the timing models and the GDS,
+netlist and parasitics. The figures in this note are release 1.2's where
+the table says so.
+
 Configuration stream
 --------------------
 

@@ -134,3 +134,9 @@ eco-power-rates: $(ECO_LAYOUT)/final.gds
 	    python3 scripts/power_breakdown.py build/signoff/eco_power_$$rate \
 	        --json build/signoff/eco_power_$$rate/breakdown.json || exit 1; \
 	done
+
+# KIT'S EXTRA DRC RULES ON THE ECO
+.PHONY: eco-drc-extra
+eco-drc-extra: $(ECO_LAYOUT)/final.gds
+	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 -D layout=$(ECO_LAYOUT) -D synth=$(ECO)/synth/rxdsp.v \
+	    --out build/signoff/eco_extra_drc
