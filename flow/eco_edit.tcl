@@ -440,7 +440,9 @@ foreach inst [$block getInsts] {
 }
 set channel [open $report_dir/eco_removed.txt w]
 foreach name [lsort $removed] { puts $channel $name }
-foreach name [lsort $swept_names] { puts $channel $name }
+foreach name [lsort $swept_names] {
+  if {[dict exists $start_cells [lindex $name 0]]} { puts $channel $name }
+}
 close $channel
 set channel [open $report_dir/eco_added.txt w]
 foreach inst [$block getInsts] {

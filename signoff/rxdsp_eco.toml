@@ -168,230 +168,6 @@ except = [
   "_111695_",
   "_111696_",
   "_111697_",
-  "eco37131",
-  "eco37132",
-  "eco37133",
-  "eco37134",
-  "eco37135",
-  "eco37137",
-  "eco37138",
-  "eco37139",
-  "eco37140",
-  "eco37141",
-  "eco37142",
-  "eco37143",
-  "eco37144",
-  "eco37145",
-  "eco37146",
-  "eco37147",
-  "eco37148",
-  "eco37149",
-  "eco37150",
-  "eco37151",
-  "eco37152",
-  "eco37153",
-  "eco37154",
-  "eco37155",
-  "eco37156",
-  "eco37157",
-  "eco37158",
-  "eco37159",
-  "eco37160",
-  "eco37161",
-  "eco37162",
-  "eco37163",
-  "eco37164",
-  "eco37165",
-  "eco37166",
-  "eco37167",
-  "eco37169",
-  "eco37171",
-  "eco37172",
-  "eco37173",
-  "eco37174",
-  "eco37175",
-  "eco37176",
-  "eco37177",
-  "eco37178",
-  "eco37179",
-  "eco37181",
-  "eco37182",
-  "eco37183",
-  "eco37185",
-  "eco37187",
-  "eco37189",
-  "eco37191",
-  "eco37193",
-  "eco37195",
-  "eco37197",
-  "eco37199",
-  "eco37200",
-  "eco37201",
-  "eco37202",
-  "eco37203",
-  "eco37205",
-  "eco37206",
-  "eco37207",
-  "eco37208",
-  "eco37209",
-  "eco37210",
-  "eco37211",
-  "eco37212",
-  "eco37213",
-  "eco37214",
-  "eco37215",
-  "eco37216",
-  "eco37217",
-  "eco37218",
-  "eco37219",
-  "eco37220",
-  "eco37221",
-  "eco37222",
-  "eco37223",
-  "eco37224",
-  "eco37225",
-  "eco37226",
-  "eco37227",
-  "eco37228",
-  "eco37229",
-  "eco37230",
-  "eco37231",
-  "eco37232",
-  "eco37233",
-  "eco37234",
-  "eco37235",
-  "eco37237",
-  "eco37239",
-  "eco37240",
-  "eco37241",
-  "eco37242",
-  "eco37243",
-  "eco37244",
-  "eco37245",
-  "eco37246",
-  "eco37247",
-  "eco37249",
-  "eco37250",
-  "eco37251",
-  "eco37253",
-  "eco37255",
-  "eco37257",
-  "eco37259",
-  "eco37261",
-  "eco37263",
-  "eco37265",
-  "eco37267",
-  "eco37268",
-  "eco37270",
-  "eco37271",
-  "eco37272",
-  "eco37274",
-  "eco37275",
-  "eco37276",
-  "eco37277",
-  "eco37278",
-  "eco37279",
-  "eco37280",
-  "eco37281",
-  "eco37282",
-  "eco37283",
-  "eco37284",
-  "eco37285",
-  "eco37286",
-  "eco37287",
-  "eco37288",
-  "eco37289",
-  "eco37290",
-  "eco37291",
-  "eco37292",
-  "eco37293",
-  "eco37294",
-  "eco37295",
-  "eco37296",
-  "eco37297",
-  "eco37298",
-  "eco37299",
-  "eco37300",
-  "eco37301",
-  "eco37302",
-  "eco37303",
-  "eco37304",
-  "eco37306",
-  "eco37308",
-  "eco37309",
-  "eco37310",
-  "eco37311",
-  "eco37312",
-  "eco37313",
-  "eco37314",
-  "eco37315",
-  "eco37316",
-  "eco37318",
-  "eco37319",
-  "eco37320",
-  "eco37322",
-  "eco37324",
-  "eco37326",
-  "eco37328",
-  "eco37330",
-  "eco37332",
-  "eco37334",
-  "eco37336",
-  "eco37337",
-  "eco37338",
-  "eco37339",
-  "eco37340",
-  "eco37342",
-  "eco37343",
-  "eco37344",
-  "eco37345",
-  "eco37346",
-  "eco37347",
-  "eco37348",
-  "eco37349",
-  "eco37350",
-  "eco37351",
-  "eco37352",
-  "eco37353",
-  "eco37354",
-  "eco37355",
-  "eco37356",
-  "eco37357",
-  "eco37358",
-  "eco37359",
-  "eco37360",
-  "eco37361",
-  "eco37362",
-  "eco37363",
-  "eco37364",
-  "eco37365",
-  "eco37366",
-  "eco37367",
-  "eco37368",
-  "eco37369",
-  "eco37370",
-  "eco37371",
-  "eco37372",
-  "eco37374",
-  "eco37376",
-  "eco37377",
-  "eco37378",
-  "eco37379",
-  "eco37380",
-  "eco37381",
-  "eco37382",
-  "eco37383",
-  "eco37384",
-  "eco37386",
-  "eco37387",
-  "eco37388",
-  "eco37390",
-  "eco37392",
-  "eco37394",
-  "eco37396",
-  "eco37398",
-  "eco37400",
-  "eco37402",
   "fanout18881",
   "fanout18884",
   "fanout19053",
