@@ -134,6 +134,7 @@ eco-power-rates: $(ECO_LAYOUT)/final.gds
 	    python3 scripts/power_breakdown.py build/signoff/eco_power_$$rate \
 	        --json build/signoff/eco_power_$$rate/breakdown.json || exit 1; \
 	done
+	python3 scripts/eco_power_share.py $(ECO_LAYOUT)/reports/eco_added.txt $(POWER_RATES:%=build/signoff/eco_power_%)
 
 # KIT'S EXTRA DRC RULES ON THE ECO
 .PHONY: eco-drc-extra
