@@ -204,13 +204,13 @@ tree is built, the timer takes this delay from the models'
      - -0.045
      - same
    * - latest register or SRAM clock pin, slow corner, ``func`` (ns)
-     - 1.838
-     - 1.299
-     - ``build/checks/clocks.log``
+     - 1.838, release 1.2: 1.879
+     - 1.299, release 1.2: 1.300
+     - ``build/checks/clocks.log``, ``build/eco/checks/clocks.log``
    * - skew over registers and SRAM clock pins (ns)
-     - 0.340
-     - 0.074
-     - ``build/checks/clocks.log``
+     - 0.340, release 1.2: 0.386
+     - 0.074, release 1.2: 0.075
+     - same
 
 Like every input, each clock pin was timed with an ``sg13g2_buf_4``
 driving it. The specification limits clock nets to 0.35 ns of
@@ -332,8 +332,12 @@ Nothing changes at the ports. The block was changed by an ECO on release
 1.1's routed layout: the pins, their order, the outline, the abstract and
 every released cell's place are release 1.1's, so the LEF view and the pin
 order are byte-identical, and the top swaps the timing models and the GDS,
-netlist and parasitics. The figures in this note are release 1.2's where
-the table says so.
+netlist and parasitics. The figures in this note are release 1.1's, and
+release 1.2's where a table says so. The ECO moved the mean clock arrival
+at the registers by 2 ps or less at every corner, gave the block 1.7 mW
+more at full rate (131.8 mW over the stream) and kept the static drop at
+0.090%; the hand-off check reads the new views within 15.2 ps of flat
+timing (the run record Signal-quality ECO).
 
 Configuration stream
 --------------------
