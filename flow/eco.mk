@@ -112,7 +112,7 @@ $(ECO)/bench/bad/files.f: $(ECO)/bench/files.f $(ECO_BENCH_BAD)/window_sum.patch
 	sed 's|^$(ECO_SRC)/rtl/|$(@D)/rtl/|' $< > $@
 
 # PICTURE AND POWER OF THE ECO
-# The ECO's layout with the cells that its stage added marked in green, and
+# The ECO's layout with the cells that its stage added marked in cyan, and
 # the power at each line rate from its own sign-off configuration.
 .PHONY: eco-picture eco-power-rates
 eco-picture: runs/images/eco_cells.png

@@ -53,6 +53,13 @@ through which new logic reads released nets, 455 ``buf_1``, 224 scan
 flops, then the gates of the patch), where synthesis of the patched RTL
 gives 1,212 cells more than release 1.1's.
 
+The picture (``make eco-picture``) marks the 2,755 added cells in cyan on
+the final layout. They sit in the west half, over the four LMS units and
+between them and the configuration logic in the north band, and nowhere
+else beyond single repair and scan buffers.
+
+.. image:: images/eco_cells.png
+
 Runs
 ----
 

@@ -98,7 +98,7 @@ if {[info exists ::env(LAYOUT_MARK)]} {
   foreach line [split [read $channel] \n] {
     set name [lindex $line 0]
     if {$name eq "" || [$block findInst $name] eq "NULL"} continue
-    gui::highlight_inst $name 2  ;# green
+    gui::highlight_inst $name 2  ;# cyan
     incr marked
   }
   close $channel
