@@ -756,10 +756,14 @@ The layout tool's netlist update then pairs registers by name and proves
 the other nets equal to the routed netlist's, so only the new registers,
 the fan-in cones that changed and the gates that no longer drive anything
 change. Before it, a copy of the new netlist is given the released scan
-chains and scan flops, since the update would otherwise remove them. The
-new cells are placed with every released cell held, stitched, clocked and
-routed, and repair may add or size new cells only. The stage then hands its
-routed database to the release's finish stage.
+chains and scan flops, since the update would otherwise remove them, and
+its gates get a prefix, so that no new gate takes the name of a released
+one that the update removes. Every released data net that new logic reads
+feeds it through a buffer of its own beside the net's driver, so the
+released paths keep their load. The new cells are placed with every
+released cell held, stitched, clocked and routed, and repair may add or
+size new cells only. The stage then hands its routed database to the
+release's finish stage.
 
 Floorplan
 ---------
