@@ -125,6 +125,18 @@ eco-xprop:
 	    > $(ECO)/xprop/xprop.log 2>&1 || { tail -20 $(ECO)/xprop/xprop.log; exit 1; }
 	grep '^XPROP PASS' $(ECO)/xprop/xprop.log
 
+eco-cut-read:
+	timeout 300 $(SIM_RUN) -f $(ECO)/cut_read/files.f --top cut_read_tb \
+	    > $(ECO)/cut_read/cut_read.log 2>&1 || { tail -20 $(ECO)/cut_read/cut_read.log; exit 1; }
+	grep '^CUT ' $(ECO)/cut_read/cut_read.log
+	grep -q '^CUT PASS' $(ECO)/cut_read/cut_read.log
+
+eco-settings:
+	timeout 300 $(SIM_RUN) -f $(ECO)/settings/files.f --top settings_tb \
+	    > $(ECO)/settings/settings.log 2>&1 || { tail -20 $(ECO)/settings/settings.log; exit 1; }
+	grep '^SETTINGS ' $(ECO)/settings/settings.log
+	grep -q '^SETTINGS PASS' $(ECO)/settings/settings.log
+
 # PATCHED BENCH
 # Every run of the patched bench on the patched RTL, stopping at the first
 # failure. The bad case runs them all and keeps each run's first failure.
