@@ -67,6 +67,20 @@ $(ECO)/xprop/files.f: $(ECO_SRC)/design.json tb/xprop_tb.sv
 	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' >> $@
 	echo tb/xprop_tb.sv >> $@
 
+# The released benches of a live read cut by a symbol reset and of CTRL and
+# STEP written in traffic, run on the patched RTL, whose live-read mux and
+# LMS units the patch changes. They read taps and write settings as in
+# release 1.1; neither reads SQ.
+.PHONY: eco-cut-read eco-settings
+eco-cut-read: $(ECO)/cut_read/files.f
+eco-settings: $(ECO)/settings/files.f
+
+$(ECO)/cut_read/files.f $(ECO)/settings/files.f: $(ECO)/%/files.f: $(ECO_SRC)/design.json tb/cut_read_tb.sv tb/settings_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' >> $@
+	echo tb/$*_tb.sv >> $@
+
 # FROZEN TABLE
 # The except list of the ECO's sign-off holds exactly the cells that its
 # stage removed; eco-frozen writes it and eco-frozen-check compares.
