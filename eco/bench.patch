@@ -25,7 +25,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  specification and the case format alone.
  
  How it checks
-@@ -142,6 +143,61 @@
+@@ -142,6 +143,69 @@
         sample from before the reload; then the case compares exactly
       - R6, R7
  
@@ -36,8 +36,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``live.hex``, read after every case like the live taps, and in
 +``quality.hex``, one line for each window that the case completes. The
 +``fixed`` case runs at quarter rate with adaptation off and ends 64
-+decisions into its second window. The checks go into the existing runs, so
-+the run list is the release's.
++decisions into its second window. The ``loud`` case clips the ADC and jams
++the correction lane over one window, for ``SQ`` of 3,235 to 4,360; the
++other cases give 6 to 20. No case reaches bits 13 to 15 of ``SQ`` or bits
++19 to 21 of the sum, which need final errors near 48 on most decisions of
++a window. The checks go into the existing runs, so the run list is the
++release's.
 +
 +A read of ``SQ`` in traffic is judged against the cycles in which the
 +symbol domain can have taken it: after the edge that took the address byte
@@ -79,6 +83,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - the ``fixed`` case with freeze set gives the same ``SQ``; a reload
 +       part way into the second window clears it, and the case streamed
 +       again gives the same value
++   * - ``+test=wrap``
++     - the ``loud`` case (clipping ADC, jammed correction) over one window:
++       ``SQ`` of 3,235 to 4,360, so that ``SQ`` carries up to bit 12 and
++       the sum up to bit 18
 +   * - ``+test=mgmt_restart``
 +     - ``rst_mgmt_n`` alone in mid-window: ``SQ`` reads 0 after the reload
 +       of reset values, and the first window after the case is written
@@ -87,7 +95,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Readings of the specification
  -----------------------------
  
-@@ -198,3 +254,8 @@
+@@ -202,3 +266,8 @@
  - After a management reset the datapath restarts on reset values, for which
    no case exists; the bench checks the timing rules there, then writes the
    case again and compares it exactly.
@@ -598,7 +606,17 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
          end
        join
        wait_configured("reload after a symbol reset");
-@@ -1351,18 +1658,39 @@
+@@ -1256,6 +1563,9 @@
+     run_case("wrap_high");
+     reset_both();
+     run_case("overdriven");
++    // Large final errors over a whole window, so that SQ and the sum carry their upper bits.
++    reset_both();
++    run_case("loud");
+   endtask
+ 
+   task automatic test_reload_reset();
+@@ -1351,18 +1661,39 @@
      wait_configured("start");
  
      case (test_name)

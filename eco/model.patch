@@ -12,16 +12,19 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  REPOSITORY = Path(__file__).resolve().parent.parent
  ADAPT = CTRL_ADAPT_FFE | CTRL_ADAPT_POST
-@@ -55,6 +55,8 @@
+@@ -55,6 +55,11 @@
      Case("overdriven", "Clipping ADC, jammed correction, extreme seeds and steps; no decode expected",
           0, 640, 21, ADAPT, 18, ChannelShape(), step=0xFF, decodes=False, overdrive=4.0, jammed=True,
           extreme_seeds=True),
 +    Case("fixed", "Quarter rate, adaptation off, one signal-quality window and part of the next",
 +         2, 1216, 5, 0, 19, ChannelShape(tail_sum=1.0)),
++    Case("loud", "Clipping ADC and jammed correction over one signal-quality window, for large SQ",
++         0, 1216, 21, ADAPT, 20, ChannelShape(), step=0xFF, decodes=False, overdrive=4.0, jammed=True,
++         extreme_seeds=True),
  )
  
  
-@@ -106,6 +108,13 @@
+@@ -106,6 +111,13 @@
      return f"{value:05x}"
  
  
@@ -35,7 +38,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def write_lines(path, lines):
      path.write_text("".join(line + "\n" for line in lines))
  
-@@ -154,10 +163,11 @@
+@@ -154,10 +166,11 @@
  
      decoded = [record.byte for record in result.decoded]
      k0 = first_error_free(decoded, line.data) if case.decodes else len(decoded)
@@ -48,7 +51,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      folder.mkdir(parents=True, exist_ok=True)
      write_lines(folder / "meta.hex", [f"{word:08x}" for word in meta])
-@@ -167,6 +177,7 @@
+@@ -167,6 +180,7 @@
      write_lines(folder / "decoded.hex", [f"{byte:02x}" for byte in decoded])
      write_lines(folder / "transmitted.hex", [f"{byte:02x}" for byte in line.data])
      write_lines(folder / "live.hex", [f"{address:02x}{data:04x}" for address, data in live])
@@ -56,7 +59,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      max_y = max(abs(value) for symbol in result.symbols for value in symbol.y)
      return Statistics(case.name, line.wrap_share, max_y, settings.bound, result.max_spread, line.clips, k0,
-@@ -239,11 +250,15 @@
+@@ -239,11 +253,15 @@
     * - ``live.hex``
       - expected read ``{address[7:0], data[15:0]}`` of a live register once
         the last symbol has left every pipeline
