@@ -210,18 +210,19 @@ drc-extra: $(LAYOUT)/final.gds
 	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks, the model's own tests and those of
-# the patched model, the patched bench on the patched RTL with its bad case,
-# the flow
+# The sign-off command's function checks, the model's own tests, the flow
 # through detailed placement with its checks, equivalence of the placed
-# netlist, the early sign-off on the placed DEF, the floorplan check on
-# the good and the bad layout, and the four-state run and the scan shift, each
-# with its bad case. Each step stops the run when it fails.
+# netlist, the early sign-off on the placed DEF, the floorplan check on the
+# good and the bad layout, the four-state run, the scan shift, the live-read
+# cut and the settings bench, each with its bad case; then the patched
+# model's tests, the patched bench on the patched RTL with its bad case, and
+# the live-read cut and settings bench on the patched RTL. Each step stops
+# the run when it fails.
 SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-model ci-function layout ci-equiv ci-early floorplan-check-bad \
             xprop xprop-bad scan-shift scan-shift-bad \
             cut-read cut-read-bad settings settings-bad step-bad \
-            eco-model eco-bench eco-bench-bad
+            eco-model eco-bench eco-bench-bad eco-cut-read eco-settings
 
 .PHONY: ci $(CI_STEPS) signoff
 ci: $(CI_STEPS)
