@@ -257,7 +257,7 @@ ECO_LAYOUT_CHECKS := check-clocks check-clocks-bad check-hold-buffers check-hold
                      check-handoff check-handoff-bad
 ECO_OWN_CHECKS := eco-frozen-check eco-scan-shift eco-xprop eco-cut-read eco-settings eco-model eco-bench eco-bench-bad
 
-signoff: gds views eco-views
+signoff: gds views eco-views eco-cases
 	status=0; \
 	signoff run signoff/rxdsp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
