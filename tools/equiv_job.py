@@ -38,6 +38,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--work", default="build/equiv", type=Path)
     parser.add_argument("--stages", default="build/synth/stages", type=Path)
+    parser.add_argument("--rtl", default="rtl", type=Path, help="folder of the RTL that the netlist must equal")
     parser.add_argument("--ffe-taps", default="8")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="3600", help="seconds")
@@ -45,9 +46,9 @@ def main():
 
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
     libraries = [str(kit / name) for name in LIBERTY]
-    sources = sorted(glob.glob("rtl/*.sv"))
+    sources = sorted(glob.glob(str(args.rtl / "*.sv")))
     if not sources:
-        sys.exit("equiv_job: no rtl/*.sv")
+        sys.exit(f"equiv_job: no {args.rtl}/*.sv")
 
     # The checker refuses paths through links and inputs beside its job file.
     work = Path(os.path.realpath(args.work))

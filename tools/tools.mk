@@ -71,6 +71,11 @@ equiv:
 	python3 tools/equiv_job.py $(EQUIV_NETLIST) --work build/equiv --ffe-taps $(FFE_TAPS) --threads $(THREADS)
 	cd $$(realpath build/equiv) && $(EQUIV_RUN) job.yaml
 
+eco-equiv:
+	python3 tools/equiv_job.py $(ECO_LAYOUT)/10_final.v --rtl $(ECO_SRC)/rtl --stages $(ECO)/synth/stages \
+	    --work $(ECO)/equiv --ffe-taps $(FFE_TAPS) --threads $(THREADS)
+	cd $$(realpath $(ECO)/equiv) && $(EQUIV_RUN) job.yaml
+
 # BENCH
 bench:
 	@while read -r plusargs; do \
