@@ -255,7 +255,7 @@ OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed s
 ECO_LAYOUT_CHECKS := check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
                      check-trunks check-trunks-bad exceptions exceptions-bad views views-bad \
                      check-handoff check-handoff-bad
-ECO_OWN_CHECKS := eco-frozen-check eco-scan-shift eco-xprop eco-cut-read eco-settings eco-model eco-bench eco-bench-bad
+ECO_OWN_CHECKS := eco-frozen-check eco-scan-shift eco-equiv eco-xprop eco-cut-read eco-settings eco-model eco-bench eco-bench-bad
 
 signoff: gds views eco-views eco-cases
 	status=0; \

@@ -49,7 +49,10 @@ eco-views: eco-gds
 # the patched RTL from X through both resets.
 ECO_LAYOUT := $(ECO)/layout
 
-.PHONY: eco-scan-shift eco-xprop
+.PHONY: eco-scan-shift eco-xprop eco-equiv
+# The routed ECO netlist proved equal to the patched RTL, the released
+# proof's job on the ECO's own synthesis stages.
+eco-equiv: $(ECO_LAYOUT)/10_final.odb $(ECO)/synth/rxdsp.v
 eco-scan-shift: $(ECO)/scan/files.f $(ECO)/scan/lengths.txt
 eco-xprop: $(ECO)/xprop/files.f
 
