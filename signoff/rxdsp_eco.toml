@@ -23,7 +23,7 @@ gds = "build/eco/layout/final.gds"
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "cells of the released netlist that the netlist update took out or that the ECO stage swept as dead: gates of the changed fan-in cones, the ties that held the new flops' scan inputs until they were stitched, and hold buffers of scan links that changed"
+reason = "cells of the released netlist that the netlist update took out as gates of the changed fan-in cones, or that the ECO stage then swept as dead: gates and buffers, repair buffers among them, left without a load"
 # The list below is written by scripts/eco_frozen.py from the ECO stage's
 # list of removed cells.
 # BEGIN REMOVED CELLS
