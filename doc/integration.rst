@@ -366,38 +366,53 @@ bypassed and the reset pins act on the flops directly.
 
    * - chain
      - clock
-     - flops
+     - flops, release 1.1
+     - flops, release 1.2
    * - 0
      - ``clk_sym``
      - 877
+     - 905
    * - 1
      - ``clk_sym``
      - 877
+     - 905
    * - 2
      - ``clk_sym``
      - 877
+     - 905
    * - 3
      - ``clk_sym``
      - 878
+     - 906
    * - 4
      - ``clk_sym``
      - 877
+     - 905
    * - 5
      - ``clk_sym``
      - 877
+     - 905
    * - 6
      - ``clk_sym``
      - 877
+     - 905
    * - 7
      - ``clk_sym``
      - 877
+     - 905
    * - 8
      - ``clk_mgmt``
+     - 534
      - 534
 
 The lengths and the order of the flops in each chain are those of
 ``build/layout/reports/scan_chains.txt``, and ``make scan-shift`` flushes
-every chain of the placed netlist at its length.
+every chain of the placed netlist at its length. In release 1.2 each of
+the 224 new flops joins a ``clk_sym`` chain behind its nearest released
+flop, and the eight chains are cut again to lengths that differ by one at
+most; the management chain does not change. Its order is in
+``build/eco/layout/reports/scan_chains.txt``, and ``make eco-scan-shift``
+flushes every chain of its routed netlist.
 
 The test controls must be held as follows.
 
@@ -554,20 +569,24 @@ of the final netlist with its parasitics, within 20 ps.
 Sign-off status
 ---------------
 
-Release 1.1 is signed off: the whole sign-off and the release run pass on
-the routed block, and every one of the project's own checks passes. Two of
-its own power targets are not met (the power at half and quarter rate, 70.1
-and 35.9 mW against the 64.9 and 35.2 mW that the plan expected), which
-concerns the chip's power budget only. Some items remain that the top
-owner should know.
+Release 1.2 is signed off: on a clean checkout, the whole sign-off passes
+on release 1.1's layout and on the ECO's layout with its frozen table, the
+release run on the ECO passes, and every one of the project's own checks
+passes. Two of the own power targets stay unmet (the power at half and
+quarter rate, 71.0 and 36.4 mW on release 1.2 against the 64.9 and 35.2 mW
+that the plan expected), which concerns the chip's power budget only. Some
+items remain that the top owner should know.
 
 - The kit's extra DRC rules, which the sign-off leaves out for a block of
   over 10,000 cells, were run on their own on the release 1.1 GDS: 862
-  rules, no marker (the run record Release 1.1).
+  rules, no marker (the run record Release 1.1). On release 1.2's GDS:
+  started on the clean build of ``5409c48``, not finished when
+  this note was written (the run record Release 1.2).
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.
-- Through the models, the setup of ``td_b_sym[1]`` reads 15.4 ps
-  pessimistic against flat timing, the largest difference of any port. The
+- Through release 1.2's models, the setup of ``td_b_sym[1]`` reads 15.2 ps
+  pessimistic against flat timing (15.4 ps in release 1.1's), the largest
+  difference of any port. The
   setup of ``cfg_in_valid`` grows by about 0.12 ns per pF of load on
   ``cfg_in_ready``, which no Liberty check can carry (the views note).

@@ -46,8 +46,12 @@ closing flag 1, held square 12, sum 22, ``SQ`` 16) and two clock gates. The
 layout's netlist update on the final RTL brought in 1,793 cells and took
 out 144, and the stage swept 319 more that were left without a load (the
 224 ties that held the new scan inputs until they were stitched, and hold
-buffers of scan links that moved): 463 released cells are gone, every one
-in the frozen table's except list. The final layout holds 2,755 cells that
+buffers of scan links that moved). Of these 463, the 224 ties were the
+stage's own; the other 239 are released cells, each in the frozen table's
+except list. The sign-off's own count of removed cells is 276, and its
+placement check finds no change beyond the 239 listed; filler cells,
+which the finish stage places afresh, are not in either count.
+The final layout holds 2,755 cells that
 release 1.1 does not (by type: 520 ``buf_2``, of which 474 are the buffers
 through which new logic reads released nets, 455 ``buf_1``, 224 scan
 flops, then the gates of the patch), where synthesis of the patched RTL
@@ -164,7 +168,10 @@ listed the 224 ties of the new scan inputs, which the stage had added and
 swept itself and which therefore matched no change (the list now holds
 released cells only, and ``--only frozen`` passes, 6 of 6), ``rebuilt``
 ran before the ECO's views were built (``--only rebuilt`` passes, 5 of 5),
-and ``record`` had no rows for the ECO yet.
+and ``record`` had no rows for the ECO yet. On a clean checkout of
+``5409c48``, ``make signoff`` gave SIGNOFF PASS on the ECO, 32 checks,
+with the figures below unchanged, and with the ``loud`` case in the
+patched bench (``runs/release.rst``, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -235,13 +242,27 @@ from the 224 flops, and the buffers through which new logic reads released
 nets on top). The half- and quarter-rate targets stay missed by the
 release 1.1 margins plus this share (``signoff/pending``).
 
+Tests added after run 9
+-----------------------
+
+The patched model and bench gained a ``loud`` case (clipping ADC, jammed
+correction, extreme seeds) over one window, run in ``+test=wrap``: ``SQ``
+of 3,235 to 4,360, where the other cases give 6 to 20, so ``SQ`` carries up
+to bit 12 and the window sum up to bit 18. With its expected ``SQ`` of pair
+D off by one the run fails (``SQ of pair D after case loud: read status 0
+data 1108, model 1109``). The released live-read cut and settings benches
+also run on the patched RTL (``make eco-cut-read``, ``make eco-settings``),
+and both pass. None of this changes the patched RTL or the layout.
+
 Not done
 --------
 
-- The kit's extra DRC rules on the ECO GDS were started in the background
-  (``make eco-drc-extra``); the result is in the release record if it
-  finished.
-- The patched bench's cases give ``SQ`` values of 6 to 20, so the upper bits
-  of the sum and of ``SQ`` are never exercised, and only the workload case
-  reads a second window; reloads and resets in the bench fall with the
-  stream paused.
+- No case sets bits 13 to 15 of ``SQ`` or bits 19 to 21 of the sum, which
+  need final errors near 48 on most decisions of a window; only the
+  workload case reads a second window; reloads and resets in the bench
+  fall with the stream paused.
+- The live-read cut and the settings bench on the patched RTL read live
+  taps, not ``SQ``; a symbol reset across a read of ``SQ`` is exercised
+  only by the patched bench's ``+test=sym_inflight`` and
+  ``+test=first_cycle`` runs, each at one offset, not swept over the
+  reset's timing as the live-read cut is.

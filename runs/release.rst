@@ -1,6 +1,174 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the functional ECO that adds the four ``SQ`` registers to
+release 1.1's routed database (``runs/eco.rst``). Both runs below were made
+in a clean checkout of ``5409c48`` in a folder of its own, with no build
+folder, at the default of eight threads. ``make signoff`` there builds
+release 1.1 to GDS and its views, then the ECO and its views, and runs both
+sign-off configurations and the own checks on both layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - time
+   * - ``make signoff``
+     - ``5409c48``
+     - SIGNOFF PASS on ``signoff/rxdsp.toml``, 31 checks, and on
+       ``signoff/rxdsp_eco.toml``, 32 checks; every own check passed and
+       every bad case failed as expected
+     - 65 min 40 s
+   * - ``signoff run signoff/rxdsp_eco.toml --release``
+     - ``5409c48``
+     - SIGNOFF PASS, 32 checks, release bars
+     - 28 min 51 s
+
+Release 1.1's DEF in this build is byte for byte that of release 1.1's own
+clean build (SHA-256 ``2f4212ba...``), and the ECO's DEF is byte for byte
+the one of an earlier clean checkout of the same commit (``9afd001d...``).
+An earlier ``make signoff`` of ``5409c48``, on a machine that was later
+replaced, also gave SIGNOFF PASS on both configurations with the same
+figures, in 84 min 55 s under other load; its release run was cut off by
+the machine's stop and is not counted.
+
+``make signoff``, the ECO's configuration::
+
+    PASS  frozen       6 of 6 items passed, 672 s
+            note: placement: frozen.except allows 239 changes
+    PASS  slack        84 of 84 items passed, 566 s
+    PASS  clocks       32 of 32 items passed, 1085 s
+    PASS  power        4 of 4 items passed, 944 s
+    PASS  mutants      2 of 2 items passed, 1533 s
+    PASS  rtl          7 of 7 items passed, 998 s
+            note: not a full proof: 363 of 25182 compare points rest on 20000 random cycles (g_lane[0].u_ffe.s2_product[100], ...)
+    PASS  drc          3 of 3 items passed, 1684 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  goals        5 of 5 items passed, 0 s
+            note: cells_added = 2755, with no bound
+            note: nets_rerouted = 5534, with no bound
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 23 checks passed as well). Release 1.1's
+configuration in the same run::
+
+    SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, levels, faults
+
+The release run on the same checkout::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  slack        84 of 84 items passed, 678 s
+    PASS  frozen       6 of 6 items passed, 720 s
+            note: placement: frozen.except allows 239 changes
+    PASS  drc          3 of 3 items passed, 1663 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1717 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 24 checks passed as well). The release run takes no
+``--record``: the ECO's rows in ``runs/signoff.csv`` were recorded in the
+working build on the same patch and layout scripts, and ``record`` holds
+this run's figures to them.
+
+The own checks on the ECO's layout and the patched design, in the same
+``make signoff``::
+
+    clock clk_sym    7241 flops 12 SRAM pins  insertion 1.879 ns  skew 0.386 ns
+    clock clk_mgmt    534 flops  0 SRAM pins  insertion 1.300 ns  skew 0.075 ns
+    clock check passed
+    hold buffers 2592 (2590 named hold*, 2 other delay cells), 27675 um2, 2.17 % of the cell area (budget 8.0 %)
+    hold buffer check passed
+    trunk wire 38533.5 um: 38327.4 um on Metal4/Metal5 under clock_trunk (99.47 %), 206.1 um of stubs within 1.5 um of a pin (farthest 1.14 um), 0.0 um elsewhere
+    trunk check passed
+    all modes         111610 timed endpoints,   4192 matched by path exceptions summed over lines,   2096 distinct
+    exception check passed
+    worst difference slow: setup -15.2 ps (td_b_sym[1]), hold -14.5 ps (corr_b_data[3]), limit 20 ps
+    hand-off check passed, 0 faults
+    except list holds the 239 removed cells
+    SCAN PASS 9 chains, 970 cycles
+    XPROP PASS after 313 management and 1690 symbol cycles, 313 tentative decisions
+    CUT PASS 328 offsets from -15.02 to 279.28 ns in steps of 0.90 ns, 72739 management cycles
+    SETTINGS PASS 2812 samples, 2812 td strobes without a gap, 6568 symbol cycles
+    63 passed in 14.86s
+    eco bench +test=workload +period_ns=7.5: pass
+    ... (twelve runs, each: pass)
+
+Each of the ECO's layout checks and its bench failed on its bad case as
+expected; the scan shift, four-state run, live-read cut and settings bench
+of the ECO reuse the bad cases that fail on release 1.1's design.
+
+Worst slack of the ECO by mode, ns (release 1.1's in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - ``func``
+     - +0.254 (+0.269)
+     - +2.555 (+2.555)
+     - +0.302 (+0.308)
+     - +0.108 (+0.114)
+   * - ``func_fresh``
+     - +0.659 (+0.667)
+     - +2.605 (+2.605)
+     - +0.339 (+0.342)
+     - +0.114 (+0.114)
+   * - ``shift``
+     - +1.253 (+2.446)
+     - +5.179 (+5.568)
+     - +0.302 (+0.308)
+     - +0.108 (+0.114)
+   * - ``shift_fresh``
+     - +1.583 (+2.706)
+     - +5.299 (+5.665)
+     - +0.339 (+0.342)
+     - +0.114 (+0.114)
+
+From the sign-off's timing reports of the ECO:
+
+- ``func`` setup: the ACS loop (``u_acs.g_state[7].code_ab_reg[5]`` to
+  ``u_acs.g_state[3].code_cd_reg[12]``, +0.254 ns), then the survivor bank
+  reads into their capture registers (+0.271 and +0.278 ns). Both are
+  released paths whose cells the ECO holds in place. In release 1.1 the
+  survivor reads were the five worst, from +0.269 ns, and the ACS loop was
+  not among them; its loss was not traced further.
+- ``shift`` setup: the bounded crossing from the management holding
+  registers into the live-read register (``u_cfg.transfer_address[5]`` to
+  ``u_cfg_sym.read_data[13]``, +1.253 ns), whose mux now also takes the
+  four ``SQ`` registers.
+- Hold, fast corner: a released ``u_cfg_sym`` tap copy into the scan input
+  of a new ``SQ`` sum flop (``u_hist_d.u_quality.sum[11]``, +0.108 ns), then
+  other new flops' inputs (+0.113 ns) and a survivor bank address input
+  (+0.114 ns), as in release 1.1.
+
+The proof of the routed ECO netlist against the patched RTL (``make
+eco-equiv``) joined the ECO's own checks after ``5409c48``. Its commands,
+run with main's equivalence job on this clean build of ``5409c48`` at four
+threads, proved the two equivalent in 7 min 27 s (with ``scan_en`` held at
+0, as in the sign-off's ``equiv``).
+
+Extra DRC rules on the ECO GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's extra rules were started on the ECO GDS of this build with the
+command of ``make eco-drc-extra`` (``signoff run
+signoff/rxdsp_extra_drc.toml --only drc -j 2`` on the ECO's layout and
+netlist), beside the runs above. It had not finished when this record was written.
+
+
 Release 1.1
 -----------
 

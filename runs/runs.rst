@@ -173,3 +173,13 @@ worst at the fast corner.
      - 0 (router)
      - not read
      - ``eco.rst``
+   * - signal-quality ECO, new gates renamed, new logic reads released nets
+       through buffers of its own (run 9)
+     - GDS, sign-off
+     - +0.241 (flow); +0.254 (sign-off)
+     - 0
+     - +0.056 (flow); +0.108 (sign-off)
+     - 0 (routed)
+     - 0 (router), 0 (deck)
+     - 1.277
+     - ``eco.rst``, ``release.rst``
