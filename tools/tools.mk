@@ -2,6 +2,8 @@
 SYNTH_RUN = OUT=build/synth FFE_TAPS=$(FFE_TAPS) THREADS=$(THREADS) gatesyn tools/synth.tcl
 SLICE_SYNTH_RUN = OUT=build/acs_slice THREADS=$(THREADS) gatesyn tools/synth_slice.tcl
 PNR_RUN = env RXDSP_LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -exit -threads $(THREADS)
+# Short timing runs side by side, two threads each.
+TIMING_RUN = env RXDSP_LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -exit -threads 2
 # The kit's SRAM models carry timing checks that fire on every zero-delay edge
 # of an RTL run, so they are switched off.
 SIM_RUN = poppy sim --threads 1 --build-threads $(THREADS) -notimingchecks
