@@ -209,6 +209,19 @@ power-rates: $(LAYOUT)/final.gds
 drc-extra: $(LAYOUT)/final.gds
 	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
 
+# TIMING WITH THE KIT'S LIBERTY
+# The sign-off reads the flow platform's standard-cell Liberty; the layout
+# stages and the hand-off models read the kit's, a later revision. After
+# make signoff, each layout is timed again in every mode and corner with the
+# kit's, on the sign-off's own parasitics and effective constraints. A
+# report: it fails only when a run gives no result.
+.PHONY: timing-kit-lib
+timing-kit-lib:
+	PDK_ROOT=$(PDK_ROOT) JOBS=4 TIMING_RUN="$(TIMING_RUN)" scripts/kit_lib_timing.sh \
+	    build/signoff/rxdsp $(LAYOUT)/10_final.odb kit build/kit_lib/rxdsp
+	PDK_ROOT=$(PDK_ROOT) JOBS=4 TIMING_RUN="$(TIMING_RUN)" scripts/kit_lib_timing.sh \
+	    build/signoff/rxdsp_eco $(ECO)/layout/10_final.odb kit build/kit_lib/rxdsp_eco
+
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks, the model's own tests, the flow
 # through detailed placement with its checks, equivalence of the placed

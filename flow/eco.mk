@@ -153,6 +153,26 @@ eco-power-rates: $(ECO_LAYOUT)/final.gds
 	done
 	python3 scripts/eco_power_share.py $(ECO_LAYOUT)/reports/eco_added.txt $(POWER_RATES:%=build/signoff/eco_power_%)
 
+# SCAN LINKS AND ONE PATH, RELEASE 1.1 AGAINST THE ECO
+# Reports, not checks: which released scan links the ECO moved onto a flop's
+# own output net, and the ECO's worst setup path in func (the ACS loop)
+# timed on both layouts with each one's views, point by point.
+.PHONY: eco-scan-links eco-path-compare
+ECO_PATH_FROM ?= u_acs.g_state[7].code_ab_reg[5]$$_DFF_PP0_/CLK
+ECO_PATH_TO ?= u_acs.g_state[3].code_cd_reg[12]$$_DFF_PP0_/D
+eco-scan-links: views eco-views
+	python3 scripts/eco_scan_links.py build/views/rxdsp.v $(ECO)/views/rxdsp.v
+
+eco-path-compare: views eco-views
+	@mkdir -p $(ECO)/path
+	PATH_FROM='$(ECO_PATH_FROM)' PATH_TO='$(ECO_PATH_TO)' PATH_VIEWS=build/views RXDSP_BUILD=build \
+	    timeout 900 $(PNR_RUN) scripts/path_timing.tcl > $(ECO)/path/release.txt 2>&1 \
+	    || { tail -5 $(ECO)/path/release.txt; exit 1; }
+	PATH_FROM='$(ECO_PATH_FROM)' PATH_TO='$(ECO_PATH_TO)' PATH_VIEWS=$(ECO)/views RXDSP_BUILD=$(ECO) \
+	    timeout 900 $(PNR_RUN) scripts/path_timing.tcl > $(ECO)/path/eco.txt 2>&1 \
+	    || { tail -5 $(ECO)/path/eco.txt; exit 1; }
+	python3 scripts/path_compare.py $(ECO)/path/release.txt $(ECO)/path/eco.txt
+
 # KIT'S EXTRA DRC RULES ON THE ECO
 .PHONY: eco-drc-extra
 eco-drc-extra: $(ECO_LAYOUT)/final.gds
