@@ -20,3 +20,6 @@ set to [get_pins -quiet $::env(PATH_TO)]
 if {![llength $from]} { error "no pin $::env(PATH_FROM)" }
 if {![llength $to]} { error "no pin $::env(PATH_TO)" }
 report_checks -from $from -to $to -path_delay max -format full -digits 4 -fields {fanout cap slew}
+
+# The worst endpoints of each group in the same setting, for context.
+report_checks -path_delay max -group_path_count 5 -format end -digits 4
