@@ -215,7 +215,14 @@ drc-extra: $(LAYOUT)/final.gds
 # make signoff, each layout is timed again in every mode and corner with the
 # kit's, on the sign-off's own parasitics and effective constraints. A
 # report: it fails only when a run gives no result.
-.PHONY: timing-kit-lib
+# The same question put to the sign-off: its timing group on each layout with
+# the kit's Liberty at every corner (signoff/rxdsp_kit_lib.toml,
+# signoff/rxdsp_eco_kit_lib.toml).
+.PHONY: timing-kit-lib signoff-kit-lib
+signoff-kit-lib:
+	signoff run signoff/rxdsp_kit_lib.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/kit_lib
+	signoff run signoff/rxdsp_eco_kit_lib.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/eco_kit_lib
+
 timing-kit-lib:
 	PDK_ROOT=$(PDK_ROOT) JOBS=4 TIMING_RUN="$(TIMING_RUN)" scripts/kit_lib_timing.sh \
 	    build/signoff/rxdsp $(LAYOUT)/10_final.odb kit build/kit_lib/rxdsp

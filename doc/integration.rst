@@ -582,6 +582,20 @@ items remain that the top owner should know.
   rules, no marker (the run record Release 1.1). On release 1.2's GDS:
   started on the clean build of ``5409c48``, not finished when
   this note was written (the run record Release 1.2).
+- The sign-off times with the flow platform's standard-cell Liberty,
+  revision 0.1.3; the kit holds revision 0.1.4, from which the timing
+  models here are written. The sign-off's timing group, run again with
+  the kit's revision on release 1.2's layout, passes with a worst setup
+  slack of +0.028 ns (``func``, slow, the ACS loop) and a worst hold slack
+  of +0.093 ns (the run record ECO, Findings after the release). A top
+  that times with either revision should expect these margins.
+- Flat timing of release 1.2 with the SPEF and flat SDC given here and the
+  kit's Liberty reads below zero on three internal ACS loop endpoints,
+  down to -0.014 ns (``func``, slow; release 1.1: +0.009 ns worst). The
+  sign-off's own extraction loads the same path less and reads +0.028 ns
+  with the kit's Liberty. The gap between the two extractions was not
+  traced. The ports are not affected: the hand-off check holds the
+  models within 20 ps of flat timing with this SPEF.
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.

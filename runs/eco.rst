@@ -237,10 +237,14 @@ cells):
      - 36.39 mW
      - 0.53 mW (1.5%)
 
-The added cells take about what the plan expected at full rate (under 1 mW
-from the 224 flops, and the buffers through which new logic reads released
-nets on top). The half- and quarter-rate targets stay missed by the
-release 1.1 margins plus this share (``signoff/pending``).
+The plan expected well under 1 mW at full rate for the 224 flops; the
+added cells take 1.94 mW, twice that, with the buffers through which new
+logic reads released nets and the repair buffers in the count (the split
+between flops and buffers was not measured). At full rate the ECO block
+takes 131.76 mW, 0.35 mW above release 1.0's 131.41 mW, which release
+1.1's power change was held not to exceed. The half- and quarter-rate
+targets stay missed by the release 1.1 margins plus this share
+(``signoff/pending``).
 
 Tests added after run 9
 -----------------------
@@ -254,9 +258,110 @@ data 1108, model 1109``). The released live-read cut and settings benches
 also run on the patched RTL (``make eco-cut-read``, ``make eco-settings``),
 and both pass. None of this changes the patched RTL or the layout.
 
+Findings after the release
+--------------------------
+
+Three reports were added after ``5409c48`` and run on its clean build
+(the commands of each make target, by hand on that build). None changes
+the RTL, the layout or a sign-off figure.
+
+Scan links. ``make eco-scan-links`` compares the scan input of every
+released flop in the final netlists of release 1.1 and the ECO: of 7,551
+flops, 651 take their scan data from another net, 204 of them from
+another flop (the links around the 224 new flops and the moved chain
+boundaries) and 447 from the same flop. Of those 447, 282 reached the scan
+input in release 1.1 through repair buffers or inverters, and in the ECO
+hang straight on the source flop's output: the netlist that the stage
+builds links each scan input to the flop's own output net, and the
+update sweeps the released buffers as dead. One of them is the ECO's worst
+``func`` path: ``make eco-path-compare`` times the ACS path from
+``u_acs.g_state[7].code_ab_reg[5]`` to ``u_acs.g_state[3].code_cd_reg[12]``
+on both layouts with each one's views (netlist, flat ``func`` constraints,
+slow parasitics, the kit's Liberty). The launch flop's output net went
+from one load to two (12.6 to 21.0 fF), the second the scan input of
+``u_acs.g_state[5].code_ab_reg[19]``, which in release 1.1 read it through
+``rebuffer21481``. The output is 38 ps later, 67 ps after the next
+inverter, and the path loses 69 ps there; every later stage is unchanged.
+The sign-off reads +0.254 ns on the path, where release 1.1's five worst
+were all above +0.299 ns. A later ECO should keep a released scan link on
+its released driver.
+
+Liberty revisions. The sign-off reads the flow platform's standard-cell
+Liberty, revision 0.1.3; the kit on this machine holds revision 0.1.4,
+which the layout stages, the hand-off models and the own checks read.
+``make signoff-kit-lib`` puts the question to the sign-off: its timing
+group on each layout with the kit's revision at every corner
+(``signoff/rxdsp_kit_lib.toml``, ``signoff/rxdsp_eco_kit_lib.toml``). On
+the clean build of ``5409c48`` both passed every timing check (parasitics,
+electrical, corners, slack, exceptions, clocks, constrained, sdc: 8 of 8,
+23 minutes each), with less margin at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, ns
+     - release 1.1, sign-off
+     - release 1.1, kit's Liberty
+     - ECO, sign-off
+     - ECO, kit's Liberty
+   * - setup ``func`` / ``func_fresh``, slow
+     - +0.269 / +0.667
+     - +0.079 / +0.497
+     - +0.254 / +0.659
+     - +0.028 / +0.444
+   * - setup ``shift`` / ``shift_fresh``, slow
+     - +2.446 / +2.706
+     - +2.349 / +2.615
+     - +1.253 / +1.583
+     - +1.144 / +1.479
+   * - hold, fast (aged / fresh)
+     - +0.114 / +0.114
+     - +0.087 / +0.102
+     - +0.108 / +0.114
+     - +0.093 / +0.107
+   * - hold, slow (aged / fresh)
+     - +0.308 / +0.342
+     - +0.278 / +0.315
+     - +0.302 / +0.339
+     - +0.270 / +0.308
+   * - clock latency / skew, the sign-off's own figures
+     - 1.514 / 0.333
+     - 1.514 / 0.331
+     - 1.512 / 0.353
+     - 1.514 / 0.353
+
+With the kit's revision the worst setup path is the ACS loop above
+(+0.028 ns). ``make timing-kit-lib`` times the same layouts with the kit's
+revision on the sign-off's parasitics and effective constraints in a
+script of its own, which with the sign-off's Liberty gives the sign-off's
+24 figures of the ECO within 0.5 ps; with the kit's it gives the same
+setup figures and a worst hold of +0.078 ns at the tentative-decision
+outputs (``td_d_sym[0]``), which the sign-off's hold figure does not show.
+
+Views' parasitics. In the same path report, with the views' parasitics
+and the kit's Liberty, as a top would time the block flat, three ACS
+endpoints of the ECO read below zero (-0.014, -0.008 and -0.005 ns) and
+release 1.1's worst reads +0.009 ns. The views' parasitics come from the
+layout tool's extraction with the same rules, scaling and via resistances as the
+sign-off's, and load this path 42 ps more than the sign-off's parasitics
+do (the path with the sign-off's parasitics and the kit's Liberty:
++0.028 ns). The cause of that difference was not found. The timing models
+carry the port paths only, and the hand-off check holds them within
+20 ps of flat timing with the same parasitics.
+
 Not done
 --------
 
+- The sign-off configurations of record name no corners, so their verdicts
+  rest on the platform's Liberty, revision 0.1.3. The timing group passes
+  with the kit's revision 0.1.4 (above); making it the sign-off's library
+  needs new record rows and a whole run of both configurations, which
+  were not made.
+- Flat timing with the views' parasitics and the kit's Liberty reads
+  -0.014 ns on the ECO's ACS loop (above); the gap to the sign-off's
+  parasitics was not traced.
+- The 282 released scan links that hang straight on a flop's output stay
+  as they are in release 1.2.
 - No case sets bits 13 to 15 of ``SQ`` or bits 19 to 21 of the sum, which
   need final errors near 48 on most decisions of a window; only the
   workload case reads a second window; reloads and resets in the bench

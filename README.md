@@ -62,6 +62,21 @@ Open items:
   evaluates once more per symbol at a reduced rate, which the plan's
   estimate left out (`runs/power.rst`).
 - The kit's extra DRC rules, which the sign-off leaves out for a block of over 10,000 cells, were started on the ECO GDS of the clean build of `5409c48` and had not finished when these figures were written; on release 1.1's GDS they found no marker (`runs/release.rst`).
+- The sign-off configurations name no corners, so the sign-off times with
+  the flow platform's standard-cell Liberty, revision 0.1.3, while the kit
+  holds revision 0.1.4, which the layout and the hand-off models use. The
+  sign-off's timing group passes on both layouts with the kit's revision
+  (`make signoff-kit-lib`), at less margin: worst setup +0.028 ns on the
+  ECO and +0.079 ns on release 1.1 (`func`, slow), worst hold +0.093 and
+  +0.087 ns. Making the kit's revision the sign-off's library needs new
+  record rows and a whole run, not made (`runs/eco.rst`, Findings after
+  the release).
+- Flat timing of the ECO with the views' own parasitics and the kit's
+  Liberty, as a top would time the block, reads below zero on three ACS
+  loop endpoints, down to -0.014 ns (`func`, slow; release 1.1 +0.009 ns). The ECO hung 282
+  released scan links straight on their flops' outputs, one of them on the
+  ACS loop's launch flop, which costs that path 69 ps; the views'
+  parasitics load it 42 ps more than the sign-off's do.
 - The patched bench's cases give `SQ` values up to 4,360, so bits 13 to 15
   of `SQ` and 19 to 21 of the window sum are never set in a test; resets and
   reloads in mid-window fall with the stream paused (`tb/README.rst` in the
@@ -93,7 +108,7 @@ equals the latter's.
 
 | power over the symbol stream, typical corner | release 1.0 | plan's expected | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|---|
-| full rate (target: not above release 1.0) | 131.41 mW | 131.2 mW | 130.02 mW | 131.76 mW, of which 1.94 mW in the ECO's added cells | sign-off `power`, `make power-rates`, `make eco-power-rates` |
+| full rate (target: not above release 1.0) | 131.41 mW | 131.2 mW | 130.02 mW | **131.76 mW, 0.35 mW above release 1.0**, of which 1.94 mW in the ECO's added cells (the plan expected well under 1 mW) | sign-off `power`, `make power-rates`, `make eco-power-rates` |
 | half rate | 97.12 mW | 64.9 mW | **70.06 mW, not met** | **70.98 mW, not met** (1.09 mW added cells) | `make power-rates`, `make eco-power-rates`, `runs/power.rst` |
 | quarter rate | 83.68 mW | 35.2 mW | **35.93 mW, not met** | **36.39 mW, not met** (0.53 mW added cells) | `make power-rates`, `make eco-power-rates`, `runs/power.rst` |
 | `clk_sym` flops on every edge at half and quarter rate | 3,317 of 7,006 | about 350 | 328 of 7,017 | not counted | `scripts/power_breakdown.py` |
@@ -229,7 +244,11 @@ Other targets: `make synth`, `make units` (cells by unit), `make layout`,
 `make gds`, `make views`, `make pictures`, `make equiv`, `make acs-slice`,
 `make bench`, `make cases`, and each check on its own (`check-clocks`,
 `check-hold-buffers`, `check-trunks`, `exceptions`, `check-handoff`,
-`scan-shift-routed`). The layout repeats exactly at a fixed thread count,
+`scan-shift-routed`). After `make signoff`: `make signoff-kit-lib` runs the
+sign-off's timing group on both layouts with the kit's standard-cell
+Liberty, `make timing-kit-lib` the same timing in a script of the
+project's, and `make eco-scan-links` and `make eco-path-compare` compare
+the ECO's scan links and its worst path with release 1.1's. The layout repeats exactly at a fixed thread count,
 8 by default (`THREADS`).
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
