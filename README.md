@@ -73,10 +73,14 @@ Open items:
   the release).
 - Flat timing of the ECO with the views' own parasitics and the kit's
   Liberty, as a top would time the block, reads below zero on three ACS
-  loop endpoints, down to -0.014 ns (`func`, slow; release 1.1 +0.009 ns). The ECO hung 282
-  released scan links straight on their flops' outputs, one of them on the
-  ACS loop's launch flop, which costs that path 69 ps; the views'
-  parasitics load it 42 ps more than the sign-off's do.
+  loop endpoints, down to -0.014 ns (`func`, slow; release 1.1 +0.009
+  ns). The ECO hung 282 released scan links straight on their flops'
+  outputs, one of them on the ACS loop's launch flop, which costs that
+  path 69 ps; the views' parasitics load it 42 ps more than the
+  sign-off's do.
+- At full rate the ECO block takes 131.76 mW, 0.35 mW above release 1.0's
+  131.41 mW, which release 1.1's power change was held not to exceed; the
+  added cells take 1.94 mW where the plan expected well under 1 mW.
 - The patched bench's cases give `SQ` values up to 4,360, so bits 13 to 15
   of `SQ` and 19 to 21 of the window sum are never set in a test; resets and
   reloads in mid-window fall with the stream paused (`tb/README.rst` in the
@@ -92,8 +96,11 @@ The power check reads the symbol stream of the workload run, where release
 average over the whole run, configuration and drain included. Main holds,
 beyond release 1.2, run records and documents, the proof of the routed ECO
 netlist against the patched RTL (`make eco-equiv`, added to the ECO's own
-checks after the release runs and run on the release build), and a
-corrected reason text in the frozen table.
+checks after the release runs and run on the release build), a corrected
+reason text in the frozen table, and the reports and configurations of the
+findings after the release (`make signoff-kit-lib`, `timing-kit-lib`,
+`eco-scan-links`, `eco-path-compare`), run on the release build; none
+changes the RTL or the layout.
 
 Figures come from the runs on commit `5409c48` made from a clean checkout
 by `make signoff` and then `signoff run signoff/rxdsp_eco.toml --release`,
