@@ -144,7 +144,9 @@ From the sign-off's timing reports of the ECO:
   reads into their capture registers (+0.271 and +0.278 ns). Both are
   released paths whose cells the ECO holds in place. In release 1.1 the
   survivor reads were the five worst, from +0.269 ns, and the ACS loop was
-  not among them; its loss was not traced further.
+  not among them: the ECO hung a scan link straight on the loop's launch
+  flop, which costs the path 69 ps (``runs/eco.rst``, Findings after the
+  release).
 - ``shift`` setup: the bounded crossing from the management holding
   registers into the live-read register (``u_cfg.transfer_address[5]`` to
   ``u_cfg_sym.read_data[13]``, +1.253 ns), whose mux now also takes the
