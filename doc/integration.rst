@@ -579,9 +579,9 @@ items remain that the top owner should know.
 
 - The kit's extra DRC rules, which the sign-off leaves out for a block of
   over 10,000 cells, were run on their own on the release 1.1 GDS: 862
-  rules, no marker (the run record Release 1.1). On release 1.2's GDS:
-  started on the clean build of ``5409c48``, not finished when
-  this note was written (the run record Release 1.2).
+  rules, no marker (the run record Release 1.1). On release 1.2's GDS,
+  from the clean build of ``5409c48``: 862 rules, no marker (the run
+  record Release 1.2).
 - The sign-off times with the flow platform's standard-cell Liberty,
   revision 0.1.3; the kit holds revision 0.1.4, from which the timing
   models here are written. The sign-off's timing group, run again with

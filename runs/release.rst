@@ -165,10 +165,22 @@ threads, proved the two equivalent in 7 min 27 s (with ``scan_en`` held at
 Extra DRC rules on the ECO GDS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's extra rules were started on the ECO GDS of this build with the
+The kit's extra rules ran on the ECO GDS of this build with the
 command of ``make eco-drc-extra`` (``signoff run
 signoff/rxdsp_extra_drc.toml --only drc -j 2`` on the ECO's layout and
-netlist), beside the runs above. It had not finished when this record was written.
+netlist), beside the runs above, from 15:11 to 18:24 on the machine's
+clock, one core for the extra deck. It ran 862 KLayout rules and found no
+marker::
+
+    PASS  drc          3 of 3 items passed, 11563 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL rxdsp-extra-drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The deck's own log ends with ``Number of DRC errors for maximum rule set:
+0`` and ``KLayout DRC run for maximum ruleSet completed in 11249.28
+seconds``. The GDS is the one that the ECO's sign-off configuration of this
+build read.
 
 
 Release 1.1

@@ -61,7 +61,6 @@ Open items:
   the plan's expected 64.9 and 35.2 mW, because the ACS loop logic
   evaluates once more per symbol at a reduced rate, which the plan's
   estimate left out (`runs/power.rst`).
-- The kit's extra DRC rules, which the sign-off leaves out for a block of over 10,000 cells, were started on the ECO GDS of the clean build of `5409c48` and had not finished when these figures were written; on release 1.1's GDS they found no marker (`runs/release.rst`).
 - The sign-off configurations name no corners, so the sign-off times with
   the flow platform's standard-cell Liberty, revision 0.1.3, while the kit
   holds revision 0.1.4, which the layout and the hand-off models use. The
@@ -150,7 +149,7 @@ equals the latter's.
 | equivalence, netlist to synthesis and to RTL | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; in the RTL check 363 of 25,182 compare points (FFE products) rest on 64 random runs of 20,000 cycles, and the routed ECO netlist is proved equal to the patched RTL in full by `make eco-equiv` | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | 13 of 13 items | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS (11,212 s) | started on the clean build, not finished when written | `make drc-extra`, `make eco-drc-extra` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS (11,212 s) | 0 markers of 862 rules on the ECO GDS of the clean build of `5409c48` (11,563 s) | `make drc-extra`, `make eco-drc-extra` |
 | cells, buffers and ties aside | planned 64,000, at most 96,000 | 70,754 (71,864 with buffers and ties) | 71,970 (73,076 with buffers and ties) | sign-off `size` |
 | scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534; shift passes on the placed and the routed netlist | 905 to 906, and 534; shift passes on the routed netlist | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift` |
 | four-state run, control outputs after reset | never unknown | none unknown | none unknown (patched RTL) | `make xprop`, `eco-xprop` |
