@@ -587,8 +587,9 @@ items remain that the top owner should know.
   models here are written. The sign-off's timing group, run again with
   the kit's revision on release 1.2's layout, passes with a worst setup
   slack of +0.028 ns (``func``, slow, the ACS loop) and a worst hold slack
-  of +0.093 ns (the run record ECO, Findings after the release). A top
-  that times with either revision should expect these margins.
+  of +0.093 ns (the run record Signal-quality ECO, Findings after the
+  release). A top that times the block with the kit's revision should
+  expect these margins, not the +0.254 ns of the sign-off of record.
 - Flat timing of release 1.2 with the SPEF and flat SDC given here and the
   kit's Liberty reads below zero on three internal ACS loop endpoints,
   down to -0.014 ns (``func``, slow; release 1.1: +0.009 ns worst). The
