@@ -209,26 +209,6 @@ power-rates: $(LAYOUT)/final.gds
 drc-extra: $(LAYOUT)/final.gds
 	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
 
-# TIMING WITH THE KIT'S LIBERTY
-# The sign-off reads the flow platform's standard-cell Liberty; the layout
-# stages and the hand-off models read the kit's, a later revision. After
-# make signoff, each layout is timed again in every mode and corner with the
-# kit's, on the sign-off's own parasitics and effective constraints. A
-# report: it fails only when a run gives no result.
-# The same question put to the sign-off: its timing group on each layout with
-# the kit's Liberty at every corner (signoff/rxdsp_kit_lib.toml,
-# signoff/rxdsp_eco_kit_lib.toml).
-.PHONY: timing-kit-lib signoff-kit-lib
-signoff-kit-lib:
-	signoff run signoff/rxdsp_kit_lib.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/kit_lib
-	signoff run signoff/rxdsp_eco_kit_lib.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/eco_kit_lib
-
-timing-kit-lib:
-	PDK_ROOT=$(PDK_ROOT) JOBS=4 TIMING_RUN="$(TIMING_RUN)" scripts/kit_lib_timing.sh \
-	    build/signoff/rxdsp $(LAYOUT)/10_final.odb kit build/kit_lib/rxdsp
-	PDK_ROOT=$(PDK_ROOT) JOBS=4 TIMING_RUN="$(TIMING_RUN)" scripts/kit_lib_timing.sh \
-	    build/signoff/rxdsp_eco $(ECO)/layout/10_final.odb kit build/kit_lib/rxdsp_eco
-
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks, the model's own tests, the flow
 # through detailed placement with its checks, equivalence of the placed
@@ -275,7 +255,7 @@ OWN_CHECKS := floorplan-check floorplan-check-bad scan-shift scan-shift-routed s
 ECO_LAYOUT_CHECKS := check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
                      check-trunks check-trunks-bad exceptions exceptions-bad views views-bad \
                      check-handoff check-handoff-bad
-ECO_OWN_CHECKS := eco-frozen-check eco-scan-shift eco-equiv eco-xprop eco-cut-read eco-settings eco-model eco-bench eco-bench-bad
+ECO_OWN_CHECKS := eco-frozen-check eco-scan-links eco-scan-links-bad eco-scan-shift eco-equiv eco-xprop eco-cut-read eco-settings eco-model eco-bench eco-bench-bad
 
 signoff: gds views eco-views eco-cases
 	status=0; \

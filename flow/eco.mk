@@ -153,16 +153,29 @@ eco-power-rates: $(ECO_LAYOUT)/final.gds
 	done
 	python3 scripts/eco_power_share.py $(ECO_LAYOUT)/reports/eco_added.txt $(POWER_RATES:%=build/signoff/eco_power_%)
 
-# SCAN LINKS AND ONE PATH, RELEASE 1.1 AGAINST THE ECO
-# Reports, not checks: which released scan links the ECO moved onto a flop's
-# own output net, and the ECO's worst setup path in func (the ACS loop)
-# timed on both layouts with each one's views, point by point.
-.PHONY: eco-scan-links eco-path-compare
-ECO_PATH_FROM ?= u_acs.g_state[7].code_ab_reg[5]$$_DFF_PP0_/CLK
-ECO_PATH_TO ?= u_acs.g_state[3].code_cd_reg[12]$$_DFF_PP0_/D
+# SCAN LINKS
+# Every released scan link leaves from its released net in the ECO's final
+# netlist. The bad case hangs three links straight on their flops' outputs.
+.PHONY: eco-scan-links eco-scan-links-bad
+ECO_SCAN_LINKS_BAD := tests/cases/eco_scan_links_bad
+
 eco-scan-links: views eco-views
 	python3 scripts/eco_scan_links.py build/views/rxdsp.v $(ECO)/views/rxdsp.v
 
+$(ECO)/scan_links_bad/rxdsp.v: $(ECO_SCAN_LINKS_BAD)/hang_on_output.py $(ECO)/views/views_check.txt
+	@mkdir -p $(@D)
+	python3 $< $(ECO)/views/rxdsp.v --count 3 --out $@
+
+eco-scan-links-bad: views $(ECO)/scan_links_bad/rxdsp.v
+	! python3 scripts/eco_scan_links.py build/views/rxdsp.v $(ECO)/scan_links_bad/rxdsp.v > $(ECO)/scan_links_bad/check.log
+	grep '^FAIL 3 released scan links changed their driver' $(ECO)/scan_links_bad/check.log
+
+# ONE PATH, RELEASE 1.1 AGAINST THE ECO
+# A report, not a check: the ECO's worst setup path in func (the ACS loop)
+# timed on both layouts with each one's views, point by point.
+.PHONY: eco-path-compare
+ECO_PATH_FROM ?= u_acs.g_state[7].code_ab_reg[5]$$_DFF_PP0_/CLK
+ECO_PATH_TO ?= u_acs.g_state[3].code_cd_reg[12]$$_DFF_PP0_/D
 eco-path-compare: views eco-views
 	@mkdir -p $(ECO)/path
 	PATH_FROM='$(ECO_PATH_FROM)' PATH_TO='$(ECO_PATH_TO)' PATH_VIEWS=build/views RXDSP_BUILD=build \

@@ -54,6 +54,73 @@ proc dead_cells {} {
 }
 set dead_at_start [lmap inst [dead_cells] { $inst getName }]
 
+# Scan links run through buffers, delay cells and inverter pairs that layout
+# repair put in. A link comes from a flop when it reaches it through these
+# with an even count of inverters.
+proc scan_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return $net }
+    set source [$driver getInst]
+    if {[$source findITerm SCD] ne "NULL"} { return [expr {$inverted ? "NULL" : $source}] }
+    set master [[$source getMaster] getName]
+    if {[regexp {_inv_[0-9]+$} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {_(buf_[0-9]+|dlygate\w+)$} $master]} {
+      return $net
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return NULL
+}
+
+# RELEASED SCAN LINKS
+# The net that reaches each released flop's successor in its chain, or the
+# chain's scan-out buffer, is kept by name, so that a new successor can hang
+# on it and the flop's own output keeps its released load.
+set released_links [dict create]
+set released_next [dict create]
+set released_link_nets [dict create]
+set channel [open $::env(RXDSP_ECO_CHAINS)]
+set chain_names {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain (\d+) } $line -> index]} {
+    lappend chain_names [list $index {}]
+  } elseif {[string trim $line] ne ""} {
+    lset chain_names end 1 [concat [lindex $chain_names end 1] [list [string map {\\ {}} [string trim $line]]]]
+  }
+}
+close $channel
+foreach chain $chain_names {
+  lassign $chain index names
+  set count [llength $names]
+  for {set position 0} {$position < $count} {incr position} {
+    set flop [$block findInst [lindex $names $position]]
+    if {$position + 1 < $count} {
+      set next [$block findInst [lindex $names [expr {$position + 1}]]]
+      set pin [$next findITerm SCD]
+      set next [$next getName]
+    } else {
+      set next scan_out_$index
+      set pin [[$block findInst scan_out_buffer_$index] findITerm A]
+    }
+    dict set released_next [$flop getName] $next
+    set net [$pin getNet]
+    if {[scan_source $net] ne $flop} continue
+    dict set released_links [$flop getName] [$net getName]
+    set path {}
+    while {1} {
+      lappend path [$net getName] [llength [$net getITerms]]
+      set driver [[driver_of $net] getInst]
+      if {$driver eq $flop} break
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set released_link_nets [$flop getName] $path
+  }
+}
+puts "released scan links traced: [dict size $released_links] of [dict size $released_next]"
+
 # NETLIST
 # The router's session is opened ahead of the edits, so that it follows every
 # net whose pins change.
@@ -200,25 +267,26 @@ for {set index 0} {$index < $symbol_count} {incr index} {
   set start [expr {$end + 1}]
 }
 
-proc scan_source {inst} {
-  set net [[$inst findITerm SCD] getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} { return $net }
-    set source [$driver getInst]
-    if {[$source findITerm SCD] ne "NULL"} { return $source }
-    if {![regexp {_(buf_[0-9]+|dlygate\w+)$} [[$source getMaster] getName]]} { return $net }
-    set net [[$source findITerm A] getNet]
+proc link_from {previous} {
+  set name [$previous getName]
+  if {[dict exists $::released_links $name]} {
+    set net [$::block findNet [dict get $::released_links $name]]
+    if {$net ne "NULL" && [scan_source $net] eq $previous} { return $net }
   }
-  return NULL
+  return [[$previous findITerm Q] getNet]
 }
 
-# A link that now runs far, such as one across a moved boundary, starts at a
-# buffer beside its source flop, so the functional net keeps its load.
+# A changed link starts from the source flop's released link, so its output
+# net keeps the released load. A flop whose released link was its output net
+# itself and now runs far, such as one across a moved boundary, gets a buffer
+# beside it for the same reason.
 set dbu [$block getDefUnits]
 set scan_buffer_master [$db findMaster $scan_enable_buffer]
 set scan_buffers 0
 set rewired 0
+set restored 0
+set at_boundaries 0
+set at_new_flops 0
 set listing [open $report_dir/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -232,9 +300,16 @@ foreach chain $chains {
     set scan_in [$inst findITerm SCD]
     if {$previous eq ""} {
       if {[$scan_in getNet] ne $input} { $scan_in connect $input; incr rewired }
-    } elseif {[scan_source $inst] ne $previous} {
-      set link [[$previous findITerm Q] getNet]
-      if {[distance [center_of $previous] [center_of $inst]] > $eco_scan_hop * $dbu} {
+    } elseif {[scan_source [$scan_in getNet]] ne $previous} {
+      set link [link_from $previous]
+      if {[dict exists $released_next [$previous getName]] && [dict get $released_next [$previous getName]] eq [$inst getName]} {
+        incr restored
+      } elseif {[dict exists $start_cells [$inst getName]] && [dict exists $start_cells [$previous getName]]} {
+        incr at_boundaries
+      } else {
+        incr at_new_flops
+      }
+      if {$link eq [[$previous findITerm Q] getNet] && [distance [center_of $previous] [center_of $inst]] > $eco_scan_hop * $dbu} {
         lassign [center_of $previous] x y
         set buffer [odb::dbInst_create $block $scan_buffer_master "eco_scan_buffer_$scan_buffers"]
         $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -251,16 +326,26 @@ foreach chain $chains {
   }
   set out_buffer [$block findInst scan_out_buffer_$chain_index]
   if {$out_buffer eq "NULL"} { error "no scan_out_buffer_$chain_index" }
-  set tail [[$out_buffer findITerm A] getNet]
-  set traced [driver_of $tail]
-  if {$traced eq "NULL" || [$traced getInst] ne $previous} {
-    [$out_buffer findITerm A] connect [[$previous findITerm Q] getNet]
+  if {[scan_source [[$out_buffer findITerm A] getNet]] ne $previous} {
+    [$out_buffer findITerm A] connect [link_from $previous]
     incr rewired
+    incr at_boundaries
   }
   if {$clock eq "clk_sym"} { incr index }
 }
 close $listing
 puts "scan chains: [llength $new_flops] flops joined, $rewired scan inputs wired again, $scan_buffers through buffers"
+puts "scan links changed: $at_new_flops beside new flops, $at_boundaries at moved chain boundaries, $restored released links restored"
+
+# A released link may feed one scan input or scan-out buffer at most.
+dict for {name net_name} $released_links {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [[$iterm getInst] getName]]) ? $iterm : [continue]}
+  }]
+  if {[llength $loads] > 1} { error "released scan link $net_name of $name feeds [llength $loads] scan inputs" }
+}
 
 # DEAD CELLS
 # Cells of the edit left without a load: the ties that held the new scan
@@ -382,11 +467,41 @@ extract_for_timing
 set report [open $report_dir/11_eco_edit.rpt w]
 puts $report "netlist update: [llength $new_cells] cells added, [llength $removed] removed"
 puts $report "scan chains: [llength $new_flops] flops joined, $rewired scan inputs wired again, $scan_buffers through buffers; dead cells swept: $swept"
+puts $report "scan links changed: $at_new_flops beside new flops, $at_boundaries at moved chain boundaries, $restored released links restored"
 puts $report "clock: $moved_gates gates moved to leaves with room, $leaf_buffers leaf buffers added"
 puts $report "released nets read by new logic through their own buffer: $isolated"
 puts $report "after routing the edits:"
 report_slack $report
+
+# The repair would add hold buffers to released scan links whose capture
+# clock the new gates' load made a few ps later, since it lifts every hold
+# slack to the floor that the released repair left. Those links still hold
+# with margin, so each released link that still feeds its released successor
+# with the same pins is kept out of the repair.
+set held_links {}
+dict for {name path} $released_link_nets {
+  set next [dict get $released_next $name]
+  set net [$block findNet [lindex $path 0]]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+  if {$next ni $loads && !([string match scan_out_* $next] && "scan_out_buffer_[string range $next 9 end]" in $loads)} continue
+  set unchanged 1
+  foreach {net_name pins} $path {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != $pins} { set unchanged 0; break }
+  }
+  if {!$unchanged} continue
+  foreach {net_name pins} $path {
+    set net [$block findNet $net_name]
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_links $net
+    }
+  }
+}
+puts $report "released scan links kept out of the repair: [llength $held_links] nets"
 repair_routed_design $routed_setup_margin $hold_margin $route_slew_margin $route_seed
+foreach net $held_links { $net setDoNotTouch 0 }
 
 # TRUNK CLEANUP
 # The router reroutes trunk wires beside the edits too, so the release's

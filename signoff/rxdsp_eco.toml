@@ -23,17 +23,11 @@ gds = "build/eco/layout/final.gds"
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "cells of the released netlist that the netlist update took out as gates of the changed fan-in cones, or that the ECO stage then swept as dead: gates and buffers, repair buffers among them, left without a load"
+reason = "cells of the released netlist that the netlist update took out: gates of the changed fan-in cones, and the repair buffers and inverters that fed only such gates"
 # The list below is written by scripts/eco_frozen.py from the ECO stage's
 # list of removed cells.
 # BEGIN REMOVED CELLS
 except = [
-  "_064813_",
-  "_064966_",
-  "_069243_",
-  "_069273_",
-  "_069382_",
-  "_069578_",
   "_071282_",
   "_089596_",
   "_089603_",
@@ -168,96 +162,7 @@ except = [
   "_111695_",
   "_111696_",
   "_111697_",
-  "fanout18881",
-  "fanout18884",
-  "fanout19053",
-  "hold35267",
-  "hold35272",
-  "hold35279",
-  "hold35965",
-  "hold36021",
-  "hold36105",
-  "hold36167",
-  "hold36235",
-  "hold36238",
-  "hold36245",
-  "hold36249",
-  "hold36268",
-  "hold36317",
-  "hold36415",
-  "hold36465",
-  "hold36468",
-  "hold36470",
-  "hold36535",
-  "hold36558",
-  "hold36608",
-  "hold36679",
-  "hold36691",
-  "hold36737",
-  "hold36762",
-  "hold36786",
-  "hold36843",
-  "hold36844",
-  "hold36873",
-  "hold36967",
-  "hold36969",
-  "hold37006",
-  "hold37051",
-  "load_slew18617",
-  "load_slew18618",
-  "load_slew18620",
-  "load_slew18684",
-  "load_slew18853",
-  "load_slew18865",
-  "rebuffer10688",
-  "rebuffer10729",
-  "rebuffer11285",
-  "rebuffer13011",
-  "rebuffer13292",
-  "rebuffer13785",
-  "rebuffer1493",
   "rebuffer15315",
-  "rebuffer16156",
-  "rebuffer16296",
-  "rebuffer20819",
-  "rebuffer20844",
-  "rebuffer20845",
-  "rebuffer20846",
-  "rebuffer20847",
-  "rebuffer20906",
-  "rebuffer21062",
-  "rebuffer21064",
-  "rebuffer21467",
-  "rebuffer21475",
-  "rebuffer21478",
-  "rebuffer21705",
-  "rebuffer21763",
-  "rebuffer21764",
-  "rebuffer21765",
-  "rebuffer21766",
-  "rebuffer21770",
-  "rebuffer21771",
-  "rebuffer21807",
-  "rebuffer21808",
-  "rebuffer21809",
-  "rebuffer21810",
-  "rebuffer21815",
-  "rebuffer21816",
-  "rebuffer21817",
-  "rebuffer21818",
-  "rebuffer21819",
-  "rebuffer21820",
-  "rebuffer21821",
-  "rebuffer21822",
-  "rebuffer21823",
-  "rebuffer21824",
-  "rebuffer21848",
-  "rebuffer21850",
-  "rebuffer2225",
-  "rebuffer29628",
-  "rebuffer29866",
-  "rebuffer29867",
-  "rebuffer29965",
   "rebuffer30392",
   "rebuffer30393",
   "rebuffer5833",
@@ -296,11 +201,30 @@ sdc = ["constraints/shift.sdc"]
 name = "shift_fresh"
 sdc = ["constraints/shift_fresh.sdc"]
 
+# LIBRARIES
+# Every corner reads the kit's Liberty, standard cells revision 0.1.4 and the
+# SRAMs' own files, the ones that synthesis, layout, power and the hand-off
+# models read. Without these entries the sign-off would take the flow
+# platform's copies, standard cells revision 0.1.3.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
