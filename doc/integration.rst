@@ -564,7 +564,10 @@ with the same set-up.
 
 ``make check-handoff`` holds the committed abstract's pins to the pin order
 and the routed layout, and each model's timing at every port to flat timing
-of the final netlist with its parasitics, within 20 ps.
+of the final netlist with its parasitics, within 20 ps. It also times the
+block flat from these views with the kit's Liberty, as the chip will, over
+every endpoint in every mode at the slow and fast corners, and fails on any
+slack below zero.
 
 Sign-off status
 ---------------
@@ -590,18 +593,20 @@ items remain that the top owner should know.
   of +0.093 ns (the run record Signal-quality ECO, Findings after the
   release). A top that times the block with the kit's revision should
   expect these margins, not the +0.254 ns of the sign-off of record.
-- Flat timing of release 1.2 with the SPEF and flat SDC given here and the
-  kit's Liberty reads below zero on three internal ACS loop endpoints,
-  down to -0.014 ns (``func``, slow; release 1.1: +0.009 ns worst). The
-  sign-off's own extraction loads the same path less and reads +0.028 ns
-  with the kit's Liberty. The gap between the two extractions was not
-  traced. The ports are not affected: the hand-off check holds the
-  models within 20 ps of flat timing with this SPEF.
+- Release 1.2's SPEF came from the router's own extraction, which loads
+  short nets more than the sign-off's, and flat timing with it read
+  -0.014 ns on the ACS loop. The SPEF is now extracted by the sign-off's
+  extractor, and release 1.2's models were written again on it. Flat
+  timing of the views with the kit's Liberty then reads +0.028 ns setup
+  (``func``, slow) and +0.093 ns hold (fast) over every endpoint, and the
+  hand-off check fails on any slack below zero (the run record Parasitics
+  of the hand-off views). A top that took release 1.2's SPEF should take
+  the new one.
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.
-- Through release 1.2's models, the setup of ``td_b_sym[1]`` reads 15.2 ps
-  pessimistic against flat timing (15.4 ps in release 1.1's), the largest
-  difference of any port. The
+- Through release 1.2's models, the setup of ``td_b_sym[1]`` reads 18.8 ps
+  pessimistic against flat timing with the new SPEF (15.2 ps with the old
+  one), the largest difference of any port. The
   setup of ``cfg_in_valid`` grows by about 0.12 ns per pF of load on
   ``cfg_in_ready``, which no Liberty check can carry (the views note).

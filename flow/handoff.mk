@@ -59,11 +59,50 @@ $(HANDOFF)/model_%.txt: $(HANDOFF)/flat_%.txt FORCE
 $(HANDOFF)/bad/model_%.txt: $(HANDOFF)/flat_%.txt FORCE
 	$(call handoff_model,$(HANDOFF)/bad)
 
-$(HANDOFF)/flat_%.txt $(HANDOFF)/model_%.txt $(HANDOFF)/bad/model_%.txt: THREADS = 1
+# FLAT TIMING OF THE VIEWS
+# The block as a top times it: the views' netlist and SPEF with each mode's
+# flat constraints and the kit's Liberty, over every endpoint, one corner a
+# session with the four modes in it.
+VIEWS_TIMING_CORNERS := slow fast
+VIEWS_TIMING = timeout 900 $(PNR_RUN) scripts/views_timing.tcl
 
-handoff-timing: $(HANDOFF_CORNERS:%=$(HANDOFF)/model_%.txt)
+$(HANDOFF)/views_inputs.sha: FORCE
+	@mkdir -p $(@D)/logs
+	@sha256sum $(HANDOFF_VIEWS)/rxdsp.v $(VIEWS_TIMING_CORNERS:%=$(HANDOFF_VIEWS)/rxdsp_%.spef) \
+	    $(MODES:%=$(HANDOFF_VIEWS)/rxdsp_%.sdc) scripts/views_timing.tcl flow/settings.tcl | sha256sum > $@.new \
+	    || { rm -f $@ $@.new $(HANDOFF)/views_*.txt; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define views_timing
+	@mkdir -p $(@D)/logs
+	rm -f $@
+	VIEWS_TIMING_VIEWS=$(HANDOFF_VIEWS) VIEWS_TIMING_CORNER=$(2) VIEWS_TIMING_SPEF=$(1) VIEWS_TIMING_REPORT=$@ \
+	    $(VIEWS_TIMING) > $(@D)/logs/views_$(2).log 2>&1 || { tail -5 $(@D)/logs/views_$(2).log; exit 1; }
+endef
+
+$(HANDOFF)/views_%.txt: $(HANDOFF)/views_inputs.sha
+	$(call views_timing,$(HANDOFF_VIEWS)/rxdsp_$*.spef,$*)
+
+# The bad case loads the output net of every ACS path-metric code register
+# in a copy of the slow SPEF, and times the fast corner as it is.
+VIEWS_TIMING_BAD := tests/cases/views_timing_bad
+
+$(HANDOFF)/bad/rxdsp_slow.spef: $(VIEWS_TIMING_BAD)/load_acs.py $(HANDOFF)/views_inputs.sha
+	@mkdir -p $(@D)
+	python3 $(VIEWS_TIMING_BAD)/load_acs.py $(HANDOFF_VIEWS)/rxdsp_slow.spef --out $@
+
+$(HANDOFF)/bad/views_slow.txt: $(HANDOFF)/bad/rxdsp_slow.spef
+	$(call views_timing,$<,slow)
+
+$(HANDOFF)/bad/views_fast.txt: $(HANDOFF)/views_fast.txt
+	cp $< $@
+
+$(HANDOFF)/flat_%.txt $(HANDOFF)/model_%.txt $(HANDOFF)/bad/model_%.txt: THREADS = 1
+$(HANDOFF)/views_%.txt $(HANDOFF)/bad/views_%.txt: THREADS = 1
+
+handoff-timing: $(HANDOFF_CORNERS:%=$(HANDOFF)/model_%.txt) $(VIEWS_TIMING_CORNERS:%=$(HANDOFF)/views_%.txt)
 .SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF)/flat_%.txt)
-handoff-timing-bad: $(HANDOFF_CORNERS:%=$(HANDOFF)/bad/model_%.txt)
+handoff-timing-bad: $(HANDOFF_CORNERS:%=$(HANDOFF)/bad/model_%.txt) $(VIEWS_TIMING_CORNERS:%=$(HANDOFF)/bad/views_%.txt)
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py check --netlist $(HANDOFF_VIEWS)/rxdsp.v --def $(FINAL_DEF) \
     --timing $(HANDOFF)
@@ -75,7 +114,7 @@ check-handoff:
 	$(HANDOFF_CHECK) --lef $(HANDOFF_COMMITTED)/rxdsp.lef --models $(HANDOFF_COMMITTED) \
 	    --pin-order $(HANDOFF_COMMITTED)/pin_order.csv \
 	    > $(HANDOFF)/check.log 2>&1; \
-	    status=$$?; grep '^abstract\|^model\|^worst\|^hand-off\|^FAIL' $(HANDOFF)/check.log; exit $$status
+	    status=$$?; grep '^abstract\|^model\|^worst\|^views\|^hand-off\|^FAIL' $(HANDOFF)/check.log; exit $$status
 
 # The bad views are copies of the committed ones with four faults, made
 # afresh each time. The failures of the good views are taken off, so the bad
@@ -88,6 +127,8 @@ check-handoff-bad:
 	$(HANDOFF_CHECK) --lef $(HANDOFF_COMMITTED)/rxdsp.lef --models $(HANDOFF_COMMITTED) \
 	    --pin-order $(HANDOFF_COMMITTED)/pin_order.csv > $(HANDOFF)/bad/good.log || test $$? -eq 1
 	$(HANDOFF_CHECK) --lef $(HANDOFF)/bad/rxdsp.lef --models $(HANDOFF)/bad --model-timing $(HANDOFF)/bad \
-	    --pin-order $(HANDOFF)/bad/pin_order.csv > $(HANDOFF)/bad/check.log || test $$? -eq 1
+	    --views-timing $(HANDOFF)/bad --pin-order $(HANDOFF)/bad/pin_order.csv > $(HANDOFF)/bad/check.log || test $$? -eq 1
 	grep '^FAIL' $(HANDOFF)/bad/check.log | grep -vxF -f <(grep '^FAIL' $(HANDOFF)/bad/good.log) \
-	    | sed 's/,.*//' | diff $(HANDOFF_BAD)/expected.txt -
+	    | sed 's/,.*//' > $(HANDOFF)/bad/failures.txt
+	grep -v '^FAIL: views ' $(HANDOFF)/bad/failures.txt | diff $(HANDOFF_BAD)/expected.txt -
+	grep '^FAIL: views ' $(HANDOFF)/bad/failures.txt | diff $(VIEWS_TIMING_BAD)/expected.txt -

@@ -341,11 +341,15 @@ outputs (``td_d_sym[0]``), which the sign-off's hold figure does not show.
 Views' parasitics. In the same path report, with the views' parasitics
 and the kit's Liberty, as a top would time the block flat, three ACS
 endpoints of the ECO read below zero (-0.014, -0.008 and -0.005 ns) and
-release 1.1's worst reads +0.009 ns. The views' parasitics come from the
+release 1.1's worst reads +0.009 ns. The views' parasitics came from the
 layout tool's extraction with the same rules, scaling and via resistances as the
-sign-off's, and load this path 42 ps more than the sign-off's parasitics
+sign-off's, and loaded this path 42 ps more than the sign-off's parasitics
 do (the path with the sign-off's parasitics and the kit's Liberty:
-+0.028 ns). The cause of that difference was not found. The timing models
++0.028 ns). The router's extractor puts 0.1 to 0.4 fF more on each net,
+which weighs most on the short nets between drive-1 gates of the loop.
+The views now take their SPEF from the sign-off's extractor, and the path
+reads +0.028 ns from them (the run record Parasitics of the hand-off
+views). The timing models
 carry the port paths only, and the hand-off check holds them within
 20 ps of flat timing with the same parasitics.
 
@@ -357,9 +361,6 @@ Not done
   with the kit's revision 0.1.4 (above); making it the sign-off's library
   needs new record rows and a whole run of both configurations, which
   were not made.
-- Flat timing with the views' parasitics and the kit's Liberty reads
-  -0.014 ns on the ECO's ACS loop (above); the gap to the sign-off's
-  parasitics was not traced.
 - The 282 released scan links that hang straight on a flop's output stay
   as they are in release 1.2.
 - No case sets bits 13 to 15 of ``SQ`` or bits 19 to 21 of the sum, which

@@ -183,3 +183,13 @@ worst at the fast corner.
      - 0 (router), 0 (deck)
      - 1.277
      - ``eco.rst``, ``release.rst``
+   * - hand-off views' SPEF from the sign-off's extractor, flat timing of
+       the views (release 1.2 layout)
+     - views, hand-off check
+     - +0.028 (views, was -0.014)
+     - 0
+     - +0.093
+     - not run
+     - not run
+     - 1.277
+     - ``views_parasitics.rst``

@@ -9,6 +9,8 @@ from pathlib import Path
 LIMIT_PS = 20.0
 NEAR_UM = 0.0005
 CORNERS = ("slow", "slow_fresh", "fast")
+VIEWS_CORNERS = ("slow", "fast")
+MODES = ("func", "func_fresh", "shift", "shift_fresh")
 CHECK_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
                "recovery_falling", "removal_rising", "removal_falling", "non_seq_setup_rising",
                "non_seq_setup_falling", "non_seq_hold_rising", "non_seq_hold_falling"}
@@ -510,6 +512,39 @@ def read_timing(path, side, corner):
     return ports, references
 
 
+def read_views_timing(path, corner):
+    if not Path(path).exists():
+        raise CheckError(f"{path} is missing: the flat timing of the views at {corner} did not finish")
+    lines = Path(path).read_text().splitlines()
+    if not lines or not re.fullmatch(rf"views timing {corner} \S+", lines[0]):
+        raise CheckError(f"{path} is no flat timing of the views at {corner}")
+    if lines[-1] != "end":
+        raise CheckError(f"{path} ends early")
+    result = {"unannotated": None, "bare": [], "modes": {}, "endpoints": {}}
+    for line in lines[1:-1]:
+        if match := re.fullmatch(r"parasitics unannotated (\d+) timed (\d+)", line):
+            result["unannotated"] = int(match.group(1))
+        elif match := re.fullmatch(r"bare (\S+)", line):
+            result["bare"].append(match.group(1))
+        elif match := re.fullmatch(r"mode (\S+) (setup|hold) worst (none|-?\d+\.\d+) total (-?\d+\.\d+) "
+                                   r"unconstrained (\d+)", line):
+            mode, check_name, worst, total, unconstrained = match.groups()
+            result["modes"][(mode, check_name)] = {"worst": None if worst == "none" else float(worst),
+                                                   "total": float(total), "unconstrained": int(unconstrained)}
+        elif match := re.fullmatch(r"endpoint (\S+) (setup|hold) (-?\d+\.\d+) (\S+)", line):
+            mode, check_name, slack, endpoint = match.groups()
+            result["endpoints"].setdefault((mode, check_name), []).append((float(slack), endpoint))
+        else:
+            raise CheckError(f"{path}: unparsed line {line!r}")
+    if result["unannotated"] is None:
+        raise CheckError(f"{path} gives no parasitics count")
+    for mode in MODES:
+        for check_name in ("setup", "hold"):
+            if (mode, check_name) not in result["modes"]:
+                raise CheckError(f"{path} has no {check_name} result of {mode}")
+    return result
+
+
 # CHECKS
 
 class Check:
@@ -767,6 +802,40 @@ def check_timing(check, flat, model):
         print(f"worst difference {corner}: {', '.join(parts)}, limit {LIMIT_PS:.0f} ps")
 
 
+def check_views_timing(check, views):
+    print()
+    print(f"{'views':6} {'mode':12} {'corner':6} {'setup ns':>9}  {'worst setup endpoint':48} {'hold ns':>9}  worst hold endpoint")
+    for corner in VIEWS_CORNERS:
+        result = views[corner]
+        if result["bare"]:
+            check.fail(f"views {corner} has {len(result['bare'])} timed drivers without parasitics, "
+                       f"{' '.join(result['bare'][:5])}")
+        for mode in MODES:
+            columns = []
+            for check_name in ("setup", "hold"):
+                figures = result["modes"][(mode, check_name)]
+                ends = sorted(result["endpoints"].get((mode, check_name), []))
+                if figures["worst"] is None:
+                    check.fail(f"views {mode} {corner} {check_name} gives no slack, nothing was timed")
+                    columns += ["-", "-"]
+                    continue
+                if figures["unconstrained"]:
+                    check.fail(f"views {mode} {corner} has {figures['unconstrained']} unconstrained endpoints")
+                if not ends:
+                    check.fail(f"views {mode} {corner} {check_name} lists no endpoint")
+                if figures["worst"] < 0:
+                    where = ends[0][1] if ends else "an unlisted endpoint"
+                    check.fail(f"views {mode} {corner} {check_name} slack below zero, {figures['worst']:+.4f} ns "
+                               f"at {where}, total {figures['total']:.4f} ns")
+                columns += [f"{figures['worst']:+.4f}", ends[0][1] if ends else "-"]
+            print(f"views  {mode:12} {corner:6} {columns[0]:>9}  {columns[1]:48} {columns[2]:>9}  {columns[3]}")
+    for corner in VIEWS_CORNERS:
+        for mode in MODES:
+            for check_name in ("setup", "hold"):
+                for slack, endpoint in sorted(views[corner]["endpoints"].get((mode, check_name), [])):
+                    print(f"  endpoint {mode} {corner} {check_name} {slack:+.4f} {endpoint}")
+
+
 def run_check(args):
     check = Check()
     netlist_ports = read_netlist_ports(args.netlist)
@@ -779,7 +848,10 @@ def run_check(args):
     check_interface(check, interface, netlist_ports)
     check_abstract(check, args, netlist_ports, interface, pin_layer, pin_order)
     check_models(check, args, netlist_ports, flat)
+    views = {corner: read_views_timing(Path(args.views_timing or args.timing) / f"views_{corner}.txt", corner)
+             for corner in VIEWS_CORNERS}
     check_timing(check, flat, model)
+    check_views_timing(check, views)
     return check.faults
 
 
@@ -797,6 +869,7 @@ def main():
     views.add_argument("--pin-order", action="append", required=True)
     views.add_argument("--timing", required=True, help="folder of the flat and model timing reports")
     views.add_argument("--model-timing", help="folder of the model timing reports, if not with the flat ones")
+    views.add_argument("--views-timing", help="folder of the flat timing of the views, if not with the flat ones")
     views.add_argument("--settings", default="flow/settings.tcl")
     views.add_argument("--interface", default="doc/interface.rst")
     args = parser.parse_args()

@@ -70,13 +70,16 @@ Open items:
   +0.087 ns. Making the kit's revision the sign-off's library needs new
   record rows and a whole run, not made (`runs/eco.rst`, Findings after
   the release).
-- Flat timing of the ECO with the views' own parasitics and the kit's
-  Liberty, as a top would time the block, reads below zero on three ACS
-  loop endpoints, down to -0.014 ns (`func`, slow; release 1.1 +0.009
-  ns). The ECO hung 282 released scan links straight on their flops'
-  outputs, one of them on the ACS loop's launch flop, which costs that
-  path 69 ps; the views' parasitics load it 42 ps more than the
-  sign-off's do.
+- The ECO hung 282 released scan links straight on their flops' outputs,
+  one of them on the ACS loop's launch flop, which costs that path 69 ps.
+  Release 1.2's views carried the router's own extraction, which loads
+  the loop 42 ps more than the sign-off's, so flat timing from them read
+  -0.014 ns. Main now extracts the views' SPEF with the sign-off's
+  extractor and rebuilt release 1.2's models on it: flat timing of the
+  views over every endpoint reads +0.028 ns (`func`, slow; release 1.1
+  +0.079 ns) (the run record Parasitics of the hand-off views). With that SPEF, release 1.1's
+  rebuilt models miss the hand-off check's 20 ps by 0.3 ps at six
+  outputs, listed in `signoff/pending`.
 - At full rate the ECO block takes 131.76 mW, 0.35 mW above release 1.0's
   131.41 mW, which release 1.1's power change was held not to exceed; the
   added cells take 1.94 mW where the plan expected well under 1 mW.
@@ -141,7 +144,8 @@ equals the latter's.
 | static IR drop | 3% per rail | 0.090% VDD, 0.076% VSS, at the stream's 130.0 mW | 0.090% VDD, 0.076% VSS, at the stream's 131.8 mW | sign-off `ir` |
 | sample to tentative decision | at most 10 cycles | 10 at full rate, 9 at half and quarter rate | the same | sign-off `goals`, bench |
 | decoded symbols per cycle, full rate | at least 1.0 | 1.0 | 1.0 | sign-off `goals`, bench |
-| hand-off views against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold, slow aged | 15.2 ps setup (`td_b_sym[1]`), 14.5 ps hold, slow aged | `make check-handoff` |
+| hand-off views against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold, slow aged; on main's SPEF **20.3 ps, not met** | 15.2 ps setup (`td_b_sym[1]`), 14.5 ps hold, slow aged; on main's SPEF 18.8 ps, 18.2 ps | `make check-handoff` |
+| flat timing of the views, every endpoint, kit's Liberty (main) | 0 or more in every mode, slow and fast | +0.079 ns setup (`func`, slow), +0.084 ns hold (fast) | +0.028 ns setup (`func`, slow), +0.093 ns hold (fast) | `make check-handoff` |
 | timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | sign-off `exceptions`, `make exceptions` |
 | bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, on the patched RTL and the ECO netlists) | sign-off `bench`, `gatesim`; `make eco-bench` |
 | mutants | 85%, 70% in control | 29 of 30, 18 of 20 (the survivors in `tb/README.rst`) | 29 of 30, 18 of 20 (the same survivors) | sign-off `mutants` |
@@ -197,7 +201,10 @@ configuration stream, the test interface and the use of each view.
 interface, and every port's slack through each model to flat timing of the
 netlist with its parasitics, within 20 ps (`runs/handoff.rst`); on the ECO
 build it reads the committed views, on release 1.1's build the views built
-from it.
+from it. It also times the block flat from the views as a top would, over
+every endpoint in the four modes at the slow and fast corners, and fails
+on any slack below zero (the run record Parasitics of the hand-off views). The views' SPEF
+comes from the sign-off's extractor, OpenROAD.
 
 ## RTL freeze
 
