@@ -146,7 +146,8 @@ eco-settings:
 
 # PATCHED BENCH
 # Every run of the patched bench on the patched RTL, stopping at the first
-# failure. The bad case runs them all and keeps each run's first failure.
+# failure. A bad case runs them all and keeps each run's errors, which the
+# simulator reports through $error with the file and line in front.
 eco-bench:
 	@while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g' | tr -c 'A-Za-z0-9=,\n' '_'); \
@@ -156,14 +157,21 @@ eco-bench:
 	    echo "eco bench $$plusargs: pass"; \
 	done < $(ECO)/bench/runs.txt
 
-eco-bench-bad:
+define ECO_BAD_RUNS
 	@while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g; s/^test=//' | tr -c 'A-Za-z0-9=,\n' '_'); \
-	    $(SIM_RUN) -f $(ECO)/bench/bad/files.f --top $(BENCH_TOP) $$plusargs > $(ECO)/bench/bad/$$name.log 2>&1; \
-	    if grep -q 'BENCH PASS' $(ECO)/bench/bad/$$name.log; then \
+	    $(SIM_RUN) -f $(1)/files.f --top $(BENCH_TOP) $$plusargs > $(1)/$$name.log 2>&1; \
+	    if grep -q 'BENCH PASS' $(1)/$$name.log; then \
 	        echo "$$name: passed"; \
 	    else \
-	        grep '^ERROR \[' $(ECO)/bench/bad/$$name.log | sed 's/^ERROR \[\([a-z_]*\)\] [^:]*: /\1: /'; \
+	        grep '^ERROR: [^[]*\[' $(1)/$$name.log | sed 's/^ERROR: [^[]*\[\([a-z_]*\)\] [^:]*: /\1: /'; \
 	    fi; \
-	done < $(ECO)/bench/runs.txt > $(ECO)/bench/bad/failures.txt
-	diff $(ECO_BENCH_BAD)/expected.txt $(ECO)/bench/bad/failures.txt
+	done < $(ECO)/bench/runs.txt > $(1)/failures.txt
+	diff $(2)/expected.txt $(1)/failures.txt
+endef
+
+eco-bench-bad:
+	$(call ECO_BAD_RUNS,$(ECO)/bench/bad,$(ECO_BENCH_BAD))
+
+eco-reset-bad:
+	$(call ECO_BAD_RUNS,$(ECO)/bench/reset_bad,$(ECO_RESET_BAD))
