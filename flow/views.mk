@@ -16,22 +16,11 @@ $(VIEWS)/rxdsp.gds: $(LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract and netlist.
-$(VIEWS)/rxdsp.lef $(VIEWS)/rxdsp.v &: flow/views.tcl $(VIEW_INPUTS)
+# Abstract, netlist and the parasitics of both corners, from one extraction.
+$(VIEW_LAYOUT) &: flow/views.tcl $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS)/logs
 	timeout 900 $(PNR_RUN) flow/views.tcl > $(VIEWS)/logs/views.log 2>&1 \
 	    || { tail -20 $(VIEWS)/logs/views.log; exit 1; }
-
-# PARASITICS
-# Both corners from one extraction of the final DEF by OpenROAD, the extractor
-# that sign-off uses. The place-and-route tool's own extraction, with the same
-# rules, loads short nets up to a third more and took 42 ps from the ACS loop.
-EXTRACT_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
-
-$(VIEWS)/rxdsp_slow.spef $(VIEWS)/rxdsp_fast.spef &: flow/views_spef.tcl flow/settings.tcl $(FINAL_DEF)
-	@mkdir -p $(VIEWS)/logs
-	timeout 900 $(EXTRACT_RUN) flow/views_spef.tcl > $(VIEWS)/logs/views_spef.log 2>&1 \
-	    || { tail -20 $(VIEWS)/logs/views_spef.log; exit 1; }
 
 # TIMING MODELS
 # One session for each, with that corner's Liberty alone.

@@ -30,6 +30,38 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical $views_dir/rxdsp.v
 
+# PARASITICS
+# The kit's extraction rules are nominal only. The slow view takes the
+# capacitance 12% up and the fast view 12% down, the spread of the kit's other
+# rule sets, as sign-off does. Vias get the kit's resistance, not the
+# platform's.
+foreach {layer ohms} $via_resistance {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set nominal_spef $views_dir/parasitics_nominal.tmp
+write_spef $nominal_spef
+
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set source [open $nominal_spef]
+  set target [open $views_dir/rxdsp_$corner.spef w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF} $line]} {
+      puts $target "*C_UNIT $scale PF"
+      set scaled 1
+      break
+    }
+    puts $target $line
+  }
+  if {!$scaled} { error "$nominal_spef has no *C_UNIT 1 PF line" }
+  fcopy $source $target
+  close $source
+  close $target
+}
+file delete $nominal_spef
+
 # ABSTRACT
 # The die of this layout need not start at the origin, while the writer
 # sizes the macro from the origin. Every shape is moved so that the macro

@@ -6,10 +6,11 @@ Flat timing of the ECO from its own views (netlist, slow SPEF, flat
 from ``u_acs.g_state[7].code_ab_reg[5]`` to
 ``u_acs.g_state[3].code_cd_reg[12]``, where the same path on the sign-off's
 parasitics reads +0.028 ns (the run record Signal-quality ECO, Findings
-after the release). We traced the 42 ps to the extractor and now build the
-views' SPEF with the sign-off's. All runs below are on the release 1.2
-layout of the clean build of ``5409c48`` and on release 1.1's layout of
-the same build.
+after the release). We traced the 42 ps to the extractor. The views keep
+the router's extraction, the more loaded of the two, and the block is now
+closed against both. The runs up to the section Decision are on the
+release 1.2 layout of the clean build of ``5409c48`` and on release 1.1's
+layout of the same build.
 
 What was the same
 -----------------
@@ -152,23 +153,36 @@ Which extraction to hand off
 We have no field-solver reference to say which extractor is closer to the
 silicon. The rules file is OpenROAD's pattern file and is fitted to the way
 its extractor applies it. The router's extractor reads the same tables
-with its own neighbour search, and its own versions disagree by 2%. The
-block is signed off on OpenROAD's figures, and a top that times the block
-with the views should see the loads that were signed off.
+with its own neighbour search, and its own versions disagree by 2%. So
+neither extraction is shown to be wrong, and the router's is the
+pessimistic one by 2.65% of total capacitance.
 
-Fix
----
+We first built the views' SPEF with OpenROAD from the final DEF, which gave
+the sign-off's file line for line. The flat timing then matched the
+sign-off within 1 ps (the table below, columns "after"), but the timing
+models, which are written on the views' SPEF, moved away from flat timing
+at the outputs: release 1.1's freshly built slow model read 20.3 ps
+pessimistic at ``td_b_sym[1]`` and five other outputs, over the 20 ps
+limit of the hand-off check. On that port 13.9 ps of it is the driving
+cell of the constraints into the clock pin's lumped 99.9 fF in the model
+(0.1321 ns) against the same cell into the port net's RC in flat timing
+(0.1182 ns), and 4.8 ps is the clock-to-output arc timed from an ideal
+ramp at the pin against the driver's own waveform. The lumped pin is what
+a Liberty model can carry, so the limit was not met that way.
 
-``make views`` now extracts the parasitics of both corners with OpenROAD
-from the final DEF (``flow/views_spef.tcl``), with the same rules, via
-resistances and scaling as before. The abstract and the netlist are still
-written by the router from the final database. The new SPEF equals the
-sign-off's own file line for line, apart from the date and the unit line.
-The extraction takes 60 s on one thread.
+Decision
+--------
 
-The timing models are written on the views' SPEF, so release 1.2's three
-models were built again and committed. The abstract, the pin order and the
-netlist are byte for byte the same.
+The views keep the router's extraction (``flow/views.tcl``), and the block
+is closed against both: the sign-off's timing on OpenROAD's parasitics and
+the flat timing of the views on the router's, which the hand-off check now
+holds to zero or more at every endpoint. On release 1.2.1's layout the
+flat timing of the views reads +0.0179 ns in ``func`` at the slow corner
+(the ACS loop, ``u_acs.g_state[7].pm_reg[1]``) and the sign-off +0.0747 ns;
+on release 1.1's, +0.0090 and +0.0791 ns. The models stay within 15.4 ps of
+flat timing on both. A top that times the block with the views' SPEF sees
+loads up to a third higher on short nets than the sign-off did, which
+costs the ACS loop about 40 ps and leaves it positive.
 
 Flat timing of the views
 ------------------------
@@ -179,7 +193,8 @@ and the kit's Liberty, every endpoint, one session for each corner with
 the four modes as scenes (``scripts/views_timing.tcl``, 20 s a session). It
 fails on a slack below zero, an unconstrained endpoint, a timed driver
 without parasitics, or a report that is missing, cut short or unparsed.
-Worst slack in ns, before (router's extraction) and after (OpenROAD's):
+Worst slack in ns, with the router's extraction ("before") and with
+OpenROAD's ("after"), on the release 1.2 layout and release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -230,12 +245,12 @@ Worst slack in ns, before (router's extraction) and after (OpenROAD's):
      - +0.0782 / +0.1044
      - +0.0933 / +0.0988
 
-After the fix the slow figures are the sign-off's timing group with the
-kit's Liberty within 1 ps (release 1.2: +0.028, +0.444, +1.144, +1.479,
+With OpenROAD's extraction the slow figures are the sign-off's timing group
+with the kit's Liberty within 1 ps (release 1.2: +0.028, +0.444, +1.144, +1.479,
 hold +0.270 and +0.308 ns). The fresh hold at the fast corner reads
 +0.099 ns at ``td_d_sym[0]`` where the sign-off reads +0.107 ns, the
 difference at the output ports already seen with the kit's Liberty in
-the timer's own script. The worst endpoints after the fix::
+the timer's own script. The worst endpoints with OpenROAD's extraction::
 
     views  func         slow     +0.0275  u_acs.g_state[3].code_cd_reg[12]$_DFF_PP0_/D       +0.2699  u_survivor.u_surv_0.u_ram/A_DIN[5]
     views  shift        slow     +1.1441  u_cfg_sym.read_data[13]$_DFF_P_/D                  +0.2699  u_survivor.u_surv_0.u_ram/A_DIN[5]
@@ -252,13 +267,8 @@ changed (43,912 timed drivers without parasitics).
 Failed or unchecked
 -------------------
 
-- With the new SPEF the models sit further from flat timing at the
-  outputs: release 1.2 reads 18.8 ps setup (``td_b_sym[1]``) and 18.2 ps
-  hold against 15.2 and 14.5 ps, and release 1.1's freshly built models
-  miss the 20 ps limit at six outputs by up to 0.3 ps (``td_b_sym[1]``,
-  -20.3 ps setup, slow aged). The flat side moved 17.8 ps on that port
-  and the model 12.9 ps. Not traced, and listed in ``signoff/pending``.
-- No field solver or third extractor was run on the path's nets.
-- No whole sign-off was run. The views' checks, the hand-off check and its
-  bad case were run on both layouts of the prebuilt build, by hand at one
-  thread a session.
+- No field solver or third extractor was run on the path's nets, so which
+  extraction is nearer the silicon stays open.
+- The views' runs above were made by hand at one thread a session on the
+  prebuilt build; release 1.2.1's come from ``make check-handoff`` in the
+  working build and in the release run (the run record Release 1.2.1).
