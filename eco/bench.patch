@@ -25,7 +25,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  specification and the case format alone.
  
  How it checks
-@@ -142,6 +143,69 @@
+@@ -142,6 +143,125 @@
         sample from before the reload; then the case compares exactly
       - R6, R7
  
@@ -41,7 +41,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +other cases give 6 to 20. No case reaches bits 13 to 15 of ``SQ`` or bits
 +19 to 21 of the sum, which need final errors near 48 on most decisions of
 +a window. The checks go into the existing runs, so the run list is the
-+release's.
++release's. The sign-off takes at most twelve runs, and the release uses all
++twelve.
 +
 +A read of ``SQ`` in traffic is judged against the cycles in which the
 +symbol domain can have taken it: after the edge that took the address byte
@@ -73,7 +74,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   * - ``+test=sym_pulse``
 +     - ``rst_sym_n`` alone with the first window done and the second part
 +       way: status 1 during the reset, 0 after the reload, and the first
-+       window after the restart equal to the model's
++       window after the restart equal to the model's; then the sweep of a
++       symbol reset in a running stream (below)
 +   * - ``+test=sym_inflight``
 +     - ``SQ`` during a symbol reset answers status 1
 +   * - ``+test=first_cycle``
@@ -87,15 +89,69 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - the ``loud`` case (clipping ADC, jammed correction) over one window:
 +       ``SQ`` of 3,235 to 4,360, so that ``SQ`` carries up to bit 12 and
 +       the sum up to bit 18
++   * - ``+test=reload_reset``
++     - the sweep of a reload in a running stream (below)
 +   * - ``+test=mgmt_restart``
 +     - ``rst_mgmt_n`` alone in mid-window: ``SQ`` reads 0 after the reload
 +       of reset values, and the first window after the case is written
-+       again equals the model's
++       again equals the model's; then the sweep of a management reset in a
++       running stream (below)
++
++Resets and reloads in a running stream
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++Three runs end with a sweep in which the stream keeps running at full rate
++while a symbol reset (``sym_pulse``), a management reset (``mgmt_restart``)
++or a ``CTRL`` reload write (``reload_reset``) falls in a window. The
++``steady`` case is used. Its partner repeats the zero point and each pair
++carries a fixed offset at the reset values of every register, so every
++final error is the same. The datapath therefore gives the same ``SQ``
++wherever it restarts: 0 until the first window after the restart ends,
++then line 0 of ``quality.hex`` (15, 63, 143 and 255, since symbol 0 has no
++main-tap sample), then line 1 (16, 64, 144 and 256). A window that shows
++part of a window, or keeps part of one from before the restart, reads
++another value.
++
++Each sweep has ten points. At each one the bench waits for the datapath's
++first decoded symbol after its restart and checks that it comes exactly
++``128 + 8 + D_DEC - 9`` cycles after the first ``td_strobe``. It then reads
++one ``SQ`` while the first window is open (0) and all four after it ends
++(line 0). The reset or reload is then placed so that the datapath stops at
++an offset from the end ``c`` of the second window: 500 cycles after it
++(the middle of the third window, with ``SQ`` loaded and the sum part way),
++then 8, 5, 3 and 1 cycles before it and 0, 1, 2, 4 and 6 after it. The
++stop is the first cycle without ``td_strobe``. Its delay behind the reset or
++the reload write's last byte is learnt from the points before, and the
++sweep fails unless it stopped the datapath at least once before ``c``, once
++from ``c`` to ``c + 4`` (window complete, ``SQ`` not yet loaded) and once
++after. A symbol reset is placed to the cycle, at three phases within it,
++and lasts one cycle, three cycles, or a read of ``SQ`` that must answer
++status 1. A management reset lasts four to six ``clk_mgmt`` cycles. A
++reload restarts the datapath on a ``clk_mgmt`` edge, so from the second
++point on the stream pauses from the stop until the reads below are done and
++resumes 0 to 5 cycles later, which moves the next window end against that
++clock. The first point restarts in the running stream.
++
++As the reset pin rises, or right behind the reload write, the bench offers
++a read of one pair's ``SQ`` in the first ``clk_mgmt`` cycle, rotating the
++pair from point to point, and then reads the other three back to back (the
++interface, Resets, access in the first cycle after a reset ends):
++
++- after ``rst_sym_n`` the header must be taken at the first edge and the
++  answer is status 1 with data 0, because ``configured`` is low;
++- after ``rst_mgmt_n`` or a reload write it must wait at least two cycles
++  for each register reloaded and answers status 0 with data 0;
++- the other three pairs follow the reload and answer 0.
++
++After the last point the bench reads all four pairs in the first and the
++second window after the restart. Throughout the sweep both strobes must be
++high in every cycle from the restart to the next reset or reload, and
++``td_*`` and ``dec_data`` must equal the case's values.
 +
  Readings of the specification
  -----------------------------
  
-@@ -202,3 +266,8 @@
+@@ -202,3 +322,17 @@
  - After a management reset the datapath restarts on reset values, for which
    no case exists; the bench checks the timing rules there, then writes the
    case again and compares it exactly.
@@ -104,6 +160,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  from its address byte to its response. The sweep shows the switch from
 +  the old value to the new in order, but cannot show that it falls exactly
 +  between ``c + 4`` and ``c + 5``.
++- The stop of the datapath after a management reset or a reload falls on a
++  ``clk_mgmt`` edge, so those sweeps reach only some of the offsets of the
++  list (each run prints where every point stopped). The three zones around
++  the window end are each reached in every sweep.
++- A symbol reset clears the signal-quality registers and the reload that
++  follows clears them again, so the sweep cannot tell which of the two
++  cleared a register. Only the outcome is held.
++- Every check reports through ``$error``, so a run also fails on the
++  simulator's exit status.
 diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
 --- a/tb/rxdsp_tb.sv
 +++ b/tb/rxdsp_tb.sv
@@ -116,6 +181,15 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
  
    string test_name = "workload";
    string case_name = "";
+@@ -119,7 +121,7 @@
+   function automatic void fail(input string message);
+     errors++;
+     if (errors <= MAX_ERRORS)
+-      $display("ERROR [%s] symbol cycle %0d, management cycle %0d: %s", test_name, sym_cycle, mgmt_cycle, message);
++      $error("[%s] symbol cycle %0d, management cycle %0d: %s", test_name, sym_cycle, mgmt_cycle, message);
+   endfunction
+ 
+   function automatic void note(input string message);
 @@ -158,6 +160,7 @@
    logic [7:0] decoded_q [$];
    logic [7:0] transmitted_q [$];
@@ -164,6 +238,15 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
      if (stimulus_q.size() == 0) begin
        fail($sformatf("case %s has no symbols", name));
        finish_run();
+@@ -265,7 +283,7 @@
+ 
+   // OUTPUT MONITOR
+ 
+-  typedef enum int {IDLE, QUIET, CHECK, STOPPED, RESTARTED} mode_t;
++  typedef enum int {IDLE, QUIET, CHECK, STOPPED, RESTARTED, STEADY} mode_t;
+ 
+   mode_t mode = IDLE;
+   bit allow_stop = 1'b0;                 // CHECK may end where the datapath stops
 @@ -286,6 +304,8 @@
    longint restart_index = -1;
    int td_after_restart = 0;
@@ -184,7 +267,88 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
        if (dec_stopped)
          fail($sformatf("dec_strobe for symbol %0d after the decoded stream had stopped", i));
        if (s >= sample_cycle.size()) begin
-@@ -484,6 +508,8 @@
+@@ -420,6 +444,72 @@
+       fail("after the restart dec_strobe missing for a symbol with 128 samples behind it");
+   endfunction
+ 
++  // STEADY STREAM MONITOR
++  // The steady case repeats one sample at full rate, so both strobes are high in every cycle from the
++  // datapath's restart to the next reset or reload. Every reset or reload sets steady_held first, and the
++  // next td_strobe after a gap is a restart, from which the decisions and window ends are counted afresh.
++  bit steady_held = 1'b1;
++  bit steady_td_last = 1'b0;
++  int steady_restarts = 0;
++  longint steady_restart = -1;           // first td_strobe after the last restart
++  longint steady_first_dec = -1;         // first dec_strobe after it
++  longint steady_stop = -1;              // first cycle without td_strobe after a reset or reload
++  longint steady_decisions = 0;
++  longint steady_td_count = 0;
++  longint steady_ends [$];               // dec_strobe cycle of the last decision of each window since the restart
++
++  function automatic void check_steady(input longint c);
++    longint due;
++    if (td_strobe !== 1'b0 && td_strobe !== 1'b1)
++      fail($sformatf("td_strobe is %b in the steady stream", td_strobe));
++    if (dec_strobe !== 1'b0 && dec_strobe !== 1'b1)
++      fail($sformatf("dec_strobe is %b in the steady stream", dec_strobe));
++
++    // restart and stop
++    if (td_strobe === 1'b1 && !steady_td_last) begin
++      if (!steady_held)
++        fail("td_strobe restarted in the steady stream with no reset or reload before it");
++      steady_held = 1'b0;
++      steady_restarts++;
++      steady_restart = c;
++      steady_first_dec = -1;
++      steady_decisions = 0;
++      steady_td_count = 0;
++      steady_ends.delete();
++    end
++    if (td_strobe === 1'b0 && steady_td_last && steady_held && steady_stop < 0)
++      steady_stop = c;
++    if (!steady_held && steady_restart >= 0 && td_strobe !== 1'b1)
++      fail("td_strobe missing in the steady stream");
++    steady_td_last = (td_strobe === 1'b1);
++
++    // outputs of symbol 0 and of every later symbol
++    if (td_strobe === 1'b1) begin
++      if ({td_terr, td_d_sym, td_c_sym, td_b_sym, td_a_sym} !== tentative_q[(steady_td_count == 0) ? 0 : 1])
++        fail($sformatf("steady symbol %0d: td %05h, expected %05h", steady_td_count,
++                       {td_terr, td_d_sym, td_c_sym, td_b_sym, td_a_sym}, tentative_q[(steady_td_count == 0) ? 0 : 1]));
++      steady_td_count++;
++    end
++    if (dec_strobe === 1'b1 && dec_data !== decoded_q[0])
++      fail($sformatf("steady decoded symbol: %02h, expected %02h", dec_data, decoded_q[0]));
++
++    // decisions and window ends since the restart
++    if (steady_held || steady_restart < 0)
++      return;
++    if (dec_strobe === 1'b1) begin
++      if (steady_first_dec < 0) begin
++        steady_first_dec = c;
++        due = steady_restart - PIPE_CYCLES + DECODE_LAG + SURVIVOR_CYCLES + decode_depth;
++        if (decode_depth >= 0 && c != due)
++          fail($sformatf("first decoded symbol after the restart in cycle %0d, due in %0d", c, due));
++      end
++      steady_decisions++;
++      if (steady_decisions % QUALITY_WINDOW == 0)
++        steady_ends.push_back(c);
++    end else if (steady_first_dec >= 0)
++      fail("dec_strobe missing in the steady stream");
++  endfunction
++
+   always @(posedge clk_sym) begin
+     longint c;
+     c = sym_cycle;
+@@ -461,6 +551,7 @@
+           fail($sformatf("td_strobe is %b", td_strobe));
+       end
+       RESTARTED: check_restarted(c);
++      STEADY: check_steady(c);
+       default: ;
+     endcase
+   end
+@@ -484,6 +575,8 @@
      replay = past_case;
      stop_cycle = -1;
      restart_cycle = -1;
@@ -193,7 +357,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
      mode = next;
    endtask
  
-@@ -491,10 +517,13 @@
+@@ -491,10 +584,13 @@
  
    logic [7:0] packet [$];
    longint taken_cycle [$];               // management cycle of each byte taken by the last send
@@ -207,7 +371,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
    bit cfg_judged = 1'b0;
    bit out_held = 1'b0;
    logic [7:0] out_held_data = '0;
-@@ -509,6 +538,8 @@
+@@ -509,6 +605,8 @@
        if (out_held && (cfg_out_valid !== 1'b1 || cfg_out_data !== out_held_data))
          fail($sformatf("response byte %02h was not held under back-pressure (valid %b, data %02h)", out_held_data, cfg_out_valid, cfg_out_data));
        if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
@@ -216,7 +380,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
          response_q.push_back(cfg_out_data);
          response_cycle = mgmt_cycle;
        end else if (cfg_out_valid !== 1'b0 && cfg_out_valid !== 1'b1)
-@@ -522,7 +553,11 @@
+@@ -522,7 +620,11 @@
    // controller shares rst_mgmt_n, so a management reset drops the rest of the bytes.
    task automatic send_packet(input int patience = 5000);
      int waited;
@@ -228,7 +392,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
      send_aborted = 1'b0;
      first_wait = 0;
      foreach (packet[n]) begin
-@@ -531,6 +566,8 @@
+@@ -531,6 +633,8 @@
        waited = 0;
        forever begin
          @(posedge clk_mgmt);
@@ -237,7 +401,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
          if (rst_mgmt_n !== 1'b1) begin
            send_aborted = 1'b1;
            break;
-@@ -549,6 +586,8 @@
+@@ -549,6 +653,8 @@
        if (n == 0)
          first_wait = waited;
        taken_cycle.push_back(mgmt_cycle);
@@ -246,7 +410,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
      end
      cfg_in_valid = 1'b0;
      packet.delete();
-@@ -634,6 +673,10 @@
+@@ -634,6 +740,10 @@
      return ((address >= 8'h90) && (address < 8'hd0) && (int'(address[3:0]) < taps)) || ((address >= 8'hd0) && (address < 8'hd4));
    endfunction
  
@@ -257,7 +421,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
    function automatic bit is_writable(input logic [7:0] address);
      return (address <= 8'h03) || is_ffe_seed(address) || is_post_seed(address);
    endfunction
-@@ -751,7 +794,10 @@
+@@ -751,7 +861,10 @@
  
    task automatic check_live_case();
      foreach (live_q[n])
@@ -269,7 +433,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
    endtask
  
    task automatic drain();
-@@ -767,10 +813,14 @@
+@@ -767,10 +880,14 @@
        fail($sformatf("case %s: %0d dec strobes, %0d expected", case_name, dec_count, decoded_q.size()));
    endtask
  
@@ -287,7 +451,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
      drain();
      check_counts();
      set_mode(QUIET);
-@@ -791,6 +841,246 @@
+@@ -791,6 +908,458 @@
      return standard;
    endfunction
  
@@ -531,10 +695,222 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
 +    expect_quality_all(1, "after the sweep");
 +  endtask
 +
++  // RESETS AND RELOADS IN A RUNNING STREAM
++  // The steady case streams while a symbol reset, a management reset or a reload stops the datapath at each
++  // offset of the list from the end of the second window after its last restart. Every window after a
++  // restart holds the same decisions wherever the restart falls, so SQ has one right value in each window:
++  // 0 until the first window ends, then the case's first window (its symbol 0 has no main-tap sample), then
++  // its second. A reload restarts the datapath on a clk_mgmt edge, which would tie every window end to the
++  // same phase of that clock, so after the first point the stream pauses from the stop until the reload is
++  // done and resumes a few cycles later, which moves the next window end by whole symbol cycles.
++  typedef enum int {SYMBOL_RESET, MANAGEMENT_RESET, RELOAD} steady_event_t;
++
++  localparam int STEADY_POINTS = 10;
++  localparam int STEADY_OFFSETS [STEADY_POINTS] = '{500, -8, -5, -3, -1, 0, 1, 2, 4, 6};
++  localparam real MGMT_PER_SYM = 40.0 / 7.5;
++
++  bit steady_streaming = 1'b0;
++  bit steady_pause_armed = 1'b0;
++  bit steady_pause = 1'b0;
++
++  function automatic logic [15:0] steady_quality_at(input int pair, input longint n);
++    int windows;
++    windows = 0;
++    foreach (steady_ends[w])
++      if (steady_ends[w] + QUALITY_DELAY <= n)
++        windows = w + 1;
++    if (windows == 0)
++      return 16'h0000;
++    return quality_q[(windows == 1) ? 0 : 1][16 * pair +: 16];
++  endfunction
++
++  task automatic steady_read(input int pair, input string what);
++    logic [3:0] status;
++    logic [15:0] value;
++    logic [15:0] early;
++    logic [15:0] late;
++    read_reg(8'(8'hd4 + pair), status, value);
++    if (taken_sym.size() < 2) begin
++      fail($sformatf("read of SQ of pair %s %s was cut", pair_name(pair), what));
++      return;
++    end
++    early = steady_quality_at(pair, taken_sym[1]);
++    late = steady_quality_at(pair, response_sym);
++    if (status !== 4'd0 || (value !== early && value !== late))
++      fail($sformatf("SQ of pair %s %s: read status %0d data %04h, model %04h%s", pair_name(pair), what, status, value,
++                     early, (late != early) ? $sformatf(" or %04h", late) : ""));
++  endtask
++
++  task automatic wait_sym_cycle(input longint cycle);
++    while (sym_cycle < cycle)
++      sym_step();
++  endtask
++
++  task automatic wait_steady_restart(input int seen, input string what);
++    longint limit;
++    limit = sym_cycle + 4000;
++    while ((steady_restarts <= seen || steady_first_dec < 0) && sym_cycle < limit)
++      sym_step();
++    if (sym_cycle >= limit) begin
++      fail($sformatf("no decoded symbol within 4000 cycles %s", what));
++      finish_run();
++    end
++  endtask
++
++  // Reads of SQ as the reset or reload ends. The first packet is offered in the management cycle in which
++  // the reset pin rises, or right behind the reload write, and the interface (Resets, access in the first
++  // cycle after a reset ends) says when it is taken. After rst_sym_n the endpoint is between packets and
++  // has not started its reload, so the header is taken at the first clk_mgmt edge and the read answers
++  // status 1, since configured is low. After rst_mgmt_n or a reload write, cfg_in_ready stays low until the
++  // reload is done and the read then answers 0. The other pairs follow back to back and wait for the reload.
++  task automatic first_cycle_reads(input steady_event_t kind, input int pair, input int registers, input string what);
++    logic [3:0] status;
++    logic [15:0] value;
++    packet = '{8'h21, 8'(8'hd4 + pair)};
++    send_packet();
++    if (kind == SYMBOL_RESET && first_wait != 0)
++      fail($sformatf("SQ read offered as the %s ended waited %0d cycles, not taken at once", what, first_wait));
++    if (kind != SYMBOL_RESET && first_wait < 2 * registers)
++      fail($sformatf("SQ read offered as the %s ended waited only %0d cycles, less than a reload", what, first_wait));
++    collect_response(8'(8'hd4 + pair), status, value);
++    if (kind == SYMBOL_RESET && (status !== 4'd1 || value !== 16'h0000))
++      fail($sformatf("SQ of pair %s read in the first cycle after a %s: status %0d data %04h, expected status 1",
++                     pair_name(pair), what, status, value));
++    if (kind != SYMBOL_RESET && (status !== 4'd0 || value !== 16'h0000))
++      fail($sformatf("SQ of pair %s read in the first cycle after a %s: status %0d data %04h, expected 0",
++                     pair_name(pair), what, status, value));
++    for (int n = 1; n < 4; n++)
++      expect_reg(8'(8'hd4 + (pair + n) % 4), 4'd0, 16'h0000, {"SQ after the reload that followed a ", what});
++  endtask
++
++  task automatic test_steady_sweep(input steady_event_t kind);
++    string what;
++    int registers;
++    int pair;
++    int seen;
++    longint first_end;
++    longint second_end;
++    longint start;
++    longint lead;                        // least delay from the reset or reload write to the datapath's stop
++    longint reached;
++    int zones [3];
++    what = (kind == SYMBOL_RESET) ? "symbol reset" : (kind == MANAGEMENT_RESET) ? "management reset" : "reload";
++    reset_both();
++    load_case("steady");
++    configure_case();
++    registers = 8 + 4 * taps;
++    if (quality_q.size() != 2)
++      fail($sformatf("case steady holds %0d SQ windows, 2 expected", quality_q.size()));
++    lead = 0;
++    zones = '{0, 0, 0};
++    steady_held = 1'b1;
++    steady_td_last = 1'b0;
++    steady_restart = -1;
++    steady_first_dec = -1;
++    steady_restarts = 0;
++    new_epoch(STEADY);
++    steady_streaming = 1'b1;
++    fork
++      begin
++        for (int k = 0; steady_streaming; ) begin
++          sym_step();
++          if (steady_pause_armed && steady_stop >= 0)
++            steady_pause = 1'b1;
++          if (steady_pause)
++            drive_idle();
++          else begin
++            drive_sample(k);
++            k++;
++          end
++        end
++        drive_idle();
++      end
++      begin
++        seen = 0;
++        for (int point = 0; point <= STEADY_POINTS; point++) begin
++          pair = point % 4;
++          wait_steady_restart(seen, $sformatf("after the %s at point %0d", what, point - 1));
++          seen = steady_restarts;
++          first_end = steady_first_dec + QUALITY_WINDOW - 1;
++          second_end = first_end + QUALITY_WINDOW;
++
++          // 0 while the first window is open, then its value on every pair
++          steady_read(pair, "while the first window after a restart is open");
++          wait_sym_cycle(first_end + QUALITY_DELAY + 2);
++          for (int p = 0; p < 4; p++)
++            steady_read(p, "in the second window after a restart");
++          if (point == STEADY_POINTS) begin
++            wait_sym_cycle(second_end + QUALITY_DELAY + 2);
++            for (int p = 0; p < 4; p++)
++              steady_read(p, "in the third window after a restart");
++            break;
++          end
++
++          // the reset or reload, placed so that the datapath stops at the offset
++          start = second_end + STEADY_OFFSETS[point] - lead;
++          steady_stop = -1;
++          steady_pause_armed = (point > 0);
++          case (kind)
++            SYMBOL_RESET: begin
++              wait_sym_cycle(start);
++              #(2.2 * (point % 3));
++              steady_held = 1'b1;
++              rst_sym_n = 1'b0;
++              if (point % 3 == 2)
++                expect_reg(8'(8'hd4 + pair), 4'd1, 16'h0000, "SQ during a symbol reset in the steady stream");
++              else
++                repeat (1 + 2 * (point % 3)) sym_step();
++              rst_sym_n = 1'b1;
++            end
++            MANAGEMENT_RESET: begin
++              wait_sym_cycle(start);
++              #(2.2 * (point % 3));
++              steady_held = 1'b1;
++              mgmt_reset(4 + point % 3);
++            end
++            default: begin
++              // the four bytes are taken at consecutive management edges
++              while (real'(sym_cycle) + 4.0 * MGMT_PER_SYM < real'(start))
++                mgmt_step();
++              steady_held = 1'b1;
++              write_reg(8'h00, 16'h0008);
++              start = taken_sym[3];
++            end
++          endcase
++          first_cycle_reads(kind, pair, registers, what);
++          steady_pause_armed = 1'b0;
++          repeat (point % 6) sym_step();
++          steady_pause = 1'b0;
++
++          if (steady_stop < 0) begin
++            fail($sformatf("the datapath did not stop after the %s at point %0d", what, point));
++            continue;
++          end
++          if (point == 0 || steady_stop - start < lead)
++            lead = steady_stop - start;
++          reached = steady_stop - second_end;
++          zones[(reached < 0) ? 0 : (reached < QUALITY_DELAY) ? 1 : 2]++;
++          note($sformatf("%s point %0d: datapath stopped in cycle %s of the window, SQ of pair %s read first",
++                         what, point, (reached < 0) ? $sformatf("c-%0d", -reached) : $sformatf("c+%0d", reached),
++                         pair_name(pair)));
++        end
++        steady_held = 1'b1;
++        steady_streaming = 1'b0;
++      end
++    join
++    repeat (64) sym_step();
++    set_mode(QUIET);
++    note($sformatf("%s sweep: %0d stops before the window end, %0d before SQ loads, %0d after", what,
++                   zones[0], zones[1], zones[2]));
++    if (zones[0] == 0 || zones[1] == 0 || zones[2] == 0)
++      fail($sformatf("%s sweep missed part of the window end: %0d stops before it, %0d before SQ loads, %0d after",
++                     what, zones[0], zones[1], zones[2]));
++  endtask
++
    // TESTS
  
    task automatic test_workload();
-@@ -837,6 +1127,7 @@
+@@ -837,6 +1406,7 @@
        fail($sformatf("FFE_TAPS %0d outside 6 to 10", taps));
      check_programmable("reset value");
      check_live_seeds("live register after reset");
@@ -542,7 +918,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
  
      // control registers, unlisted bits read 0
      write_reg(8'h00, 16'hfff7);
-@@ -891,7 +1182,7 @@
+@@ -891,7 +1461,7 @@
      check_live_seeds("live register after reload");
  
      // unmapped reads answer status 2
@@ -551,7 +927,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
                   8'(8'h10 + taps), 8'(8'h30 + taps), 8'(8'h90 + taps), 8'(8'hc0 + taps)};
      foreach (unmapped[n])
        expect_reg(unmapped[n], 4'd2, 16'h0000, "unmapped address");
-@@ -910,6 +1201,7 @@
+@@ -910,6 +1480,7 @@
      expect_status(8'h09, "after writes to STATUS, a live postcursor and unmapped addresses");
      check_programmable("after writes to read-only addresses");
      expect_status(8'h01, "flags cleared");
@@ -559,7 +935,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
  
      // unknown commands are dropped by their length; misframed, their bytes would read STATUS and write CTRL
      packet = '{8'h35, 8'h21, 8'hf0, 8'h13, 8'h00, 8'h0f};
-@@ -1034,6 +1326,7 @@
+@@ -1034,6 +1605,7 @@
        expect_reg(8'h10, 4'd0, shadow['h10], "own register during a symbol reset");
        expect_status(8'h02, "during a symbol reset");
        expect_reg(8'h90, 4'd1, 16'h0000, "live tap during a symbol reset");
@@ -567,7 +943,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
        write_reg(8'h11, 16'h2468 + 16'(delay));
        expect_reg(8'h11, 4'd0, shadow['h11], "register written during a symbol reset");
        expect_reg(8'h03, 4'd0, shadow['h03], "own register during a symbol reset");
-@@ -1177,8 +1470,20 @@
+@@ -1177,8 +1749,20 @@
      expect_reg(8'h03, 4'd0, 16'h0033, "STEP written in the first cycle after a management reset");
      expect_status(8'h01, "after a write in the first cycle after a management reset");
  
@@ -589,7 +965,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
        mgmt_step();
        #4.0;
        rst_sym_n = 1'b0;
-@@ -1198,13 +1503,15 @@
+@@ -1198,13 +1782,15 @@
            if (round == 0)
              write_reg(8'h50, 16'h0a5c);
            else begin
@@ -606,7 +982,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
          end
        join
        wait_configured("reload after a symbol reset");
-@@ -1256,6 +1563,9 @@
+@@ -1256,6 +1842,9 @@
      run_case("wrap_high");
      reset_both();
      run_case("overdriven");
@@ -616,7 +992,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
    endtask
  
    task automatic test_reload_reset();
-@@ -1351,18 +1661,39 @@
+@@ -1351,18 +1940,44 @@
      wait_configured("start");
  
      case (test_name)
@@ -644,6 +1020,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
 +      "sym_pulse": begin
 +        test_sym_pulse();
 +        test_quality_reset(1'b0);
++        test_steady_sweep(SYMBOL_RESET);
 +      end
        "sym_inflight": test_sym_inflight();
        "mgmt_inflight": test_mgmt_inflight();
@@ -654,11 +1031,16 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
 +        test_quality_frozen();
 +      end
        "wrap": test_wrap();
-       "reload_reset": test_reload_reset();
+-      "reload_reset": test_reload_reset();
 -      "mgmt_restart": test_mgmt_restart();
++      "reload_reset": begin
++        test_reload_reset();
++        test_steady_sweep(RELOAD);
++      end
 +      "mgmt_restart": begin
 +        test_mgmt_restart();
 +        test_quality_reset(1'b1);
++        test_steady_sweep(MANAGEMENT_RESET);
 +      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -1,18 +1,35 @@
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -7,8 +7,8 @@
- from line import ChannelShape, LineCase, generate
+@@ -4,15 +4,16 @@
+ from dataclasses import dataclass
+ from pathlib import Path
+ 
+-from line import ChannelShape, LineCase, generate
++from line import ChannelShape, LineCase, LineOutput, generate
  from rxdsp_model import (ADDRESS_CTRL, ADDRESS_FFE_SEED, ADDRESS_MOD_BOUND, ADDRESS_POST_SEED, ADDRESS_RATE,
                           ADDRESS_STEP, CTRL_ADAPT_FFE, CTRL_ADAPT_POST, CTRL_FREEZE, CTRL_RELOAD, DECODE_LAG,
 -                         DEFAULT_TAPS, PAIRS, Receiver, Settings, ffe_address, first_error_free, live_registers,
 -                         signed, unsigned)
-+                         DEFAULT_TAPS, PAIRS, QUALITY_WINDOW, Receiver, Settings, ffe_address, first_error_free,
-+                         live_registers, signed, unsigned)
++                         DEFAULT_TAPS, PAIRS, QUALITY_WINDOW, Encoder, Receiver, Settings, ffe_address,
++                         first_error_free, live_registers, signed, unsigned)
  
  REPOSITORY = Path(__file__).resolve().parent.parent
  ADAPT = CTRL_ADAPT_FFE | CTRL_ADAPT_POST
-@@ -55,6 +55,11 @@
+ STEP = 0x48                 # POST_STEP 4, FFE_STEP 8
++ZERO_POINT = 0x38           # subset D0, pattern 1, every pair at level 0
+ 
+ 
+ @dataclass
+@@ -30,6 +31,7 @@
+     overdrive: float = 1.0
+     jammed: bool = False
+     extreme_seeds: bool = False
++    offsets: tuple = None       # fixed ADC sample of each pair, with the partner sending the zero point
+ 
+     @property
+     def full_rate(self):
+@@ -55,6 +57,13 @@
      Case("overdriven", "Clipping ADC, jammed correction, extreme seeds and steps; no decode expected",
           0, 640, 21, ADAPT, 18, ChannelShape(), step=0xFF, decodes=False, overdrive=4.0, jammed=True,
           extreme_seeds=True),
@@ -21,10 +38,12 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    Case("loud", "Clipping ADC and jammed correction over one signal-quality window, for large SQ",
 +         0, 1216, 21, ADAPT, 20, ChannelShape(), step=0xFF, decodes=False, overdrive=4.0, jammed=True,
 +         extreme_seeds=True),
++    Case("steady", "Zero point with a fixed offset on each pair at reset values, the same SQ after any restart",
++         0, 2208, 0, 0, 21, ChannelShape(), step=0, offsets=(2, 4, 6, -7)),
  )
  
  
-@@ -106,6 +111,13 @@
+@@ -106,6 +115,13 @@
      return f"{value:05x}"
  
  
@@ -38,7 +57,31 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def write_lines(path, lines):
      path.write_text("".join(line + "\n" for line in lines))
  
-@@ -154,10 +166,11 @@
+@@ -140,9 +156,21 @@
+     updates: int
+ 
+ 
++def steady_line(case, taps):
++    """The partner repeats the zero point and each pair adds a fixed offset, so every final error is the same."""
++    encoder = Encoder()
++    assert all(list(encoder.step(ZERO_POINT)) == [0] * PAIRS for _ in range(8))
++    reset = Settings(taps=taps)
++    stimulus = [(list(case.offsets), [0] * PAIRS) for _ in range(case.symbols)]
++    return LineOutput(stimulus, [ZERO_POINT] * case.symbols, reset.seed_c16, reset.seed_p12, 0.0, 0, 0)
++
++
+ def make_case(case, taps, folder):
+-    line = generate(LineCase(case.symbols, case.full_rate, 80 + case.mod_bound, case.seed, taps, case.shape,
+-                             overdrive=case.overdrive, jammed=case.jammed))
++    if case.offsets:
++        line = steady_line(case, taps)
++    else:
++        line = generate(LineCase(case.symbols, case.full_rate, 80 + case.mod_bound, case.seed, taps, case.shape,
++                                 overdrive=case.overdrive, jammed=case.jammed))
+     if line.correction_clips:
+         raise RuntimeError(f"{case.name}: correction lane clipped {line.correction_clips} times")
+     seed_c16, seed_p12 = line.seed_c16, line.seed_p12
+@@ -154,10 +182,11 @@
  
      decoded = [record.byte for record in result.decoded]
      k0 = first_error_free(decoded, line.data) if case.decodes else len(decoded)
@@ -51,7 +94,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      folder.mkdir(parents=True, exist_ok=True)
      write_lines(folder / "meta.hex", [f"{word:08x}" for word in meta])
-@@ -167,6 +180,7 @@
+@@ -167,6 +196,7 @@
      write_lines(folder / "decoded.hex", [f"{byte:02x}" for byte in decoded])
      write_lines(folder / "transmitted.hex", [f"{byte:02x}" for byte in line.data])
      write_lines(folder / "live.hex", [f"{address:02x}{data:04x}" for address, data in live])
@@ -59,7 +102,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      max_y = max(abs(value) for symbol in result.symbols for value in symbol.y)
      return Statistics(case.name, line.wrap_share, max_y, settings.bound, result.max_spread, line.clips, k0,
-@@ -239,11 +253,15 @@
+@@ -239,11 +269,15 @@
     * - ``live.hex``
       - expected read ``{address[7:0], data[15:0]}`` of a live register once
         the last symbol has left every pipeline
@@ -75,6 +118,17 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +first. Only seeds that differ from their reset values are written.
  
  {cases}
+ 
+@@ -254,7 +288,9 @@
+ and an ADC gain chosen so that nothing clips. The seeds are the
+ least-squares FFE of that line, quantized. The overdriven case instead
+ drives every saturation and fold of the datapath, so only its bit-exact
+-outputs are checked. The make script prints the
++outputs are checked. The steady case has no line: the partner repeats the
++zero point and each pair carries a fixed offset, so every final error is
++the same and any restart gives the same ``SQ``. The make script prints the
+ figures below. Wraps is the share of pair symbols on which the partner's
+ modulo wrapped, and PM spread is the largest path-metric spread.
  
 diff -ruN a/model/rxdsp_model.py b/model/rxdsp_model.py
 --- a/model/rxdsp_model.py
@@ -182,7 +236,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
                           first_error_free, pattern_size, point_levels, point_number, predecessor, unsigned)
  
  CASES = [case.name for case in make_cases.CASES]
-@@ -167,6 +168,65 @@
+@@ -167,6 +168,76 @@
          for tap in range(settings.taps):
              assert live[ffe_address(ADDRESS_FFE_LIVE, pair, tap)] == unsigned(result.live_c16[pair][tap], 16)
          assert live[ADDRESS_POST_LIVE + pair] == unsigned(result.live_p12[pair], 16)
@@ -245,6 +299,17 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +                      seed_p12=settings.seed_p12)
 +    _, stimulus = load_case(CASE_ROOT / "fixed")
 +    assert Receiver(frozen).run(stimulus).windows == result.windows
++
++
++def test_steady_quality_after_any_restart():
++    settings, result = run_case("steady")
++    assert settings == Settings(taps=settings.taps)
++    assert len({tuple(record.error) for record in result.decoded[1:]}) == 1
++    first, later = result.windows
++    assert first != later and len(set(later)) == PAIRS
++    _, stimulus = load_case(CASE_ROOT / "steady")
++    for restart in (1, 37, 500):
++        assert Receiver(settings).run(stimulus[restart:restart + DECODE_LAG + QUALITY_WINDOW]).windows == [first]
  
  
  def test_config_ends_with_reload():

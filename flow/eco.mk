@@ -96,14 +96,19 @@ eco-frozen-check: $(ECO_LAYOUT)/10_final.odb
 
 # PATCHED MODEL AND BENCH
 # The patched model writes its cases into the copy, where the patched bench
-# reads them; the committed cases stay release 1.1's. The bad case keeps the
-# sum of squares across window ends, which only the new checks can see.
+# reads them; the committed cases stay release 1.1's. The first bad case keeps
+# the sum of squares across window ends, which only the new checks can see.
+# The second keeps the held square through a reload, so the first window after
+# a reload or a management reset carries one square from before it.
 ECO_BENCH_BAD := tests/cases/eco_bench_bad
+ECO_RESET_BAD := tests/cases/eco_reset_bad
 
-.PHONY: eco-cases eco-model eco-bench eco-bench-bad
+.PHONY: eco-cases eco-model eco-bench eco-bench-bad eco-reset-bad
 eco-cases: $(ECO_SRC)/tests/cases/README.rst
 eco-bench: eco-cases $(ECO)/bench/files.f $(ECO)/bench/runs.txt
 eco-bench-bad: eco-cases $(ECO)/bench/bad/files.f $(ECO)/bench/runs.txt
+eco-reset-bad: eco-cases $(ECO)/bench/reset_bad/files.f $(ECO)/bench/runs.txt
+
 
 $(ECO_SRC)/tests/cases/README.rst: $(ECO_SRC)/design.json
 	python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_SRC)/tests/cases > $(ECO)/cases.log
@@ -126,6 +131,13 @@ $(ECO)/bench/bad/files.f: $(ECO)/bench/files.f $(ECO_BENCH_BAD)/window_sum.patch
 	mkdir -p $(@D)
 	cp -r $(ECO_SRC)/rtl $(@D)/rtl
 	patch -d $(@D) -p1 --batch --forward --quiet < $(ECO_BENCH_BAD)/window_sum.patch
+	sed 's|^$(ECO_SRC)/rtl/|$(@D)/rtl/|' $< > $@
+
+$(ECO)/bench/reset_bad/files.f: $(ECO)/bench/files.f $(ECO_RESET_BAD)/held_square.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(ECO_SRC)/rtl $(@D)/rtl
+	patch -d $(@D) -p1 --batch --forward --quiet < $(ECO_RESET_BAD)/held_square.patch
 	sed 's|^$(ECO_SRC)/rtl/|$(@D)/rtl/|' $< > $@
 
 # PICTURE AND POWER OF THE ECO
@@ -170,21 +182,71 @@ eco-scan-links-bad: views $(ECO)/scan_links_bad/rxdsp.v
 	! python3 scripts/eco_scan_links.py build/views/rxdsp.v $(ECO)/scan_links_bad/rxdsp.v > $(ECO)/scan_links_bad/check.log
 	grep '^FAIL 3 released scan links changed their driver' $(ECO)/scan_links_bad/check.log
 
-# ONE PATH, RELEASE 1.1 AGAINST THE ECO
-# A report, not a check: the ECO's worst setup path in func (the ACS loop)
-# timed on both layouts with each one's views, point by point.
-.PHONY: eco-path-compare
-ECO_PATH_FROM ?= u_acs.g_state[7].code_ab_reg[5]$$_DFF_PP0_/CLK
-ECO_PATH_TO ?= u_acs.g_state[3].code_cd_reg[12]$$_DFF_PP0_/D
-eco-path-compare: views eco-views
-	@mkdir -p $(ECO)/path
-	PATH_FROM='$(ECO_PATH_FROM)' PATH_TO='$(ECO_PATH_TO)' PATH_VIEWS=build/views RXDSP_BUILD=build \
-	    timeout 900 $(PNR_RUN) scripts/path_timing.tcl > $(ECO)/path/release.txt 2>&1 \
-	    || { tail -5 $(ECO)/path/release.txt; exit 1; }
-	PATH_FROM='$(ECO_PATH_FROM)' PATH_TO='$(ECO_PATH_TO)' PATH_VIEWS=$(ECO)/views RXDSP_BUILD=$(ECO) \
-	    timeout 900 $(PNR_RUN) scripts/path_timing.tcl > $(ECO)/path/eco.txt 2>&1 \
-	    || { tail -5 $(ECO)/path/eco.txt; exit 1; }
-	python3 scripts/path_compare.py $(ECO)/path/release.txt $(ECO)/path/eco.txt
+# SETUP SLACK OF EVERY RELEASED ENDPOINT, RELEASE 1.1 AGAINST THE ECO
+# Both routed layouts are timed in every mode at the slow corner with the
+# kit's Liberty, on wires extracted as the final stage does, or on a SPEF
+# given for each side. The first pass writes every endpoint's slack. The
+# endpoints that lost more than ECO_PATH_LOSS_PS are then timed again on
+# both sides with their worst paths, which the report compares point by
+# point for the cause. eco-path-compare is a report and fails only on a run
+# or a table that is missing or cut short. eco-path-check also fails where
+# the ECO misses a mode's setup requirement, and eco-path-compare-bad must
+# fail on a truncated and a missing table.
+ECO_PATH := $(ECO)/path
+ECO_PATH_RELEASE_ODB ?= $(LAYOUT)/10_final.odb
+ECO_PATH_ECO_ODB ?= $(ECO_LAYOUT)/10_final.odb
+ECO_PATH_RELEASE_SPEF ?=
+ECO_PATH_ECO_SPEF ?=
+ECO_PATH_LOSS_PS ?= 10
+ECO_PATH_BAD := tests/cases/path_compare_bad
+
+# One pass over both layouts in every mode. The layout settings take their
+# thread count from RXDSP_THREADS, which is held at the timing command's own.
+define eco_path_pass
+for mode in $(MODES); do \
+    for side in release eco; do \
+        odb=$(ECO_PATH_RELEASE_ODB); spef='$(ECO_PATH_RELEASE_SPEF)'; \
+        [ $$side = release ] || { odb=$(ECO_PATH_ECO_ODB); spef='$(ECO_PATH_ECO_SPEF)'; }; \
+        test -f $$odb || { echo "FAIL no routed database $$odb"; exit 1; }; \
+        log=$(ECO_PATH)/logs/$$side.$$mode$(2).log; \
+        PATH_MODE=$$mode PATH_OUT=$(ECO_PATH)/$$side PATH_ODB=$$odb PATH_SPEF=$$spef PATH_REQUESTS=$(1) \
+            RXDSP_BUILD=build RXDSP_THREADS=2 timeout 1800 $(TIMING_RUN) scripts/path_timing.tcl > $$log 2>&1 \
+            || { tail -5 $$log; exit 1; }; \
+        echo "$$side $$(grep "^$$mode: " $$log | tr '\n' ' ')"; \
+    done; \
+done
+endef
+
+.PHONY: eco-path-tables eco-path-compare eco-path-check eco-path-compare-bad
+eco-path-tables: $(SETUP)
+	rm -rf $(ECO_PATH)/release $(ECO_PATH)/eco $(ECO_PATH)/logs
+	mkdir -p $(ECO_PATH)/release $(ECO_PATH)/eco $(ECO_PATH)/logs
+	$(call eco_path_pass,,)
+	python3 scripts/path_compare.py requests $(ECO_PATH)/release $(ECO_PATH)/eco \
+	    --loss-ps $(ECO_PATH_LOSS_PS) --out $(ECO_PATH)/requests.txt
+	$(call eco_path_pass,$(ECO_PATH)/requests.txt,.paths)
+
+eco-path-compare: eco-path-tables
+	python3 scripts/path_compare.py report $(ECO_PATH)/release $(ECO_PATH)/eco \
+	    --loss-ps $(ECO_PATH_LOSS_PS) --report $(ECO_PATH)/report.txt
+
+eco-path-check:
+	python3 scripts/path_compare.py report $(ECO_PATH)/release $(ECO_PATH)/eco \
+	    --loss-ps $(ECO_PATH_LOSS_PS) --report $(ECO_PATH)/report.txt --require
+
+# The bad case is a copy of the ECO's tables with the func table cut short
+# and the shift table taken out, each mode compared alone.
+eco-path-compare-bad:
+	rm -rf $(ECO_PATH)/bad
+	mkdir -p $(ECO_PATH)/bad/eco
+	cp $(ECO_PATH)/eco/*.slack $(ECO_PATH)/bad/eco/
+	head -n 100 $(ECO_PATH)/eco/func.slack > $(ECO_PATH)/bad/eco/func.slack
+	rm $(ECO_PATH)/bad/eco/shift.slack
+	for mode in func shift; do \
+	    python3 scripts/path_compare.py report $(ECO_PATH)/release $(ECO_PATH)/bad/eco --modes $$mode; \
+	    test $$? -eq 1 || exit 1; \
+	done > $(ECO_PATH)/bad/compare.log
+	grep '^FAIL' $(ECO_PATH)/bad/compare.log | sed 's|$(ECO_PATH)/bad/||' | diff $(ECO_PATH_BAD)/expected.txt -
 
 # KIT'S EXTRA DRC RULES ON THE ECO
 .PHONY: eco-drc-extra
