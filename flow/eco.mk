@@ -234,6 +234,17 @@ eco-path-check:
 	python3 scripts/path_compare.py report $(ECO_PATH)/release $(ECO_PATH)/eco \
 	    --loss-ps $(ECO_PATH_LOSS_PS) --report $(ECO_PATH)/report.txt --require
 
+# After make signoff both sides are timed on the sign-off's own slow
+# parasitics, as an own check of the ECO.
+.PHONY: eco-path-signoff
+eco-path-signoff:
+	@mkdir -p $(ECO_PATH)
+	$(MAKE) --no-print-directory eco-path-compare \
+	    ECO_PATH_RELEASE_SPEF=build/signoff/rxdsp/parasitics/slow_1p08V_125C.spef \
+	    ECO_PATH_ECO_SPEF=build/signoff/rxdsp_eco/parasitics/slow_1p08V_125C.spef > $(ECO_PATH)/compare.log 2>&1 \
+	    || { tail -5 $(ECO_PATH)/compare.log; exit 1; }
+	$(MAKE) --no-print-directory eco-path-check | grep '^MODE\|worst setup slack\|released endpoints that lost\|requirement\|^FAIL'
+
 # The bad case is a copy of the ECO's tables with the func table cut short
 # and the shift table taken out, each mode compared alone.
 eco-path-compare-bad:
