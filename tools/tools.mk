@@ -175,3 +175,22 @@ eco-bench-bad:
 
 eco-reset-bad:
 	$(call ECO_BAD_RUNS,$(ECO)/bench/reset_bad,$(ECO_RESET_BAD))
+
+# Each fault of the sweep bad case on the runs of its line in runs.txt. A run
+# keeps its first error and the first error of the check that the fault is
+# aimed at, which the line names by a part of its message.
+eco-sweep-bad:
+	@while read -r fault run message; do \
+	    dir=$(ECO)/bench/sweep_bad/$$fault; \
+	    plusargs=$$(grep -- "^+test=$$run " $(ECO)/bench/runs.txt); \
+	    [ -n "$$plusargs" ] || { echo "$$fault $$run: no such run"; continue; }; \
+	    $(SIM_RUN) -f $$dir/files.f --top $(BENCH_TOP) $$plusargs > $$dir/$$run.log 2>&1; \
+	    if grep -q 'BENCH PASS' $$dir/$$run.log; then \
+	        echo "$$fault $$run: passed"; \
+	        continue; \
+	    fi; \
+	    grep '^ERROR: [^[]*\[' $$dir/$$run.log | sed 's/^ERROR: [^[]*\[\([a-z_]*\)\] [^:]*: /\1: /' > $$dir/$$run.errors; \
+	    { head -n 1 $$dir/$$run.errors; grep -m 1 -F -- "$$message" $$dir/$$run.errors; } | uniq | sed "s/^/$$fault /"; \
+	    [ -s $$dir/$$run.errors ] || echo "$$fault $$run: failed without an error line"; \
+	done < $(ECO_SWEEP_BAD)/runs.txt > $(ECO)/bench/sweep_bad/failures.txt
+	diff $(ECO_SWEEP_BAD)/expected.txt $(ECO)/bench/sweep_bad/failures.txt
