@@ -100,14 +100,19 @@ eco-frozen-check: $(ECO_LAYOUT)/10_final.odb
 # the sum of squares across window ends, which only the new checks can see.
 # The second keeps the held square through a reload, so the first window after
 # a reload or a management reset carries one square from before it.
+# The third holds one fault for each check of the sweeps of a reset or reload
+# in a running stream, each run only on the runs whose sweep it reaches.
 ECO_BENCH_BAD := tests/cases/eco_bench_bad
 ECO_RESET_BAD := tests/cases/eco_reset_bad
+ECO_SWEEP_BAD := tests/cases/eco_sweep_bad
+ECO_SWEEP_FAULTS := $(sort $(basename $(notdir $(wildcard $(ECO_SWEEP_BAD)/*.patch))))
 
-.PHONY: eco-cases eco-model eco-bench eco-bench-bad eco-reset-bad
+.PHONY: eco-cases eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad
 eco-cases: $(ECO_SRC)/tests/cases/README.rst
 eco-bench: eco-cases $(ECO)/bench/files.f $(ECO)/bench/runs.txt
 eco-bench-bad: eco-cases $(ECO)/bench/bad/files.f $(ECO)/bench/runs.txt
 eco-reset-bad: eco-cases $(ECO)/bench/reset_bad/files.f $(ECO)/bench/runs.txt
+eco-sweep-bad: eco-cases $(ECO_SWEEP_FAULTS:%=$(ECO)/bench/sweep_bad/%/files.f) $(ECO)/bench/runs.txt
 
 
 $(ECO_SRC)/tests/cases/README.rst: $(ECO_SRC)/design.json
@@ -138,6 +143,14 @@ $(ECO)/bench/reset_bad/files.f: $(ECO)/bench/files.f $(ECO_RESET_BAD)/held_squar
 	mkdir -p $(@D)
 	cp -r $(ECO_SRC)/rtl $(@D)/rtl
 	patch -d $(@D) -p1 --batch --forward --quiet < $(ECO_RESET_BAD)/held_square.patch
+	sed 's|^$(ECO_SRC)/rtl/|$(@D)/rtl/|' $< > $@
+
+# One copy of the patched RTL for each fault of the sweep bad case.
+$(ECO)/bench/sweep_bad/%/files.f: $(ECO)/bench/files.f $(ECO_SWEEP_BAD)/%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(ECO_SRC)/rtl $(@D)/rtl
+	patch -d $(@D) -p1 --batch --forward --quiet < $(ECO_SWEEP_BAD)/$*.patch
 	sed 's|^$(ECO_SRC)/rtl/|$(@D)/rtl/|' $< > $@
 
 # PICTURE AND POWER OF THE ECO
