@@ -222,7 +222,7 @@ SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-model ci-function layout ci-equiv ci-early floorplan-check-bad \
             xprop xprop-bad scan-shift scan-shift-bad \
             cut-read cut-read-bad settings settings-bad step-bad \
-            eco-model eco-bench eco-bench-bad eco-reset-bad eco-cut-read eco-settings
+            eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad eco-cut-read eco-settings
 
 .PHONY: ci $(CI_STEPS) signoff
 ci: $(CI_STEPS)
@@ -256,7 +256,7 @@ ECO_LAYOUT_CHECKS := check-clocks check-clocks-bad check-hold-buffers check-hold
                      check-trunks check-trunks-bad exceptions exceptions-bad views views-bad \
                      check-handoff check-handoff-bad
 ECO_OWN_CHECKS := eco-frozen-check eco-scan-links eco-scan-links-bad eco-scan-shift eco-equiv eco-xprop eco-cut-read eco-settings \
-                  eco-model eco-bench eco-bench-bad eco-reset-bad eco-path-signoff eco-path-compare-bad
+                  eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad eco-path-signoff eco-path-compare-bad
 
 signoff: gds views eco-views eco-cases
 	status=0; \
