@@ -517,6 +517,17 @@ With the aged late derate on every cell, one session times setup on aged
 paths and hold against an aged capture clock. The fresh session times hold
 without aging.
 
+Every step reads one revision of the kit's Liberty: the standard cells'
+``sg13g2_stdcell_*.lib`` of revision 0.1.4 and the SRAMs' own files, at
+the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
+for the cells, -55 C for the SRAMs) corners, all under
+``$PDK_ROOT/ihp-sg13g2/libs.ref``. Synthesis, the layout stages, the
+views, the project's own timing scripts and the sign-off configurations
+(their ``[[corner]]`` and ``[[macro]]`` entries) name these files. Nothing
+reads the flow platform's copies, whose standard-cell Liberty is revision
+0.1.3. Only the LEF views come from the flow platform, as the sign-off
+reads them.
+
 Timing exceptions
 -----------------
 
