@@ -339,6 +339,15 @@ more at full rate (131.8 mW over the stream) and kept the static drop at
 0.090%; the hand-off check reads the new views within 15.2 ps of flat
 timing (the run record Signal-quality ECO).
 
+Release 1.2.1 has the same function and ports. Its ECO was made again on
+release 1.1's layout so that every released scan link stays on its
+released driver and released paths lose no more than the patch needs:
+the worst setup slack in ``func`` is within 5 ps of release 1.1's. The
+LEF view and the pin order are again byte-identical, and the top swaps
+the timing models, GDS, netlist and parasitics of release 1.2 for release
+1.2.1's. Every figure of release 1.2.1 is timed with the kit's Liberty,
+standard cells revision 0.1.4, which is also what the models carry.
+
 Configuration stream
 --------------------
 
@@ -572,41 +581,38 @@ slack below zero.
 Sign-off status
 ---------------
 
-Release 1.2 is signed off: on a clean checkout, the whole sign-off passes
-on release 1.1's layout and on the ECO's layout with its frozen table, the
-release run on the ECO passes, and every one of the project's own checks
-passes. Two of the own power targets stay unmet (the power at half and
-quarter rate, 71.0 and 36.4 mW on release 1.2 against the 64.9 and 35.2 mW
-that the plan expected), which concerns the chip's power budget only. Some
-items remain that the top owner should know.
+Release 1.2 is signed off, and release 1.2.1 is being signed off (the
+README gives its state): on a clean checkout, the whole sign-off with the
+kit's Liberty on release 1.1's layout and on the ECO's layout with its
+frozen table, the release run on the ECO, and every one of the project's
+own checks. Two of the own power targets stay unmet at half and quarter
+rate, and the full-rate power is above release 1.0's (``signoff/pending``),
+which concerns the chip's power budget only. Some items remain that the
+top owner should know.
 
 - The kit's extra DRC rules, which the sign-off leaves out for a block of
   over 10,000 cells, were run on their own on the release 1.1 GDS: 862
   rules, no marker (the run record Release 1.1). On release 1.2's GDS,
   from the clean build of ``5409c48``: 862 rules, no marker (the run
-  record Release 1.2).
-- The sign-off times with the flow platform's standard-cell Liberty,
-  revision 0.1.3; the kit holds revision 0.1.4, from which the timing
-  models here are written. The sign-off's timing group, run again with
-  the kit's revision on release 1.2's layout, passes with a worst setup
-  slack of +0.028 ns (``func``, slow, the ACS loop) and a worst hold slack
-  of +0.093 ns (the run record Signal-quality ECO, Findings after the
-  release). A top that times the block with the kit's revision should
-  expect these margins, not the +0.254 ns of the sign-off of record.
-- Release 1.2's SPEF came from the router's own extraction, which loads
-  short nets more than the sign-off's, and flat timing with it read
-  -0.014 ns on the ACS loop. The SPEF is now extracted by the sign-off's
-  extractor, and release 1.2's models were written again on it. Flat
-  timing of the views with the kit's Liberty then reads +0.028 ns setup
-  (``func``, slow) and +0.093 ns hold (fast) over every endpoint, and the
-  hand-off check fails on any slack below zero (the run record Parasitics
-  of the hand-off views). A top that took release 1.2's SPEF should take
-  the new one.
+  record Release 1.2). Release 1.2.1's GDS: the run record Release 1.2.1.
+- The sign-off of release 1.2.1 times with the kit's Liberty, as the
+  models do. Release 1.2's sign-off of record read the flow platform's
+  revision 0.1.3, which gave +0.254 ns where the kit's revision gives
+  +0.028 ns on release 1.2's layout; a top that compares margins across
+  releases should compare release 1.2.1's with the latter.
+- The views' SPEF comes from the router's own extraction, which loads
+  short nets up to a third more than the sign-off's extraction with the
+  same rules. Flat timing of release 1.2.1's views with the kit's Liberty
+  reads +0.018 ns setup in ``func`` at the slow corner (the ACS loop)
+  where the sign-off reads +0.075 ns, and the hand-off check holds it to
+  zero or more at every endpoint in every mode at both corners (the run
+  record Parasitics of the hand-off views). A top that times the block
+  flat with this SPEF should expect these margins.
 - Metal density inside the outline was not checked. The block holds filler
   cells but no metal fill, so fill over its area falls to the chip and must
   keep the kit's spacing to the block's wires.
-- Through release 1.2's models, the setup of ``td_b_sym[1]`` reads 18.8 ps
-  pessimistic against flat timing with the new SPEF (15.2 ps with the old
-  one), the largest difference of any port. The
+- Through release 1.2.1's models, the setup of ``td_b_sym[1]`` reads
+  15.4 ps pessimistic against flat timing, the largest difference of any
+  port. The
   setup of ``cfg_in_valid`` grows by about 0.12 ns per pF of load on
   ``cfg_in_ready``, which no Liberty check can carry (the views note).

@@ -210,8 +210,12 @@ patched bench (``runs/release.rst``, Release 1.2).
      - 877 to 878, and 534
      - 905 (seven chains), 906, and 534
 
-The shift modes lost about 1.2 ns of setup to the scan links that now cross
-a moved chain boundary through a buffer, which still leaves 1.25 ns.
+The shift modes lost about 1.2 ns of setup on the crossing-bound path into
+``u_cfg_sym.read_data``, which now runs through the patch's wider live-read
+mux, and still keep 1.25 ns. (An earlier version of this record put the
+loss on the scan links across moved chain boundaries; the endpoint
+comparison of Release 1.2.1 below shows those lose more on their own
+endpoints but keep over 21 ns.)
 
 Power over the stream window at the typical corner (``make
 eco-power-rates``, with ``scripts/eco_power_share.py`` for the added
@@ -289,9 +293,10 @@ its released driver.
 Liberty revisions. The sign-off reads the flow platform's standard-cell
 Liberty, revision 0.1.3; the kit on this machine holds revision 0.1.4,
 which the layout stages, the hand-off models and the own checks read.
-``make signoff-kit-lib`` puts the question to the sign-off: its timing
-group on each layout with the kit's revision at every corner
-(``signoff/rxdsp_kit_lib.toml``, ``signoff/rxdsp_eco_kit_lib.toml``). On
+Two side configurations that only added the kit's revision at every corner
+put the question to the sign-off's timing group on each layout (both
+since removed, as the configurations of record now read the kit's
+revision, Release 1.2.1 below). On
 the clean build of ``5409c48`` both passed every timing check (parasitics,
 electrical, corners, slack, exceptions, clocks, constrained, sdc: 8 of 8,
 23 minutes each), with less margin at the slow corner:
@@ -331,9 +336,9 @@ electrical, corners, slack, exceptions, clocks, constrained, sdc: 8 of 8,
      - 1.514 / 0.353
 
 With the kit's revision the worst setup path is the ACS loop above
-(+0.028 ns). ``make timing-kit-lib`` times the same layouts with the kit's
-revision on the sign-off's parasitics and effective constraints in a
-script of its own, which with the sign-off's Liberty gives the sign-off's
+(+0.028 ns). A script of the project's (since removed) timed the same
+layouts with the kit's revision on the sign-off's parasitics and effective
+constraints, and with the sign-off's Liberty gave the sign-off's
 24 figures of the ECO within 0.5 ps; with the kit's it gives the same
 setup figures and a worst hold of +0.078 ns at the tentative-decision
 outputs (``td_d_sym[0]``), which the sign-off's hold figure does not show.
@@ -346,29 +351,252 @@ layout tool's extraction with the same rules, scaling and via resistances as the
 sign-off's, and loaded this path 42 ps more than the sign-off's parasitics
 do (the path with the sign-off's parasitics and the kit's Liberty:
 +0.028 ns). The router's extractor puts 0.1 to 0.4 fF more on each net,
-which weighs most on the short nets between drive-1 gates of the loop.
-The views now take their SPEF from the sign-off's extractor, and the path
-reads +0.028 ns from them (the run record Parasitics of the hand-off
-views). The timing models
-carry the port paths only, and the hand-off check holds them within
-20 ps of flat timing with the same parasitics.
+which weighs most on the short nets between drive-1 gates of the loop
+(the run record Parasitics of the hand-off views, which also gives why the
+views keep that extraction). The timing models carry the port paths only,
+and the hand-off check holds them within 20 ps of flat timing with the
+same parasitics.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the same RTL patch and function, put on release 1.1's
+routed database again by a mended ECO stage, signed off with the kit's
+Liberty. Release 1.1's RTL, layout scripts and layout are unchanged (its
+DEF is still ``2f4212ba...``).
+
+One Liberty revision. Both sign-off configurations now name their corners
+with the kit's standard-cell Liberty (revision 0.1.4) and their SRAMs with
+the kit's files at slow, typical and fast, the files that synthesis, the
+layout stages and the views read (the plan, Long-life set-up). The two
+side configurations and the kit-Liberty timing script are gone. The
+``record`` rows of both configurations were renewed by a whole run of each
+with ``--record`` in the working build. Release 1.1's figures that moved
+with the library, on its unchanged layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, release 1.1's layout
+     - platform's Liberty 0.1.3
+     - kit's Liberty 0.1.4
+   * - setup slack, ``func``, slow
+     - +0.269 ns
+     - +0.079 ns
+   * - hold slack, fast
+     - +0.114 ns
+     - +0.087 ns
+   * - power over the stream window, typical, full rate
+     - 130.02 mW
+     - 132.56 mW
+
+Scan links. The stage traced a released link only through buffers and
+delay cells, so each link that layout repair had built with an inverter
+pair looked broken and was wired again straight from the flop's output,
+and the dead-cell sweep then took out the released buffers and inverters.
+It now follows buffers, delay cells and inverters with an even count, keeps
+by name the net that carries each released flop's scan data, and hangs a
+new successor (a new flop, or a flop across a moved chain boundary) on
+that net, so the flop's own output keeps its released load. The repair
+then met hold by adding buffers on released links whose capture clock the
+new gates had made a few ps later (106 of them, with 0.093 ns of hold
+still in hand against a floor of 0.1 ns that the released repair had
+left), so every released link that still feeds its released successor
+with the same pins is now kept out of the repair. ``make eco-scan-links``
+is now a check, and it fails on the release 1.2 netlist (427 links off
+their released net) and on its bad case, a copy of the netlist with three
+links hung on their flops' outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.2.1
+   * - scan inputs wired again by the stage
+     - 776
+     - 434 (416 beside new flops, 18 at the moved chain boundaries: chain
+       starts, chain ends and the links across them)
+   * - released links off their released net (``make eco-scan-links``)
+     - 427
+     - 0
+   * - released cells removed
+     - 239 (144 by the netlist update, 95 swept)
+     - 144 (by the netlist update only)
+   * - cells added
+     - 2,755
+     - 2,690
+   * - hold buffers added by the repair; hold buffers in all (own check)
+     - 304; 2,592 (2.17%)
+     - 179; 2,469 (2.09%)
+
+The 144 cells that the netlist update took out are 134 gates of the
+changed fan-in cones and ten repair buffers and inverters that fed only
+such gates; each is listed under ``except`` in ``signoff/rxdsp_eco.toml``.
+The ACS loop's 69 ps came back: its launch flop's output again drives one
+load.
+
+Released paths. ``make eco-path-compare`` now times both layouts at every
+endpoint in every mode at the slow corner with the kit's Liberty and
+compares the worst path of each released endpoint that lost over 10 ps,
+point by point, for the cause (``build/eco/path/report.txt``).
+``make signoff`` runs it on the sign-off's own parasitics with
+``eco-path-check``, which fails where ``func`` or ``func_fresh`` falls more
+than 10 ps below release 1.1 or a shift mode falls below zero. In the
+working build, on the sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - release 1.1
+     - release 1.2.1
+     - change
+     - released endpoints that lost over 10 ps
+   * - ``func``
+     - +0.0791 ns
+     - +0.0747 ns
+     - -4.4 ps
+     - 6,971
+   * - ``func_fresh``
+     - +0.4965 ns
+     - +0.4967 ns
+     - +0.2 ps
+     - 6,512
+   * - ``shift``
+     - +2.3484 ns
+     - +1.1298 ns
+     - -1,218.6 ps
+     - 15,178
+   * - ``shift_fresh``
+     - +2.6137 ns
+     - +1.4654 ns
+     - -1,148.3 ps
+     - 18,126
+
+The losses in ``func`` are mostly the reset tree, whose buffers now also
+drive the 224 new flops (recovery checks with over 0.7 ns left), nets
+rerouted or loaded beside the edits, and launch clocks a few ps later
+behind the new gates' load; the ACS endpoints near the worst lose 11 to
+21 ps each, none of them below +0.10 ns. In the shift modes the worst
+endpoint is ``u_cfg_sym.read_data[13]`` on the crossing bound, whose path
+now runs through the patch's new live-read mux gates (-1.72 ns, +1.13 ns
+left). The moved chain boundaries account for 160 endpoints: a chain's new
+first flop takes ``scan_in`` across up to 3,073 um through three cells,
+where release 1.1 linked it from a neighbour, 139.9 ns of loss in all and
+17.4 ns at most, with +21.4 ns left. The other 15,018 endpoints lose 9,559
+ns in all, most behind the reset tree's and the scan enable's new buffers,
+with at least +1.13 ns left.
+
+Power. The added cells by kind, from the sign-off's per-instance power at
+each rate (``make eco-power-rates``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (cells)
+     - full rate
+     - half rate
+     - quarter rate
+   * - new flops, their clock gates and clock buffers (280)
+     - 1.358 mW
+     - 0.685 mW
+     - 0.337 mW
+   * - buffers through which new logic reads released nets (474)
+     - 0.110 mW
+     - 0.062 mW
+     - 0.030 mW
+   * - scan buffers (17)
+     - 0.002 mW
+     - 0.001 mW
+     - 0.000 mW
+   * - repair and hold buffers (545)
+     - 0.324 mW
+     - 0.209 mW
+     - 0.104 mW
+   * - new logic gates, inverters and ties (1,374)
+     - 0.191 mW
+     - 0.136 mW
+     - 0.065 mW
+   * - added cells in all (2,690)
+     - 1.98 mW
+     - 1.09 mW
+     - 0.54 mW
+   * - block, release 1.2.1, kit's Liberty
+     - 134.55 mW
+     - 72.77 mW
+     - 37.31 mW
+   * - block, release 1.1, kit's Liberty
+     - 132.56 mW
+     - not run
+     - not run
+
+The plan's estimate for the patch was well under 1 mW at full rate. The
+new flops with their clock gates and clock buffers take 1.36 mW of the
+1.98 mW, since the 40 sum-path flops of each pair are clocked on every
+final decision at full rate. The block at full rate, 134.55 mW, is above
+release 1.0's 131.41 mW: 2.54 mW of the difference is the library, since
+the kit's revision reads release 1.1's unchanged layout 1.95% higher than
+the platform's, on which release 1.0 was measured, and the rest is the
+added cells. Release 1.0 was not measured again with the kit's Liberty
+(scaled by the same 1.95% it would read about 134.0 mW, an estimate). The
+full-rate figure stands in ``signoff/pending`` under its own key, beside
+the half- and quarter-rate ones.
+
+The record rows of both configurations that moved with the library and
+the ECO (``runs/signoff.csv``, before and after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - before
+     - after
+   * - ``rxdsp`` setup slack / hold slack
+     - +0.2690 / +0.1138 ns
+     - +0.0792 / +0.0871 ns
+   * - ``rxdsp`` power
+     - 130.02 mW
+     - 132.56 mW
+   * - ``rxdsp_eco`` setup slack / hold slack
+     - +0.2541 / +0.1079 ns
+     - +0.0753 / +0.0871 ns
+   * - ``rxdsp_eco`` power
+     - 131.76 mW
+     - 134.55 mW
+   * - ``rxdsp_eco`` cell area
+     - 1,276,640 um2
+     - 1,276,910 um2
+   * - ``rxdsp_eco`` wire length
+     - 4,902,230 um
+     - 4,948,300 um
+
+The other rows (synthesis cells, areas of die and core, endpoints,
+exceptions, bench figures) did not move. The ECO's wire grew by 46,000 um
+against release 1.2, because each new successor now hangs on the
+released link net beside the old successor rather than on the flop's
+output. In the ECO's own sign-off run the frozen check counts 2,690 cells
+added, 181 removed (the 144 listed and fill), none moved or resized, and
+4,694 nets rerouted (5,534 in release 1.2).
 
 Not done
 --------
 
-- The sign-off configurations of record name no corners, so their verdicts
-  rest on the platform's Liberty, revision 0.1.3. The timing group passes
-  with the kit's revision 0.1.4 (above); making it the sign-off's library
-  needs new record rows and a whole run of both configurations, which
-  were not made.
-- The 282 released scan links that hang straight on a flop's output stay
-  as they are in release 1.2.
 - No case sets bits 13 to 15 of ``SQ`` or bits 19 to 21 of the sum, which
-  need final errors near 48 on most decisions of a window; only the
-  workload case reads a second window; reloads and resets in the bench
-  fall with the stream paused.
-- The live-read cut and the settings bench on the patched RTL read live
-  taps, not ``SQ``; a symbol reset across a read of ``SQ`` is exercised
-  only by the patched bench's ``+test=sym_inflight`` and
-  ``+test=first_cycle`` runs, each at one offset, not swept over the
-  reset's timing as the live-read cut is.
+  need a mean ``ef^2`` of 512 or more over a window. Since ``|et| <= 16``,
+  that needs tentative and final decisions that differ on most decisions
+  of the window. A search over 32-symbol patterns, postcursor seeds and
+  bounds (outside the repository, about 35 minutes) reached ``SQ`` of
+  5,854 on pair D, bit 12, as the ``loud`` case does. Whether legal inputs
+  can reach bit 13 was neither shown nor ruled out, so the interface gives
+  no bound below 36,864.
+- The sweeps of a reset or reload with the stream running stop the
+  datapath where the management clock lets them. The management-reset
+  sweep reached the cycles from ``c`` to ``c + 4`` once, at ``c + 3``.
+  The sweeps run a constant stimulus with adaptation off, so they test the
+  windows and their clearing, not the datapath's arithmetic across a
+  restart, and a symbol reset and the reload after it both clear ``SQ``,
+  so the bench cannot tell which one did.
+- The sweep's check of the status during a symbol reset can never be the
+  first to see a fault, because the earlier reads in mid-window of the same
+  run are made under the same conditions (``make eco-sweep-bad``).

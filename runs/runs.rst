@@ -184,7 +184,8 @@ worst at the fast corner.
      - 1.277
      - ``eco.rst``, ``release.rst``
    * - hand-off views' SPEF from the sign-off's extractor, flat timing of
-       the views (release 1.2 layout)
+       the views (release 1.2 layout); dropped, as the models then sat
+       20.3 ps from flat timing
      - views, hand-off check
      - +0.028 (views, was -0.014)
      - 0
@@ -193,3 +194,13 @@ worst at the fast corner.
      - not run
      - 1.277
      - ``views_parasitics.rst``
+   * - signal-quality ECO again (release 1.2.1): released scan links kept,
+       unchanged links out of the repair; sign-off with the kit's Liberty
+     - GDS, sign-off
+     - +0.259 (flow); +0.075 (sign-off, kit's Liberty); +0.018 (views)
+     - 0
+     - +0.091 (flow); +0.087 (sign-off)
+     - 0 (routed)
+     - 0 (router), 0 (deck)
+     - 1.277
+     - ``eco.rst``, ``release.rst``

@@ -8,11 +8,11 @@ rxdsp,core_area_um2,2.94214e+06
 rxdsp,die_area_um2,3.08975e+06
 rxdsp,excepted_endpoints,4192
 rxdsp,exceptions,16
-rxdsp,hold_slack_ns,0.113822
+rxdsp,hold_slack_ns,0.087076
 rxdsp,max_delays_ns,7.5
 rxdsp,period_ns,7.5
-rxdsp,power_mw,130.022
-rxdsp,setup_slack_ns,0.269021
+rxdsp,power_mw,132.563
+rxdsp,setup_slack_ns,0.07915
 rxdsp,synth_cells,71864
 rxdsp,timed_endpoints,108442
 rxdsp,wire_length_um,4.81016e+06
@@ -20,16 +20,16 @@ rxdsp_eco,bench_decoded_per_cycle,1
 rxdsp_eco,bench_stream_end_ns,51848
 rxdsp_eco,bench_stream_start_ns,29198
 rxdsp_eco,bench_tentative_latency_cycles,10
-rxdsp_eco,cell_area_um2,1.27664e+06
+rxdsp_eco,cell_area_um2,1.27691e+06
 rxdsp_eco,core_area_um2,2.94214e+06
 rxdsp_eco,die_area_um2,3.08975e+06
 rxdsp_eco,excepted_endpoints,4192
 rxdsp_eco,exceptions,16
-rxdsp_eco,hold_slack_ns,0.10786
+rxdsp_eco,hold_slack_ns,0.087106
 rxdsp_eco,max_delays_ns,7.5
 rxdsp_eco,period_ns,7.5
-rxdsp_eco,power_mw,131.763
-rxdsp_eco,setup_slack_ns,0.254102
+rxdsp_eco,power_mw,134.549
+rxdsp_eco,setup_slack_ns,0.075275
 rxdsp_eco,synth_cells,73076
 rxdsp_eco,timed_endpoints,111610
-rxdsp_eco,wire_length_um,4.90223e+06
+rxdsp_eco,wire_length_um,4.9483e+06

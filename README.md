@@ -18,7 +18,7 @@ stand in the south-west in facing pairs, the four survivor banks in the
 south-east in two columns with every bank's pins facing north, and the
 logic fills the north band under its pins.
 
-## Status: release 1.2
+## Status: release 1.2 signed off, release 1.2.1 in sign-off
 
 Release 1.2 is a functional ECO on release 1.1. It adds four read-only
 registers, `SQ` of each pair at `0xD4 + p`, that hold the mean squared
@@ -28,149 +28,119 @@ quality; the plan, Signal quality (release 1.2); review rows S1 to S11).
 The ports, the pin order, the outline, the abstract and the place of every
 released cell are release 1.1's, so the top owner swaps the timing models,
 GDS, netlist and parasitics and keeps the LEF and pin order
-(`doc/integration.rst`, Release 1.2).
+(`doc/integration.rst`, Release 1.2). Release 1.2 is commit `5409c48`,
+signed off from a clean checkout with SIGNOFF PASS on both configurations
+and the release run (`runs/release.rst`, Release 1.2). It is the
+signed-off release until release 1.2.1 is cut.
 
-Release 1.2 is commit `5409c48`. From a clean checkout of it, `make
-signoff` builds release 1.1 to GDS and its views, then the ECO on release
-1.1's routed database, and gives **SIGNOFF PASS** on both sign-off
-configurations (`signoff/rxdsp.toml`, and `signoff/rxdsp_eco.toml` with its
-`[frozen]` table); every one of the project's own checks passes on both
-layouts and on the patched design, and each that has a bad case still
-fails on it (the scan shift, four-state run, live-read cut and settings
-bench of the ECO reuse the bad cases that fail on release 1.1's design),
-and the release run on the ECO configuration gives **SIGNOFF PASS** with
-the release bars (`runs/release.rst`).
+Release 1.2.1 has the same RTL patch and function, made again on release
+1.1's routed database, and is signed off with the kit's Liberty. Main
+holds all of it (`runs/eco.rst`, Release 1.2.1):
 
-How the ECO is built: release 1.1's RTL, model, bench, constraints and
-layout scripts stay as they are, and `make gds` still rebuilds release
-1.1's routed database with a DEF byte for byte that of release 1.1's own
-commit. The RTL, model and bench changes are patches in `eco/`, applied to
-a copy under `build/eco/src`. `make eco-gds` synthesizes the patched copy,
-gives a copy of its netlist the released scan flops and chains, and runs
-the ECO stage (`flow/eco_edit.tcl`: netlist update, placement of the new
-cells with every released cell held, scan stitching, clock leaves, routing
-and repair of the touched nets) and the release's finish stage in
-`build/eco`. The patch, the runs that led to the final layout, where the
-new cells went and the figures before and after are in `runs/eco.rst`.
+- One Liberty revision. Both sign-off configurations name their corners
+  with the kit's standard-cell Liberty, revision 0.1.4, and the SRAMs'
+  own files, the ones that synthesis, layout, power and the views read
+  (the plan, Long-life set-up). Their `record` rows come from a whole run
+  of each with `--record`.
+- The ECO keeps every released scan link on its released net: the ECO
+  stage traces links through buffers, delay cells and inverter pairs,
+  hangs new successors on the released link, and keeps unchanged links
+  out of the repair. `make eco-scan-links` now checks it (0 links off;
+  427 on release 1.2's netlist, and its bad case fails). It removes 144
+  released cells, the changed cones only (239 in release 1.2), and adds
+  179 hold buffers (304).
+- Released paths: `make eco-path-compare` times both layouts at every
+  endpoint and gives each released endpoint that lost over 10 ps its cause;
+  `make signoff` holds `func` and `func_fresh` within 10 ps of release 1.1
+  on the sign-off's parasitics (-4.4 ps and +0.2 ps) and the shift modes at
+  zero or more. The ACS loop's 69 ps came back.
+- The views: the 42 ps on the ACS path was traced to the router's own
+  extractor, which puts 0.1 to 0.4 fF more on each net than the sign-off's
+  with the same rules. The views keep it, and `make check-handoff` now
+  also times the block flat from the views at every endpoint in every mode
+  at both corners and fails below zero: +0.0179 ns on release 1.2.1,
+  +0.0090 ns on release 1.1, and it fails on release 1.2's views and on its
+  bad case (`runs/views_parasitics.rst`).
+- Tests of `SQ`: the patched bench sweeps a symbol reset, a management
+  reset and a reload across a window end with the stream running, with a
+  read of `SQ` in the first management cycle after each, and each of the
+  sweep's checks is seen to fail on a fault of its own (`make
+  eco-reset-bad`, `make eco-sweep-bad`).
+
+Figures of release 1.2.1 below come from the working build of main, with
+the two whole sign-off runs that renewed the record rows (SIGNOFF PASS,
+30 and 31 checks); the clean run of the release commit and the release
+run are in `runs/release.rst`, Release 1.2.1, once made. Release 1.1's
+column is its unchanged layout signed off with the same kit's Liberty.
 
 Open items:
 
-- Two of release 1.1's own power targets stay **not met** and stand in
-  `signoff/pending` after three attempts: at half and quarter rate the ECO
-  block takes 70.98 and 36.39 mW (release 1.1: 70.06 and 35.93 mW) against
-  the plan's expected 64.9 and 35.2 mW, because the ACS loop logic
-  evaluates once more per symbol at a reduced rate, which the plan's
-  estimate left out (`runs/power.rst`).
-- The sign-off configurations name no corners, so the sign-off times with
-  the flow platform's standard-cell Liberty, revision 0.1.3, while the kit
-  holds revision 0.1.4, which the layout and the hand-off models use. The
-  sign-off's timing group passes on both layouts with the kit's revision
-  (`make signoff-kit-lib`), at less margin: worst setup +0.028 ns on the
-  ECO and +0.079 ns on release 1.1 (`func`, slow), worst hold +0.093 and
-  +0.087 ns. Making the kit's revision the sign-off's library needs new
-  record rows and a whole run, not made (`runs/eco.rst`, Findings after
-  the release).
-- The ECO hung 282 released scan links straight on their flops' outputs,
-  one of them on the ACS loop's launch flop, which costs that path 69 ps.
-  Release 1.2's views carried the router's own extraction, which loads
-  the loop 42 ps more than the sign-off's, so flat timing from them read
-  -0.014 ns. Main now extracts the views' SPEF with the sign-off's
-  extractor and rebuilt release 1.2's models on it: flat timing of the
-  views over every endpoint reads +0.028 ns (`func`, slow; release 1.1
-  +0.079 ns) (the run record Parasitics of the hand-off views). With that SPEF, release 1.1's
-  rebuilt models miss the hand-off check's 20 ps by 0.3 ps at six
-  outputs, listed in `signoff/pending`.
-- At full rate the ECO block takes 131.76 mW, 0.35 mW above release 1.0's
-  131.41 mW, which release 1.1's power change was held not to exceed; the
-  added cells take 1.94 mW where the plan expected well under 1 mW.
-- The patched bench's cases give `SQ` values up to 4,360, so bits 13 to 15
-  of `SQ` and 19 to 21 of the window sum are never set in a test; resets and
-  reloads in mid-window fall with the stream paused (`tb/README.rst` in the
-  patched copy, `runs/eco.rst`). The live-read cut and the settings bench
-  run on the patched RTL but read live taps, not `SQ`.
+- The block's power stays above its own targets and stands in
+  `signoff/pending`: 134.55 mW at full rate against release 1.0's 131.41
+  mW (2.54 mW of it the kit's Liberty, which reads release 1.1's unchanged
+  layout 1.95% higher than the platform's on which release 1.0 was
+  measured; 1.98 mW the ECO's added cells, where the plan expected well
+  under 1 mW), and 72.77 and 37.31 mW at half and quarter rate against
+  the plan's 64.9 and 35.2 mW, because the ACS loop logic evaluates once
+  more per symbol at a reduced rate (`runs/power.rst`).
+- No test sets bits 13 to 15 of `SQ` (or 19 to 21 of the window sum), and
+  the interface gives no bound below 36,864: a search reached 5,854, bit
+  12, and whether legal inputs can go higher was neither shown nor ruled
+  out (`runs/eco.rst`, Not done).
+- The kit's extra DRC rules on release 1.2.1's GDS are running from the
+  working build and are not in yet.
 
 Earlier releases: release 1.1 is commit `e53e351` and release 1.0 commit
 `1c78a07`; `git checkout e53e351 && make signoff` (or `1c78a07`) builds
-and signs off either one; main's `make gds` still rebuilds release 1.1's
-routed database, with the DEF of a clean build of `e53e351` byte for byte.
-The power check reads the symbol stream of the workload run, where release
-1.0's layout takes 131.41 mW; the 57.9 mW given for release 1.0 was the
-average over the whole run, configuration and drain included. Main holds,
-beyond release 1.2, run records and documents, the proof of the routed ECO
-netlist against the patched RTL (`make eco-equiv`, added to the ECO's own
-checks after the release runs and run on the release build), a corrected
-reason text in the frozen table, and the reports and configurations of the
-findings after the release (`make signoff-kit-lib`, `timing-kit-lib`,
-`eco-scan-links`, `eco-path-compare`), run on the release build; none
-changes the RTL or the layout.
+and signs off either one with the sign-off of its day; main's `make gds`
+still rebuilds release 1.1's routed database, with the DEF of a clean
+build of `e53e351` byte for byte. The power check reads the symbol stream
+of the workload run; the 57.9 mW given for release 1.0 was the average
+over the whole run, configuration and drain included.
 
-Figures come from the runs on commit `5409c48` made from a clean checkout
-by `make signoff` and then `signoff run signoff/rxdsp_eco.toml --release`,
-and for release 1.1 from its own release runs on `e53e351`. The command
-takes no `--record` in a release run; the ECO's rows in `runs/signoff.csv`
-were recorded in the working build on the same RTL patch and layout
-scripts (commit `ed8e62f`), and the clean run's `record` check holds its
-figures to them (`runs/release.rst`). The power at each rate comes from
-`make power-rates` (release 1.1) and `make eco-power-rates` in the working
-build (`runs/eco.rst`); the clean run's full-rate figure, 131.76 mW,
-equals the latter's.
-
-| power over the symbol stream, typical corner | release 1.0 | plan's expected | release 1.1 | release 1.2 | run |
+| power over the symbol stream, typical corner | release 1.0 (platform's Liberty) | plan's expected | release 1.1 (kit's Liberty) | release 1.2.1 (kit's Liberty) | run |
 |---|---|---|---|---|---|
-| full rate (target: not above release 1.0) | 131.41 mW | 131.2 mW | 130.02 mW | **131.76 mW, 0.35 mW above release 1.0**, of which 1.94 mW in the ECO's added cells (the plan expected well under 1 mW) | sign-off `power`, `make power-rates`, `make eco-power-rates` |
-| half rate | 97.12 mW | 64.9 mW | **70.06 mW, not met** | **70.98 mW, not met** (1.09 mW added cells) | `make power-rates`, `make eco-power-rates`, `runs/power.rst` |
-| quarter rate | 83.68 mW | 35.2 mW | **35.93 mW, not met** | **36.39 mW, not met** (0.53 mW added cells) | `make power-rates`, `make eco-power-rates`, `runs/power.rst` |
-| `clk_sym` flops on every edge at half and quarter rate | 3,317 of 7,006 | about 350 | 328 of 7,017 | not counted | `scripts/power_breakdown.py` |
+| full rate (target: not above release 1.0) | 131.41 mW | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | sign-off `power`, `make eco-power-rates` |
+| half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | `make eco-power-rates`, `runs/power.rst` |
+| quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | `make eco-power-rates`, `runs/power.rst` |
 
-| target | limit | release 1.1 | release 1.2 (ECO) | run |
+| target | limit | release 1.1 | release 1.2.1 (ECO) | run |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, 32 checks with the `[frozen]` table; release run SIGNOFF PASS with the release bars | `make signoff`, release run, `runs/release.rst` |
-| ECO: start cells moved, cells removed | none moved; removed only as swept dead gates | | 0 moved, 0 resized; 239 released cells removed, each listed under `except` (gates of the changed cones taken out by the netlist update, and cells swept as dead); 0 listed names without a change | sign-off `frozen`, `make eco-frozen-check` |
-| ECO: cells added, nets rerouted, beside the patch's synthesized size | recorded | | 2,755 cells added, 5,534 nets rerouted; synthesis of the patched RTL 73,084 cells against 71,872 (+1,212), 7,775 registers against 7,551 (+224) | sign-off `frozen`, `runs/eco.rst` |
-| setup slack, every mode, slow corner, aged derate and OCV | 0 or more | +0.269 ns `func`, +0.667 ns `func_fresh`, +2.446 ns `shift`, +2.706 ns `shift_fresh` | +0.254 ns `func`, +0.659 ns `func_fresh`, +1.253 ns `shift`, +1.583 ns `shift_fresh` | sign-off `slack` |
-| hold slack, every mode, slow and fast corners | 0 or more | +0.114 ns fast, +0.308 ns slow | +0.108 ns fast (`u_cfg_sym` tap copy into a new `SQ` sum flop's scan input), +0.302 ns slow | sign-off `slack` |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | in every mode, 43 of 43 constraint items | sign-off `sdc` |
-| input budgets | ADC 4.1 ns, correction 3.4 ns, configuration 18 ns | as specified, met | as specified, met | sign-off `sdc`, `slack` |
-| output budgets | tentative decisions 3.4 ns, decoded data 3.0 ns, configuration 18 ns | as specified, met | as specified, met | sign-off `sdc`, `slack` |
-| maximum transition | 0.8 ns data, 0.35 ns clock | worst 0.659 ns on data at the slow corner, all clock pins within 0.35 ns; 37 of 37 items; clock slew at the registers 119.0 ps at the typical corner (sign-off bar 150 ps) | worst 0.758 ns on data at the slow corner, all clock pins within 0.35 ns; 37 of 37 items; clock slew at the registers 123.2 ps at the typical corner | sign-off `electrical`, `clocks` |
-| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 1.838 ns `clk_sym`, 1.299 ns `clk_mgmt` | 1.879 ns `clk_sym` (latest a new `SQ` sum flop), 1.300 ns `clk_mgmt` | `make check-clocks` |
-| skew, flops and SRAM clock pins | at most 0.6 ns | 0.340 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.386 ns `clk_sym`, 0.075 ns `clk_mgmt` | `make check-clocks` |
-| hold buffers | under 8% of cell area | 2.03% (2,290 cells) | 2.17% (2,592 cells) | `make check-hold-buffers` |
-| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule of 38,168 um | 0.0 um off the rule of 38,534 um (99.47% on the rule, the rest via stacks within 1.5 um of a pin) | `make check-trunks` |
-| starting utilization | 52% | 52.00% | 52.00% (the released floorplan) | `make floorplan-check` |
-| outline, fixed at RTL freeze | 2.5:1, die area goal | 2779.20 x 1111.74 um, 3,089,748 um2 | the same | sign-off `goals`, `frozen` |
-| pins | north edge, spine order | 147 pins in the interface order at 18.24 um on Metal2 | the same; LEF and pin order byte for byte release 1.1's | `make floorplan-check`, `make check-handoff`, sign-off `frozen` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5, supplies up to TopMetal1 | the same | sign-off `routing` |
-| static IR drop | 3% per rail | 0.090% VDD, 0.076% VSS, at the stream's 130.0 mW | 0.090% VDD, 0.076% VSS, at the stream's 131.8 mW | sign-off `ir` |
-| sample to tentative decision | at most 10 cycles | 10 at full rate, 9 at half and quarter rate | the same | sign-off `goals`, bench |
-| decoded symbols per cycle, full rate | at least 1.0 | 1.0 | 1.0 | sign-off `goals`, bench |
-| hand-off views against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold, slow aged; on main's SPEF **20.3 ps, not met** | 15.2 ps setup (`td_b_sym[1]`), 14.5 ps hold, slow aged; on main's SPEF 18.8 ps, 18.2 ps | `make check-handoff` |
-| flat timing of the views, every endpoint, kit's Liberty (main) | 0 or more in every mode, slow and fast | +0.079 ns setup (`func`, slow), +0.084 ns hold (fast) | +0.028 ns setup (`func`, slow), +0.093 ns hold (fast) | `make check-handoff` |
+| whole sign-off, kit's Liberty | SIGNOFF PASS | SIGNOFF PASS, 30 checks (recording run) | SIGNOFF PASS, 31 checks with the `[frozen]` table (recording run) | `signoff run ... --record` |
+| ECO: start cells moved, cells removed | none moved; removed only in the changed cones | | 0 moved, 0 resized; 144 released cells removed, the gates of the changed cones and ten repair buffers that fed only them, each listed under `except` | sign-off `frozen`, `make eco-frozen-check` |
+| ECO: released scan links | every one on its released driver | | 0 off their released net (release 1.2: 427) | `make eco-scan-links` |
+| ECO: cells added, nets rerouted | recorded | | 2,690 cells added, 4,694 nets rerouted | sign-off `frozen` |
+| setup slack, every mode, slow corner, aged derate and OCV | 0 or more; ECO within 10 ps of release 1.1 in `func` and `func_fresh` | +0.079 ns `func`, +0.497 ns `func_fresh`, +2.349 ns `shift`, +2.615 ns `shift_fresh` | +0.075 ns `func`, +0.497 ns `func_fresh`, +1.129 ns `shift`, +1.465 ns `shift_fresh` | sign-off `slack`, `make eco-path-check` |
+| hold slack, every mode, slow and fast corners | 0 or more | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | sign-off `slack` |
+| flat timing of the views, every endpoint, mode and corner | 0 or more | +0.009 ns setup, +0.093 ns hold | +0.018 ns setup (ACS loop), +0.088 ns hold | `make check-handoff` |
+| hand-off models against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | `make check-handoff` |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | the same | sign-off `sdc` |
+| input and output budgets | as in the interface | as specified, met | as specified, met | sign-off `sdc`, `slack` |
+| maximum transition | 0.8 ns data, 0.35 ns clock | 37 of 37 items; clock slew at the registers 123.8 ps at the typical corner (bar 150 ps) | 37 of 37 items; 127.1 ps | sign-off `electrical`, `clocks` |
+| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 1.838 ns `clk_sym`, 1.299 ns `clk_mgmt` | 1.892 ns `clk_sym` (latest a new `SQ` sum flop), 1.299 ns `clk_mgmt` | `make check-clocks` |
+| skew, flops and SRAM clock pins | at most 0.6 ns | 0.340 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | `make check-clocks` |
+| hold buffers | under 8% of cell area | 2.03% (2,290 cells) | 2.09% (2,469 cells) | `make check-hold-buffers` |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule | 0.0 um off the rule | `make check-trunks` |
+| starting utilization; outline; pins | 52%; 2.5:1; north edge in spine order | 52.00%; 2779.20 x 1111.74 um; 147 pins at 18.24 um on Metal2 | the same; LEF and pin order byte for byte release 1.1's | `make floorplan-check`, sign-off `goals`, `frozen` |
+| static IR drop | 3% per rail | 0.095% VDD | 0.095% VDD | sign-off `ir` |
+| sample to tentative decision; decoded symbols per cycle | at most 10 cycles; at least 1.0 | 10; 1.0 | 10; 1.0 | sign-off `goals`, bench |
 | timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | sign-off `exceptions`, `make exceptions` |
-| bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, on the patched RTL and the ECO netlists) | sign-off `bench`, `gatesim`; `make eco-bench` |
-| mutants | 85%, 70% in control | 29 of 30, 18 of 20 (the survivors in `tb/README.rst`) | 29 of 30, 18 of 20 (the same survivors) | sign-off `mutants` |
-| coverage, lines and branches | 90% | 99.4%, 97.9% | 99.4%, 97.9% | sign-off `coverage` |
-| equivalence, netlist to synthesis and to RTL | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; in the RTL check 363 of 25,182 compare points (FFE products) rest on 64 random runs of 20,000 cycles, and the routed ECO netlist is proved equal to the patched RTL in full by `make eco-equiv` | sign-off `equiv`, `rtl` |
+| bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, with the reset and reload sweeps) | sign-off `bench`, `gatesim`; `make eco-bench` |
+| mutants; coverage, lines and branches | 85%, 70% in control; 90% | 29 of 30, 18 of 20; 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | sign-off `mutants`, `coverage` |
+| equivalence | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; the routed ECO netlist against the patched RTL by `make eco-equiv` | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | 13 of 13 items | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS (11,212 s) | 0 markers of 862 rules on the ECO GDS of the clean build of `5409c48` (11,563 s) | `make drc-extra`, `make eco-drc-extra` |
-| cells, buffers and ties aside | planned 64,000, at most 96,000 | 70,754 (71,864 with buffers and ties) | 71,970 (73,076 with buffers and ties) | sign-off `size` |
-| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534; shift passes on the placed and the routed netlist | 905 to 906, and 534; shift passes on the routed netlist | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift` |
-| four-state run, control outputs after reset | never unknown | none unknown | none unknown (patched RTL) | `make xprop`, `eco-xprop` |
-| live read cut by a symbol reset | status 0 with the old value, or status 1 | never the cleared value, 328 reset times | the same on the patched RTL (a tap is read, not `SQ`) | `make cut-read`, `eco-cut-read` |
-| CTRL and STEP written in traffic, outside a reload | act at once | freeze stops pair A's live taps, clearing it moves them again, the next updates follow a new STEP (bench added after the release run, same RTL) | the same on the patched RTL | `make settings`, `eco-settings` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | running | `make drc-extra`, `make eco-drc-extra` |
+| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534 | 905 to 906, and 534 | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift` |
 
 The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
 which comes nearest, and the plan is sized from the measured count (the
-plan, Planned size; `runs/cell_count.rst`). In the equivalence row, the
-sign-off's RTL check of release 1.1 rests 362 FFE product points on the
-same random runs; `make equiv` proves the placed netlist of release 1.1 in
-full in CI. Open items stand in `signoff/pending`: the power at half and
-quarter rate. The run records are in `runs/`.
+plan, Planned size; `runs/cell_count.rst`). The run records are in
+`runs/`.
 
 ![Cells added by the ECO](runs/images/eco_cells.png)
 
-The 2,755 cells that the ECO added, in cyan on release 1.2's layout (`make
+The 2,690 cells that the release 1.2.1 ECO added, in cyan (`make
 eco-picture`): over the four LMS units in the west half and between them
 and the configuration logic in the north band.
 
@@ -178,9 +148,9 @@ and the configuration logic in the north band.
 
 The block is handed to the PHY top owner with these views. `make views`
 builds release 1.1's from its routed database into `build/views/`, and
-`make eco-views` release 1.2's from the ECO's into `build/eco/views/`. The
+`make eco-views` the ECO's from its own into `build/eco/views/`. The
 small ones that the top reads directly are committed in `views/`: they are
-release 1.2's, and the ECO's sign-off configuration holds all of them equal
+the ECO's (release 1.2.1's, from main's ECO layout), and the ECO's sign-off configuration holds all of them equal
 to a fresh build, while release 1.1's holds its LEF and pin order, which
 the ECO left byte for byte the same (release 1.1's own timing models are
 those of commit `e53e351`). The integration notes
@@ -203,8 +173,9 @@ netlist with its parasitics, within 20 ps (`runs/handoff.rst`); on the ECO
 build it reads the committed views, on release 1.1's build the views built
 from it. It also times the block flat from the views as a top would, over
 every endpoint in the four modes at the slow and fast corners, and fails
-on any slack below zero (the run record Parasitics of the hand-off views). The views' SPEF
-comes from the sign-off's extractor, OpenROAD.
+on any slack below zero (the run record Parasitics of the hand-off views).
+The views' SPEF comes from the router's own extraction, which loads short
+nets more than the sign-off's; the block is closed against both.
 
 ## RTL freeze
 
@@ -234,8 +205,9 @@ live read, the control and step writes in traffic, and the patched model's
 tests, the patched bench, the sweep and the control and step writes of the
 signal-quality ECO on the patched RTL. The floorplan check, the four-state
 run, the scan shift, the sweep, the control and step writes and the
-patched bench are each also run on a bad case that must fail. It takes
-about 12 to 18 minutes on 15 cores, the longer with other runs beside it.
+patched bench (with its two reset bad cases) are each also run on a bad
+case that must fail. It takes about 15 to 20 minutes on 15 cores, the
+longer with other runs beside it.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
@@ -243,12 +215,14 @@ project's own checks with its bad case: floorplan, scan shift of the placed
 and the routed netlist, four-state run, live-read sweep, control write in
 traffic, clocks, hold buffers, clock trunks, timing exceptions, views and the hand-off check.
 It then builds the ECO in `build/eco`, runs its sign-off configuration and
-the layout checks there, and the ECO's own checks (frozen list, scan shift
-of the routed ECO netlist, its proof against the patched RTL, four-state
-run, live-read cut and settings bench on the patched RTL, patched model and
-bench). It runs outside CI, in 66 minutes on 15 cores (85 with other runs
-beside it). `make power-rates` gives
-the power at full, half and quarter rate by group and unit, and `make
+the layout checks there, and the ECO's own checks (frozen list, released
+scan links, scan shift of the routed ECO netlist, its proof against the
+patched RTL, four-state run, live-read cut and settings bench on the
+patched RTL, patched model and bench with their bad cases, and the
+endpoint comparison with release 1.1 on the sign-off's parasitics). It
+runs outside CI, in over an hour on 15 cores. `make power-rates` and `make
+eco-power-rates` give the power at full, half and quarter rate by group
+and unit (the latter also by kind of added cell), and `make
 drc-extra` and `make eco-drc-extra` run the kit's extra DRC rules, which
 the sign-off leaves out for a block of this size, on the GDS of release 1.1
 and of the ECO (over three hours each).
@@ -257,12 +231,10 @@ Other targets: `make synth`, `make units` (cells by unit), `make layout`,
 `make gds`, `make views`, `make pictures`, `make equiv`, `make acs-slice`,
 `make bench`, `make cases`, and each check on its own (`check-clocks`,
 `check-hold-buffers`, `check-trunks`, `exceptions`, `check-handoff`,
-`scan-shift-routed`). After `make signoff`: `make signoff-kit-lib` runs the
-sign-off's timing group on both layouts with the kit's standard-cell
-Liberty, `make timing-kit-lib` the same timing in a script of the
-project's, and `make eco-scan-links` and `make eco-path-compare` compare
-the ECO's scan links and its worst path with release 1.1's. The layout repeats exactly at a fixed thread count,
-8 by default (`THREADS`).
+`scan-shift-routed`, `eco-scan-links`), and `make eco-path-compare`, which
+times every endpoint of release 1.1 and the ECO and writes the cause of
+each loss over 10 ps to `build/eco/path/report.txt`. The layout repeats
+exactly at a fixed thread count, 8 by default (`THREADS`).
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
