@@ -342,7 +342,8 @@ timing (the run record Signal-quality ECO).
 Release 1.2.1 has the same function and ports. Its ECO was made again on
 release 1.1's layout so that every released scan link stays on its
 released driver and released paths lose no more than the patch needs:
-the worst setup slack in ``func`` is within 5 ps of release 1.1's. The
+the worst setup slack in ``func`` is within 5 ps of release 1.1's. It is
+commit ``2280782``. The
 LEF view and the pin order are again byte-identical, and the top swaps
 the timing models, GDS, netlist and parasitics of release 1.2 for release
 1.2.1's. Every figure of release 1.2.1 is timed with the kit's Liberty,
@@ -581,20 +582,21 @@ slack below zero.
 Sign-off status
 ---------------
 
-Release 1.2 is signed off, and release 1.2.1 is being signed off (the
-README gives its state): on a clean checkout, the whole sign-off with the
-kit's Liberty on release 1.1's layout and on the ECO's layout with its
-frozen table, the release run on the ECO, and every one of the project's
-own checks. Two of the own power targets stay unmet at half and quarter
-rate, and the full-rate power is above release 1.0's (``signoff/pending``),
-which concerns the chip's power budget only. Some items remain that the
-top owner should know.
+Release 1.2.1 is signed off: on a clean checkout of ``2280782``, the whole
+sign-off with the kit's Liberty passes on release 1.1's layout and on the
+ECO's layout with its frozen table, the release run on the ECO passes, and
+every one of the project's own checks passes. Two of the own power targets
+stay unmet at half and quarter rate, and the full-rate power is above
+release 1.0's (134.55 mW against 131.41 mW, ``signoff/pending``), which
+concerns the chip's power budget only. Some items remain that the top
+owner should know.
 
 - The kit's extra DRC rules, which the sign-off leaves out for a block of
   over 10,000 cells, were run on their own on the release 1.1 GDS: 862
   rules, no marker (the run record Release 1.1). On release 1.2's GDS,
   from the clean build of ``5409c48``: 862 rules, no marker (the run
-  record Release 1.2). Release 1.2.1's GDS: the run record Release 1.2.1.
+  record Release 1.2). On release 1.2.1's GDS: 862 rules, no marker (the
+  run record Release 1.2.1).
 - The sign-off of release 1.2.1 times with the kit's Liberty, as the
   models do. Release 1.2's sign-off of record read the flow platform's
   revision 0.1.3, which gave +0.254 ns where the kit's revision gives

@@ -443,7 +443,8 @@ point by point, for the cause (``build/eco/path/report.txt``).
 ``make signoff`` runs it on the sign-off's own parasitics with
 ``eco-path-check``, which fails where ``func`` or ``func_fresh`` falls more
 than 10 ps below release 1.1 or a shift mode falls below zero. In the
-working build, on the sign-off's parasitics:
+working build, on the sign-off's parasitics (the clean run of the release
+commit gave the same figures, the run record Release 1.2.1):
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,174 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the signal-quality ECO made again on release 1.1's routed
+database, with every released scan link kept on its released driver, and
+signed off with the kit's Liberty at every corner (``runs/eco.rst``,
+Release 1.2.1). Both runs below were made in a clean checkout of
+``2280782`` in a folder of its own, with no build folder, at the default
+of eight threads. ``make signoff`` there builds release 1.1 to GDS and its
+views, then the ECO and its views, and runs both sign-off configurations
+and the own checks on both layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - time
+   * - ``make signoff``
+     - ``2280782``
+     - SIGNOFF PASS on ``signoff/rxdsp.toml``, 31 checks, and on
+       ``signoff/rxdsp_eco.toml``, 32 checks; every own check passed and
+       every bad case failed as expected
+     - 94 min 7 s
+   * - ``signoff run signoff/rxdsp_eco.toml --release``
+     - ``2280782``
+     - SIGNOFF PASS, 32 checks, release bars
+     - 32 min 30 s
+
+Release 1.1's DEF in this build is byte for byte that of release 1.1's own
+clean build (SHA-256 ``2f4212ba...``), and the ECO's DEF is byte for byte
+the one of the working build (``9f0eabdc...``), whose two recording runs
+renewed the ``record`` rows. The ECO's GDS differs from the working
+build's only in its time stamps (the same cells and shapes, by KLayout's
+layout comparison), so the extra DRC run below, made on the working
+build's GDS, holds for this one. The local CI run (``.ci/run`` with an
+empty ``HOME``) on ``2280782`` passed its 22 steps in 17 min 57 s.
+
+``make signoff``, the ECO's configuration::
+
+    PASS  frozen       6 of 6 items passed, 697 s
+            note: placement: frozen.except allows 144 changes
+    PASS  slack        84 of 84 items passed, 694 s
+    PASS  rtl          7 of 7 items passed, 1653 s
+            note: not a full proof: 364 of 25182 compare points rest on 20000 random cycles (g_lane[0].u_ffe.s2_product[100], ...)
+    PASS  drc          3 of 3 items passed, 1656 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  power        4 of 4 items passed, 1830 s
+    PASS  mutants      2 of 2 items passed, 2021 s
+    PASS  goals        5 of 5 items passed, 0 s
+            note: cells_added = 2690, with no bound
+            note: nets_rerouted = 4694, with no bound
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 24 checks passed as well). Release 1.1's
+configuration in the same run::
+
+    figures: ... power_mw=132.56 period_ns=7.5 setup_slack_ns=0.07915 hold_slack_ns=0.087076 ...
+    SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, levels, faults
+
+The own checks on the ECO's layout and the patched design, in the same
+``make signoff``::
+
+    clock clk_sym    7241 flops 12 SRAM pins  insertion 1.892 ns  skew 0.390 ns
+    clock clk_mgmt    534 flops  0 SRAM pins  insertion 1.299 ns  skew 0.074 ns
+    hold buffers 2469 (2467 named hold*, 2 other delay cells), 26722 um2, 2.09 % of the cell area (budget 8.0 %)
+    trunk wire 38533.5 um: 38327.4 um on Metal4/Metal5 under clock_trunk (99.47 %), 206.1 um of stubs within 1.5 um of a pin (farthest 1.14 um), 0.0 um elsewhere
+    all modes         111610 timed endpoints,   4192 matched by path exceptions summed over lines,   2096 distinct
+    worst difference slow: setup -15.4 ps (td_b_sym[1]), hold -14.6 ps (scan_in[3]), limit 20 ps
+    views  func         slow     +0.0179  u_acs.g_state[7].pm_reg[1]$_DFF_PP0_/D             +0.2330  u_survivor.u_surv_0.u_ram/A_DIN[1]
+    views  func         fast     +2.5174  u_input.s1_sample[20]$_DFF_PP0_/D                  +0.0878  td_d_sym[2]
+    hand-off check passed, 0 faults
+    except list holds the 144 removed cells
+    PASS every released scan link kept its driver
+    SCAN PASS 9 chains, 970 cycles
+    Verdict: EQUIVALENT (exit 0)
+    XPROP PASS after 313 management and 1690 symbol cycles, 313 tentative decisions
+    CUT PASS 328 offsets from -15.02 to 279.28 ns in steps of 0.90 ns, 72739 management cycles
+    SETTINGS PASS 2812 samples, 2812 td strobes without a gap, 6568 symbol cycles
+    69 passed in 30.63s
+    eco bench +test=workload +period_ns=7.5: pass
+    ... (twelve runs, each: pass)
+    MODE func
+      worst setup slack: release 1.1 +0.0791 ns, ECO +0.0747 ns, change -4.4 ps
+      ECO worst setup slack within 10 ps of release 1.1: met
+    MODE func_fresh
+      worst setup slack: release 1.1 +0.4965 ns, ECO +0.4967 ns, change +0.2 ps
+      ECO worst setup slack within 10 ps of release 1.1: met
+    MODE shift
+      worst setup slack: release 1.1 +2.3484 ns, ECO +1.1298 ns, change -1218.6 ps
+      ECO worst setup slack 0 or more: met
+
+The release run on the same checkout::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  slack        84 of 84 items passed, 596 s
+    PASS  frozen       6 of 6 items passed, 692 s
+            note: placement: frozen.except allows 144 changes
+    PASS  mutants      2 of 2 items passed, 1791 s
+    PASS  drc          3 of 3 items passed, 1935 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 24 checks passed as well). The release run takes no
+``--record``; ``record`` held its figures to the rows of the working
+build's recording run, which this commit carries.
+
+Every bad case failed as expected: the scan links' (``FAIL 3 released scan
+links changed their driver``), the views' flat timing, the hand-off
+models, the patched bench's three (``eco-bench-bad``, ``eco-reset-bad``,
+``eco-sweep-bad``) and the endpoint comparison's cut tables, beside the
+layout checks' own.
+
+Worst slack by mode with the kit's Liberty, ns (release 1.1's in
+brackets), from the sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - ``func``
+     - +0.075 (+0.079)
+     - +2.516 (+2.519)
+     - +0.278 (+0.278)
+     - +0.087 (+0.087)
+   * - ``func_fresh``
+     - +0.497 (+0.497)
+     - +2.567 (+2.566)
+     - +0.315 (+0.315)
+     - +0.102 (+0.102)
+   * - ``shift``
+     - +1.129 (+2.349)
+     - +5.113 (+5.504)
+     - +0.278 (+0.278)
+     - +0.087 (+0.087)
+   * - ``shift_fresh``
+     - +1.465 (+2.615)
+     - +5.235 (+5.604)
+     - +0.315 (+0.315)
+     - +0.102 (+0.102)
+
+Extra DRC rules on the ECO GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's extra rules ran on the ECO GDS of the working build (the same
+cells and shapes as this build's) with the command of ``make
+eco-drc-extra``, beside the runs above, from 19:53 to 23:23 on the
+machine's clock, one core for the extra deck. It ran 862 KLayout rules
+(540, 272, 41 and 9 in the four rule sets) and found no marker::
+
+    PASS  drc          3 of 3 items passed, 12580 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL rxdsp-extra-drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The deck's own log ends with ``Number of DRC errors for maximum rule set:
+0`` and ``KLayout DRC run for maximum ruleSet completed in 12220.59
+seconds``.
+
 Release 1.2
 -----------
 

@@ -18,7 +18,7 @@ stand in the south-west in facing pairs, the four survivor banks in the
 south-east in two columns with every bank's pins facing north, and the
 logic fills the north band under its pins.
 
-## Status: release 1.2 signed off, release 1.2.1 in sign-off
+## Status: release 1.2.1
 
 Release 1.2 is a functional ECO on release 1.1. It adds four read-only
 registers, `SQ` of each pair at `0xD4 + p`, that hold the mean squared
@@ -28,14 +28,22 @@ quality; the plan, Signal quality (release 1.2); review rows S1 to S11).
 The ports, the pin order, the outline, the abstract and the place of every
 released cell are release 1.1's, so the top owner swaps the timing models,
 GDS, netlist and parasitics and keeps the LEF and pin order
-(`doc/integration.rst`, Release 1.2). Release 1.2 is commit `5409c48`,
-signed off from a clean checkout with SIGNOFF PASS on both configurations
-and the release run (`runs/release.rst`, Release 1.2). It is the
-signed-off release until release 1.2.1 is cut.
+(`doc/integration.rst`, Release 1.2). Release 1.2 is commit `5409c48`.
 
 Release 1.2.1 has the same RTL patch and function, made again on release
-1.1's routed database, and is signed off with the kit's Liberty. Main
-holds all of it (`runs/eco.rst`, Release 1.2.1):
+1.1's routed database, and is signed off with the kit's Liberty (`runs/eco.rst`,
+Release 1.2.1). Release 1.2.1 is commit `2280782`. From a clean checkout
+of it, `make signoff` builds release 1.1 to GDS and its views, then the
+ECO on release 1.1's routed database, and gives **SIGNOFF PASS** on both
+sign-off configurations (`signoff/rxdsp.toml`, 31 checks, and
+`signoff/rxdsp_eco.toml` with its `[frozen]` table, 32 checks); every one
+of the project's own checks passes on both layouts and on the patched
+design, and each fails on its bad case. The release run on the ECO
+configuration gives **SIGNOFF PASS** with the release bars, and the kit's
+extra DRC rules found no marker on the ECO's GDS (`runs/release.rst`,
+Release 1.2.1). Release 1.2.1 replaces release 1.2 at the top: the LEF and
+pin order are unchanged, and the timing models, GDS, netlist and
+parasitics are new. What changed from release 1.2:
 
 - One Liberty revision. Both sign-off configurations name their corners
   with the kit's standard-cell Liberty, revision 0.1.4, and the SRAMs'
@@ -67,11 +75,14 @@ holds all of it (`runs/eco.rst`, Release 1.2.1):
   sweep's checks is seen to fail on a fault of its own (`make
   eco-reset-bad`, `make eco-sweep-bad`).
 
-Figures of release 1.2.1 below come from the working build of main, with
-the two whole sign-off runs that renewed the record rows (SIGNOFF PASS,
-30 and 31 checks); the clean run of the release commit and the release
-run are in `runs/release.rst`, Release 1.2.1, once made. Release 1.1's
-column is its unchanged layout signed off with the same kit's Liberty.
+Figures come from the runs on commit `2280782` made from a clean checkout
+by `make signoff` (94 min 7 s) and then `signoff run
+signoff/rxdsp_eco.toml --release` (32 min 30 s); the power at half and
+quarter rate and the split of the added cells' power come from `make
+eco-power-rates` in the working build, whose ECO layout is byte for byte
+the clean build's, and the `record` rows from the working build's two
+recording runs (`runs/release.rst`). Release 1.1's column is its
+unchanged layout signed off with the same kit's Liberty.
 
 Open items:
 
@@ -87,8 +98,6 @@ Open items:
   the interface gives no bound below 36,864: a search reached 5,854, bit
   12, and whether legal inputs can go higher was neither shown nor ruled
   out (`runs/eco.rst`, Not done).
-- The kit's extra DRC rules on release 1.2.1's GDS are running from the
-  working build and are not in yet.
 
 Earlier releases: release 1.1 is commit `e53e351` and release 1.0 commit
 `1c78a07`; `git checkout e53e351 && make signoff` (or `1c78a07`) builds
@@ -106,7 +115,7 @@ over the whole run, configuration and drain included.
 
 | target | limit | release 1.1 | release 1.2.1 (ECO) | run |
 |---|---|---|---|---|
-| whole sign-off, kit's Liberty | SIGNOFF PASS | SIGNOFF PASS, 30 checks (recording run) | SIGNOFF PASS, 31 checks with the `[frozen]` table (recording run) | `signoff run ... --record` |
+| whole sign-off, kit's Liberty | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks with the `[frozen]` table; release run SIGNOFF PASS with the release bars | `make signoff`, release run, `runs/release.rst` |
 | ECO: start cells moved, cells removed | none moved; removed only in the changed cones | | 0 moved, 0 resized; 144 released cells removed, the gates of the changed cones and ten repair buffers that fed only them, each listed under `except` | sign-off `frozen`, `make eco-frozen-check` |
 | ECO: released scan links | every one on its released driver | | 0 off their released net (release 1.2: 427) | `make eco-scan-links` |
 | ECO: cells added, nets rerouted | recorded | | 2,690 cells added, 4,694 nets rerouted | sign-off `frozen` |
@@ -130,7 +139,7 @@ over the whole run, configuration and drain included.
 | equivalence | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; the routed ECO netlist against the patched RTL by `make eco-equiv` | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | 13 of 13 items | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | running | `make drc-extra`, `make eco-drc-extra` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | 0 markers of 862 rules on the ECO GDS (12,580 s) | `make drc-extra`, `make eco-drc-extra` |
 | scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534 | 905 to 906, and 534 | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift` |
 
 The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
