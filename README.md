@@ -215,7 +215,7 @@ tests, the patched bench, the sweep and the control and step writes of the
 signal-quality ECO on the patched RTL. The floorplan check, the four-state
 run, the scan shift, the sweep, the control and step writes and the
 patched bench (with its two reset bad cases) are each also run on a bad
-case that must fail. It takes about 15 to 20 minutes on 15 cores, the
+case that must fail. It takes about 18 to 23 minutes on 15 cores, the
 longer with other runs beside it.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
