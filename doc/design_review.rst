@@ -389,3 +389,130 @@ fixed as below.
      - ``unsigned`` in the register row.
      - text
      - fixed
+
+Spare cells
+-----------
+
+The spare-cell section of the plan (release 1.3) was read by one reviewer
+who had no part in it, before any layout work. The reviewer worked a fix in
+the configuration read path, a new ``clk_sym`` flop beside the traceback, a
+new ``clk_mgmt`` flop, the ties of an unused spare flop and the steps that
+bring one onto a clock leaf and into a chain, with figures from release
+1.2.1's routed layout. Every step of a spare flop's use was found possible
+in Metal1 to Metal5 and their vias, since no released Metal1 wire or Via1
+lies over the free sites. The plan and the stage were then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - P1
+     - The plan said every leaf drives at most 6 sinks. Of 1,418
+       ``clk_sym`` leaf nets, 124 drive 7 and 53 drive 8, which leaves
+       those 53 no room.
+     - serious
+     - The plan gives the measured counts, and a spare takes a leaf with
+       at most 7 sinks after a slew check.
+     - text; the fix's electrical and clock checks
+     - fixed in the plan
+   * - P2
+     - A free-running leaf was undefined and scarce: only 69 ``clk_sym``
+       leaves are ungated, a median 129 um and up to 1,147 um from a spare
+       flop.
+     - serious
+     - Defined as an ungated leaf with at most 7 sinks. Where none is
+       within 50 um, a spare ``inv_4`` drives a new leaf from an ungated
+       net of the leaf drivers' input polarity, with a skew check.
+     - text; the fix's clock check
+     - fixed in the plan
+   * - P3
+     - A spare flop whose clock is tied low is an unclocked register to
+       the timer's setup check (seen on a small test netlist), which the
+       sign-off's ``constrained`` check might fail.
+     - serious
+     - Run the sign-off on the spare layout and keep the tie as the plan
+       asks, or record the failure.
+     - sign-off ``constrained`` on release 1.3
+     - open
+   * - P4
+     - A 16-bit read-mux leg needs 16 ``mux2`` and a split select. The grid
+       gives two within 200 um of ``u_cfg_sym.read_data``; 16 come from
+       nine clusters up to 504 um apart.
+     - serious
+     - A read group (16 ``mux2``, two ``buf_4``, two ``nand2``, two
+       ``nor2``) at each read-data register.
+     - ``make spare-check`` (ties); the stage's report
+     - fixed in the plan and the stage
+   * - P5
+     - Joining a spare flop behind its nearest released flop could put a
+       management spare into a ``clk_sym`` chain, or hang it on a
+       synchronizer's first stage.
+     - serious
+     - Join behind the nearest released flop of the same domain that is
+       not a synchronizer's first stage.
+     - text; the fix's routed scan shift and crossings
+     - fixed in the plan
+   * - P6
+     - The nearest reset or ``scan_en`` net is full for 71 and 59 of 164
+       spare flops, and the ``scan_en`` tree has inverted nets.
+     - serious
+     - Take the nearest net that already drives ``RESET_B`` or ``SCE`` of
+       the domain with at most 7 sinks, never an inverted one.
+     - text; the fix's scan shift and slack checks
+     - fixed in the plan
+   * - P7
+     - The flop needs 35 free sites in a row, which the channels and the
+       corridors between the SRAMs seldom have. Placed widest first from
+       the points, the flop reach was up to 168.5 um.
+     - serious
+     - The stage measures the reach per kind on the placed spares and adds
+       clusters of the missing kinds at the farthest cell.
+     - ``make spare-check`` on release 1.3
+     - open
+   * - P8
+     - The plan gave no sign-off configuration for release 1.3 or for a
+       later metal-only change.
+     - serious
+     - The plan's Sign-off part states both.
+     - ``signoff/rxdsp_spare.toml``
+     - fixed
+   * - P9
+     - The grid arithmetic was wrong: 23 columns fit the core, not 24, and
+       the origin was not given.
+     - minor
+     - A centred grid of 23 by 10, with the count measured by the stage.
+     - the stage's report
+     - fixed
+   * - P10
+     - The control rule catches about 40% of the clusters, not a quarter,
+       so the share is about 2.7%, not 2.5%.
+     - minor
+     - The plan gives the measured share.
+     - ``make spare-check``
+     - fixed
+   * - P11
+     - Only 12 spare flops lie within 50 um of a ``clk_mgmt`` leaf.
+     - minor
+     - Four more flops over the management domain.
+     - the stage's report
+     - fixed in the plan and the stage
+   * - P12
+     - One ``buf_1`` gives 36 to 60 ps at the fast corner, too little for
+       hold on a new link across leaves.
+     - minor
+     - A ``dlygate4sd3_1`` in every cluster.
+     - ``make spare-check`` (reach of every kind)
+     - fixed in the plan and the stage
+   * - P13
+     - The plan listed neither what a change must update nor the checks
+       that catch a mistake, and gave no spare power.
+     - minor
+     - Both lists in the plan; spare power in the power record.
+     - text; ``make spare-power-rates``
+     - fixed in the plan

@@ -776,6 +776,197 @@ released cell held, stitched, clocked and routed, and repair may add or
 size new cells only. The stage then hands its routed database to the
 release's finish stage.
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 puts spare gates and flops into release 1.2.1's routed layout,
+so that a small fix after the masks are made needs new metal and via masks
+only. The released cells, nets, pins and clock trees stay as they are, and
+only the spares, their tie cells, the nets that tie them and the fill
+beside them are new.
+
+Mix
+~~~
+
+The fixes that this block is likeliest to need are small: a decode term or
+a read-mux leg in the configuration path, a reload or LMS-control qualifier,
+a gate or a register stage on the output path, and the sign or carry of a
+datapath word. Each cluster holds one cell of every kind below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - cell
+     - area (um2)
+     - used for
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 5.44, 10.89
+     - inversions, and a strong inverter for a long or loaded net
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 7.26, 14.52
+     - a driver for a far load, and a split of a net over the fanout of 8
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 7.26, 7.26
+     - decode terms and qualifiers, with an inverter any other two-input function
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 9.07, 9.07
+     - enables and read strobes without an inverter stage
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 14.52, 14.52
+     - sign, parity and carry-out terms of the datapaths
+   * - ``sg13g2_mux2_1``
+     - 18.14
+     - a read-mux leg or a select between an old and a new value
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 9.07, 9.07
+     - carry and majority terms, and a gated hold of a register input
+   * - ``sg13g2_dlygate4sd3_1``
+     - 16.33
+     - hold delay on a new link (240 to 290 ps at the fast corner, where a
+       ``buf_1`` gives 36 to 60 ps)
+   * - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - the design's own scan flop with asynchronous reset, for a new
+       register stage in either clock domain
+
+The set is 215.92 um2. Control clusters, which stand where configuration,
+reload, LMS-control and output registers are, hold a second flop,
+``nand2``, ``nor2``, ``mux2``, ``a21oi``, ``o21ai`` and ``inv_1`` as well
+(119.74 um2), because fixes there most often need a state bit and a few
+gates around it. A cluster is a control cluster when at least 8 registers
+of ``u_cfg``, ``u_cfg_sym``, ``u_input``, ``u_output`` or ``u_hist_a`` to
+``u_hist_d`` lie within 120 um (Manhattan) of its point.
+
+Three groups stand apart from the grid:
+
+- at the middle of ``u_cfg_sym.read_data`` and of ``u_cfg.response_data``,
+  16 ``mux2``, two ``buf_4``, two ``nand2`` and two ``nor2`` each, which is
+  one 16-bit read-mux leg with its select split over the fanout limit. The
+  released read mux is built of ``a22oi`` and ``nand4`` gates, and the grid
+  alone gives only two ``mux2`` within 200 um of the read-data register.
+- over the management domain, four flops at the middle of the ``u_cfg``
+  registers, since only a few grid flops lie near the ``clk_mgmt`` leaves
+  (x 745 to 1,246 um, y 807 to 1,098 um).
+
+Ties
+~~~~
+
+Every input of a spare is tied, so that no gate floats and draws crossbar
+current. Data, select, scan-enable and scan inputs go low. The flop's clock
+goes low, so the clock trees, their sinks and their loads do not change,
+and its reset goes high, so the reset trees do not change either. Outputs
+are left open. The kit's fanout limit of 8 applies to tie cells too, so a
+base cluster, with 30 inputs to hold low and one high, gets four
+``sg13g2_tielo`` and one ``sg13g2_tiehi``, a control cluster, with 48 and
+two, six and one, and a read group, with 58, eight. Each tie cell stands at
+the middle of its loads. The tie cells are spare constants as well for a
+later fix. A base cluster is 252.2 um2 with its ties, a control cluster
+386.5 um2, a read group 406.4 um2 and the management group 275.8 um2.
+
+Spread and count
+~~~~~~~~~~~~~~~~
+
+The bar is a spare of every kind within 150 um, Manhattan and centre to
+centre, of every standard cell, with the spare area between 1.5% and 3% of
+the standard-cell area (1,276,909 um2 in release 1.2.1, so 19,154 to
+38,307 um2). Cluster points lie on a checkerboard centred on the core,
+every point ``(x0 + i p, y0 + j p)`` with ``i + j`` even. Its diamonds of
+Manhattan radius ``p`` tile the plane, so every place within the grid's
+span is within ``p`` of a point with half the points of a square grid of
+the same reach. We take ``p`` = 120 um, which leaves 30 um of the reach for
+the spread of a cluster round its point and for points moved out of the
+SRAMs.
+
+- Over the 2,712 x 1,084.86 um core the grid has 23 columns and 10 rows,
+  115 points, with 36 um and 2.4 um left at the edges. A point that falls
+  on an SRAM or its halo moves to the nearest free sites outside it. These
+  are the channels beside and between the SRAMs (40 um of rows in each
+  80 um channel), which carry the macros' capture registers. A point whose
+  diamond reaches no row is dropped.
+- Each cluster's cells go into the free sites nearest its point, the
+  widest first. The flop needs a run of 35 free sites, which the channels
+  and the corridors between the SRAM rows seldom have, so the flop can land
+  farther out than the gates.
+- The reach is then measured per kind on the placed spares. Where a
+  standard cell is farther than 145 um from a spare of some kind, the kinds
+  missing there get a cluster at that cell, the farthest first, until none
+  is or no free site brings one nearer.
+
+``make spare-check`` measures the reach of every kind and the share on the
+final layout, checks every tie, and fails outside the bars.
+
+Spare stage
+~~~~~~~~~~~
+
+``flow/spare.tcl`` runs on release 1.2.1's final database. Every released
+cell is locked, and every released net's wires are fixed while the tie nets
+are routed, so the router moves none of them. A pin is reached by a via
+from Metal2, so a spare may only stand where each pin that it connects has
+a Metal2 track over it that no released wire or via pad takes
+(``scripts/spare_columns.py``). Where that rule would put a cell more than
+30 um from its place, the nearest free site is taken and the router
+judges. A spare whose pin the router cannot reach, or beside which the tie
+nets leave a violation, moves to the next place round its target and its
+tie nets are routed again. The stage takes out only the fill cells that a
+spare overlaps, ties the inputs and sets ``dont_touch`` on the spares, the
+tie cells and the tie nets. The finish stage then fills the sites left free
+and checks routing and antennas as in the release. Every instance and net
+of the stage has the ``spare_`` prefix, so later scripts and the sign-off
+find them by name (``spare_k012_nand2_1``, ``spare_k012_low_1``,
+``spare_g00_mux2_1_3``).
+
+Sign-off
+~~~~~~~~
+
+Release 1.3 has its own configuration with the release's limits and a
+``[frozen]`` table on release 1.2.1's final DEF that keeps ports, pins, pin
+order, outline, placement, netlist, logic and clock trees, with
+``spare_*`` under ``except``. Its goals hold the moved, removed and rerouted
+released cells and nets at 0. A later metal-only change gets its own
+configuration on release 1.3's DEF with ``base_layers`` and ``placement``
+kept, and the spares that it takes, with any new clock sinks and chain
+links, named under ``except``.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change may touch Metal1 to Metal5 and Via1 to Via4. The
+TopMetal1 grid, TopVia1 and every base layer stay. No released Metal1 wire
+or Via1 lies over the free sites, so every step below can be made in those
+layers. A spare gate is taken by cutting its inputs off the tie nets and
+wiring them and its output into the fix. A spare flop needs four more
+connections to join full scan:
+
+- clock: its ``CLK`` moves from the tie net to a leaf net of its domain's
+  tree with at most 7 sinks, whose slew is then checked. In release 1.2.1,
+  of 1,418 ``clk_sym`` leaf nets 53 drive 8 sinks and 124 drive 7, and only
+  69 are ungated; every ``clk_mgmt`` leaf drives 6 or fewer. A flop that
+  needs the free-running clock and has no ungated leaf within 50 um takes a
+  new leaf, driven by a spare ``inv_4`` from an ungated tree net of the
+  leaf drivers' input polarity, with a skew check.
+- reset: ``RESET_B`` moves from the tie-high net to the nearest net that
+  already drives ``RESET_B`` pins of the domain and has at most 7 sinks.
+- scan enable: ``SCE`` moves to the nearest net that already drives
+  ``SCE`` pins and has at most 7 sinks. The ``scan_en`` tree has inverted
+  nets, which must not be taken.
+- scan chain: the flop joins behind the nearest released flop of its own
+  clock domain that is not a synchronizer's first stage. That flop's
+  successor's ``SCD`` moves to the spare's ``Q`` and the spare's ``SCD`` to
+  the released link, so the chain grows by one flop. A spare
+  ``dlygate4sd3_1`` of the same cluster gives the new link hold delay
+  where the spare's leaf arrives late.
+
+With the change go the chain list, the scan-shift bench's lengths, the
+interface's scan table, the frozen table's ``except`` list and, for a new
+management flop, the crossing entries. The checks that catch a mistake are
+the routed scan shift (links), the sign-off's crossings (a domain or a
+synchronizer), electrical (a net over the fanout), slack with recovery
+(reset) and hold (links), the bench and gate-level runs with equivalence
+(function), the clock check (skew) and the frozen table (base layers).
+Until then the scan check lists spare flops by their prefix as off the
+chains.
+
 Floorplan
 ---------
 
