@@ -194,3 +194,17 @@ eco-sweep-bad:
 	    [ -s $$dir/$$run.errors ] || echo "$$fault $$run: failed without an error line"; \
 	done < $(ECO_SWEEP_BAD)/runs.txt > $(ECO)/bench/sweep_bad/failures.txt
 	diff $(ECO_SWEEP_BAD)/expected.txt $(ECO)/bench/sweep_bad/failures.txt
+
+# SPARE BUILD: EQUIVALENCE AND SCAN SHIFT
+# The routed netlist with its spare cells against the patched RTL, and the
+# chains of the spare build, which are release 1.2.1's.
+spare-equiv:
+	python3 tools/equiv_job.py $(SPARE_LAYOUT)/10_final.v --rtl $(ECO_SRC)/rtl --stages $(ECO)/synth/stages \
+	    --work $(SPARE)/equiv --ffe-taps $(FFE_TAPS) --threads $(THREADS)
+	cd $$(realpath $(SPARE)/equiv) && $(EQUIV_RUN) job.yaml
+
+spare-scan-shift:
+	$(SCAN_SIM_RUN) -f $(SPARE)/scan/files.f --top scan_shift_tb +lengths=$(SPARE)/scan/lengths.txt \
+	    > $(SPARE)/scan/scan_shift.log 2>&1 || { tail -20 $(SPARE)/scan/scan_shift.log; exit 1; }
+	grep -q '^SCAN PASS' $(SPARE)/scan/scan_shift.log
+	grep '^chain\|^SCAN' $(SPARE)/scan/scan_shift.log
