@@ -81,6 +81,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/spare.mk
 
 # SCAN SHIFT
 # Every chain of the placed netlist is flushed at its listed length. The bad case
@@ -258,7 +259,12 @@ ECO_LAYOUT_CHECKS := check-clocks check-clocks-bad check-hold-buffers check-hold
 ECO_OWN_CHECKS := eco-frozen-check eco-scan-links eco-scan-links-bad eco-scan-shift eco-equiv eco-xprop eco-cut-read eco-settings \
                   eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad eco-path-signoff eco-path-compare-bad
 
-signoff: gds views eco-views eco-cases
+# Release 1.3 follows on the ECO's routed database, with its own
+# configuration, the layout checks in its build folder and its own checks.
+SPARE_OWN_CHECKS := spare-check spare-check-bad spare-nets-check spare-nets-check-bad spare-scan-check spare-scan-shift spare-equiv \
+                    spare-path-signoff spare-path-compare-bad
+
+signoff: gds views eco-views eco-cases spare-views
 	status=0; \
 	signoff run signoff/rxdsp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -269,6 +275,13 @@ signoff: gds views eco-views eco-cases
 	    $(ECO_MAKE) $$check || { echo "own check failed on the ECO: $$check"; status=1; }; \
 	done; \
 	for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/rxdsp_spare.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(ECO_LAYOUT_CHECKS); do \
+	    $(SPARE_MAKE) $$check || { echo "own check failed on release 1.3: $$check"; status=1; }; \
+	done; \
+	for check in $(SPARE_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -5,7 +5,7 @@ RXDSP_BUILD ?= build
 RXDSP_NETLIST ?= build/synth/rxdsp.v
 RXDSP_SDC ?= constraints/func.sdc
 RXDSP_THREADS ?= $(THREADS)
-export RXDSP_BUILD RXDSP_NETLIST RXDSP_SDC RXDSP_THREADS RXDSP_ECO_START RXDSP_ECO_CHAINS
+export RXDSP_BUILD RXDSP_NETLIST RXDSP_SDC RXDSP_THREADS RXDSP_ECO_START RXDSP_ECO_CHAINS RXDSP_SPARE_START RXDSP_SPARE_CHAINS
 
 LAYOUT := $(RXDSP_BUILD)/layout
 LAYOUT_INPUTS := flow/settings.tcl $(RXDSP_SDC) $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc)) $(SETUP)
@@ -23,9 +23,14 @@ $(LAYOUT)/$(1).odb: flow/$(2).tcl $(3) $(LAYOUT_INPUTS)
 	$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(LAYOUT)/logs/$(1).log
 endef
 
-# An ECO build (RXDSP_ECO=1, see flow/eco.mk) starts from the released routed
-# database in place of the first nine stages.
-ifeq ($(RXDSP_ECO),)
+# An ECO build (RXDSP_ECO=1, see flow/eco.mk) and a spare-cell build
+# (RXDSP_SPARE=1, see flow/spare.mk) start from a released routed database
+# in place of the first nine stages.
+ifneq ($(RXDSP_SPARE),)
+$(eval $(call layout_stage,9_route_detail,spare,$(RXDSP_SPARE_START) $(RXDSP_SPARE_CHAINS) scripts/spare_columns.py))
+
+$(LAYOUT)/reports/scan_chains.txt: $(LAYOUT)/9_route_detail.odb
+else ifeq ($(RXDSP_ECO),)
 $(eval $(call layout_stage,1_floorplan,floorplan,$(RXDSP_NETLIST)))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,$(LAYOUT)/2_pdn.odb))

@@ -3,11 +3,12 @@
 # never rebuild them.
 HANDOFF := $(RXDSP_BUILD)/handoff
 HANDOFF_VIEWS ?= $(RXDSP_BUILD)/views
-# The committed views are release 1.2's, built from the ECO's layout, so the
-# ECO build (RXDSP_ECO) holds them to its flat timing. Release 1.1's layout is
-# held to the views freshly built from it, which are release 1.1's own
-# committed views (sign-off's rebuilt check holds its LEF and pin order).
-ifeq ($(RXDSP_ECO),)
+# The committed views are release 1.3's, built from the spare build's
+# layout, so the spare build (RXDSP_SPARE) holds them to its flat timing.
+# Release 1.1's and release 1.2.1's layouts are held to the views freshly
+# built from them, which are their own committed views (sign-off's rebuilt
+# check holds their LEF and pin order).
+ifeq ($(RXDSP_SPARE),)
 HANDOFF_COMMITTED ?= $(RXDSP_BUILD)/views
 else
 HANDOFF_COMMITTED ?= views

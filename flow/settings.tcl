@@ -171,6 +171,45 @@ set eco_clock_buffer sg13g2_buf_4
 set eco_scan_hop 40.0
 set eco_isolation_buffer sg13g2_buf_2
 
+# SPARE CELLS
+# Clusters on a checkerboard grid over the rows, each with one cell of every
+# kind below, and a second set of the control kinds where configuration,
+# reload, LMS-control and output registers sit. Word-wide groups stand at
+# the two read-data registers and a group of flops over the management
+# domain. Names start with the prefix.
+set spare_prefix spare_
+set spare_kinds {
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4
+  sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
+  sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+  sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1
+}
+set spare_control_kinds {
+  sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1
+}
+set spare_control_units {u_cfg u_cfg_sym u_output u_input u_hist_a u_hist_b u_hist_c u_hist_d}
+set spare_control_count 8  ;# control registers within the pitch (Manhattan) that make a control cluster
+set spare_read_group {
+  sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1
+  sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1
+  sg13g2_buf_4 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+}
+set spare_groups [list \
+  u_cfg_sym.read_data $spare_read_group \
+  u_cfg.response_data $spare_read_group \
+  u_cfg. {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}]
+set spare_tie_high sg13g2_tiehi
+set spare_tie_low sg13g2_tielo
+set spare_tie_fanout 8
+set spare_pitch 120.0  ;# um, checkerboard, so every point of the core is within this of a cluster point
+set spare_reach 150.0  ;# um, Manhattan, from every standard cell to a spare of each kind
+set spare_reach_margin 5.0  ;# um kept for moves of spares that the router cannot reach
+set spare_area_range {0.015 0.030}  ;# share of the standard-cell area
+set spare_access_rounds 16
+set spare_router_tries 3  ;# places a spare may try by the router before it takes open columns only
+set spare_open_limit 30.0  ;# um from its place to the nearest site with open columns, beyond which the router judges
+
 # FINISH
 # Plain fill only. The kit's decap cells break rule M1.b next to some cells.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

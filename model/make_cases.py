@@ -213,8 +213,8 @@ line, so that ``$readmemh`` and ``$fscanf`` read them alike. The folders
 whose names end in ``_bad`` are not cases of the block: they hold the bad
 inputs on which the project's own checks must fail (floorplan, scan shift,
 four-state run, live-read sweep, settings written in traffic, clocks, hold
-buffers, trunks, exceptions, views and hand-off), each with a note on how it
-was made.
+buffers, trunks, exceptions, views, hand-off, spare cells and released
+nets), each with a note on how it was made.
 
 .. list-table::
    :header-rows: 1

@@ -114,8 +114,10 @@ def read_def(path):
 
     net_of = {}
     nets = defaultdict(list)
+    # A routed net lists its wires after the first "+", and their points
+    # look like connections, so only the text ahead of it is read.
     for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", section(text, "NETS"), re.S | re.M):
-        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body):
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+", 1)[0]):
             inst = plain(inst)
             nets[name].append((inst, pin))
             net_of[(inst, pin)] = name
@@ -207,9 +209,9 @@ class Netlist:
 
 
 CLOCK_PATH = [(r"gcp_", "CLK"), (r"_(buf|inv)_", "A")]
-# Repair puts buffers and inverter pairs into chain links, and both keep the
-# shifted value.
-REPEATER = r"_(buf|inv)_"
+# Repair puts buffers and inverter pairs into chain links, and hold repair
+# delay cells. All of them keep the shifted value.
+REPEATER = r"_(buf|inv)_|_dlygate"
 DATA_PATH = [(REPEATER, "A")]
 
 
@@ -240,6 +242,7 @@ def read_settings(path):
 def check(args):
     errors = []
     figures = {}
+    notes = []
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
     components = design["components"]
@@ -247,7 +250,7 @@ def check(args):
 
     missing = sorted({c["master"] for c in components.values() if c["master"] not in masters})
     if missing:
-        return [f"masters without a LEF view: {missing}"], figures
+        return [f"masters without a LEF view: {missing}"], figures, notes
 
     # outline
     die = design["die"]
@@ -416,7 +419,15 @@ def check(args):
             errors.append(f"chains on {clock}, which should have none")
         if max(counts[clock]) - min(counts[clock]) > 2:
             errors.append(f"chains on {clock} are not balanced: {counts[clock]}")
-    off_chain = sorted(flops - set(seen))
+    # spare flops
+    spares = {name for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)}
+    if args.spare_prefix:
+        notes.append(f"spare flops off the chains: {len(spares - set(seen))} (prefix {args.spare_prefix}), "
+                     f"kept off the clock trees and chains until a metal-only change uses one")
+    on_chain = sorted(spares & set(seen))
+    if on_chain:
+        errors.append(f"{len(on_chain)} spare flops on a chain: {on_chain[:5]}")
+    off_chain = sorted(flops - spares - set(seen))
     if off_chain:
         errors.append(f"{len(off_chain)} flops on no chain: {off_chain[:5]}")
     twice = sorted(name for name, count in seen.items() if count > 1)
@@ -464,7 +475,7 @@ def check(args):
                 errors.append(f"{label} is broken between {previous} and {flop}")
                 break
     figures["chains"] = " ".join(f"{c['clock']}:{len(c['flops'])}" for c in chains)
-    return errors, figures
+    return errors, figures, notes
 
 
 def main():
@@ -479,12 +490,15 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/rxdsp.limits.toml")
     parser.add_argument("--lef", action="append", default=None)
+    parser.add_argument("--spare-prefix", help="flops named so are spares, which belong on no chain")
     args = parser.parse_args()
     args.lef = args.lef or default_lef
 
-    errors, figures = check(args)
+    errors, figures, notes = check(args)
     for name, value in figures.items():
         print(f"{name:24} {value}")
+    for note in notes:
+        print(note)
     for error in errors:
         print(f"FAIL: {error}")
     print("floorplan check " + ("failed" if errors else "passed"))
