@@ -211,23 +211,35 @@ drc-extra: $(LAYOUT)/final.gds
 	signoff run signoff/rxdsp_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks, the model's own tests, the flow
-# through detailed placement with its checks, equivalence of the placed
-# netlist, the early sign-off on the placed DEF, the floorplan check on the
-# good and the bad layout, the four-state run, the scan shift, the live-read
-# cut and the settings bench, each with its bad case; then the patched
-# model's tests, the patched bench on the patched RTL with its bad case, and
-# the live-read cut and settings bench on the patched RTL. Each step stops
-# the run when it fails.
+# Three lanes run side by side, each a sequence of steps that stops at the
+# first failure. The layout lane takes the flow through detailed placement
+# with its checks, equivalence of the placed netlist, the early sign-off on
+# the placed DEF, the floorplan check on the bad layout and the scan shift
+# with its bad case. The function lane runs the model's own tests and the
+# sign-off command's function checks. The bench lane runs the four-state
+# run, the live-read cut and the settings bench with their bad cases, then
+# the patched model's tests, the patched bench on the patched RTL with its
+# bad cases, and the live-read cut and settings bench on the patched RTL.
+# The layout takes its eight threads, the function checks six and the
+# benches one, within the machine's fifteen cores.
 SIGNOFF_JOBS ?= 8
-CI_STEPS := ci-model ci-function layout ci-equiv ci-early floorplan-check-bad \
-            xprop xprop-bad scan-shift scan-shift-bad \
-            cut-read cut-read-bad settings settings-bad step-bad \
-            eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad eco-cut-read eco-settings
+CI_SIGNOFF_JOBS := 6
+CI_LANE_layout := layout ci-equiv ci-early floorplan-check-bad scan-shift scan-shift-bad
+CI_LANE_function := ci-model ci-function
+CI_LANE_benches := xprop xprop-bad cut-read cut-read-bad settings settings-bad step-bad \
+                   eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad eco-cut-read eco-settings
+CI_STEPS := $(CI_LANE_layout) $(CI_LANE_function) $(CI_LANE_benches)
 
-.PHONY: ci $(CI_STEPS) signoff
-ci: $(CI_STEPS)
+.PHONY: ci ci-lane-layout ci-lane-function ci-lane-benches $(CI_STEPS) signoff
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-lane-layout ci-lane-function ci-lane-benches
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+ci-lane-layout ci-lane-function ci-lane-benches: ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
+	    echo "ci $*: $$step"; \
+	    $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $$step || { echo "ci $*: $$step failed"; exit 1; }; \
+	done
 
 ci-model:
 	python3 -m pytest -q model
