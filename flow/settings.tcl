@@ -202,6 +202,7 @@ set spare_groups [list \
 set spare_tie_high sg13g2_tiehi
 set spare_tie_low sg13g2_tielo
 set spare_tie_fanout 8
+set spare_tie_layers Metal2-Metal3
 set spare_pitch 120.0  ;# um, checkerboard, so every point of the core is within this of a cluster point
 set spare_reach 150.0  ;# um, Manhattan, from every standard cell to a spare of each kind
 set spare_reach_margin 5.0  ;# um kept for moves of spares that the router cannot reach

@@ -13,7 +13,7 @@ SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([^ ;]*\).*/\1/p' flow/sett
 spare-gds: eco-gds
 	$(SPARE_MAKE) gds
 
-spare-views: spare-gds
+spare-views: spare-gds $(SPARE)/views/spare_cells.csv
 	$(SPARE_MAKE) views
 
 spare-picture: runs/images/spare_cells.png
@@ -28,8 +28,9 @@ runs/images/spare_cells.png: $(SPARE_LAYOUT)/spare_cells.png
 
 # REACH, AREA AND TIES
 # The checks read the spare stage's final layout as it stands and never
-# rebuild it. The bad case is made afresh from the final layout, and its
-# failures, cut at the first comma, must equal its expected.txt.
+# rebuild it. The bad case is made afresh from the final layout, whose own
+# failures are taken off, so the bad case is judged by what its faults add.
+# Those failures, cut at the first comma, must equal its expected.txt.
 SPARE_BAD := tests/cases/spares_bad
 
 .PHONY: spare-check spare-check-bad spare-scan-check
@@ -40,9 +41,12 @@ spare-check-bad:
 	@mkdir -p $(SPARE)/checks
 	timeout 300 python3 $(SPARE_BAD)/break_spares.py $(SPARE_LAYOUT)/10_final.def --prefix $(SPARE_PREFIX) \
 	    --out $(SPARE)/checks/spares_bad.def
+	timeout 300 python3 scripts/check_spares.py --def $(SPARE_LAYOUT)/10_final.def \
+	    > $(SPARE)/checks/spares_good.log || test $$? -eq 1
 	timeout 300 python3 scripts/check_spares.py --def $(SPARE)/checks/spares_bad.def \
 	    > $(SPARE)/checks/spares_bad.log || test $$? -eq 1
-	grep '^FAIL' $(SPARE)/checks/spares_bad.log | sed 's/,.*//' | diff $(SPARE_BAD)/expected.txt -
+	grep '^FAIL' $(SPARE)/checks/spares_bad.log | grep -vxF -f <(grep '^FAIL' $(SPARE)/checks/spares_good.log) \
+	    | sed 's/,.*//' | diff $(SPARE_BAD)/expected.txt -
 
 # SCAN
 # The floorplan and scan check on the final layout, with the spare flops
@@ -127,3 +131,17 @@ spare-nets-check-bad:
 	timeout 300 python3 scripts/check_released_nets.py $(ECO_LAYOUT)/10_final.def $(SPARE)/checks/released_nets_bad.def \
 	    --prefix $(SPARE_PREFIX) > $(SPARE)/checks/released_nets_bad.log || test $$? -eq 1
 	grep '^FAIL' $(SPARE)/checks/released_nets_bad.log | sed 's/,.*//' | diff $(RELEASED_NETS_BAD)/expected.txt -
+
+# SPARE LIST
+# Every spare of release 1.3 by name, cell and centre, for the top's
+# metal-only changes. It is committed with the views, and sign-off holds the
+# copy equal to a fresh one.
+.PHONY: spare-list
+spare-list: views/spare_cells.csv
+
+$(SPARE)/views/spare_cells.csv: $(SPARE_LAYOUT)/10_final.odb
+	@mkdir -p $(@D)
+	{ echo "name,cell,x_um,y_um"; tr ' ' ',' < $(SPARE_LAYOUT)/reports/spare_cells.txt; } > $@
+
+views/spare_cells.csv: $(SPARE)/views/spare_cells.csv
+	cp $< $@

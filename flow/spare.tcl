@@ -331,19 +331,35 @@ proc place_cell {name master x y} {
 }
 
 # One tie cell for each group of up to the fanout limit, placed at the
-# middle of its loads.
+# middle of its loads. A group starts from the pin farthest from the
+# cluster's middle and takes the pins nearest to it, so the tie nets stay
+# short and run beside few released wires.
 proc tie_pins {cluster kind master pins} {
-  set pins [lsort -real -index 1 [lmap pin $pins { list $pin {*}[center_of [$pin getInst]] }]]
-  set groups [expr {int(ceil([llength $pins] / double($::spare_tie_fanout)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $pins [expr {$group * [llength $pins] / $groups}] [expr {($group + 1) * [llength $pins] / $groups - 1}]]
+  set pins [lmap pin $pins { list $pin {*}[center_of [$pin getInst]] }]
+  set middle_x 0.0
+  set middle_y 0.0
+  foreach pin $pins {
+    set middle_x [expr {$middle_x + [lindex $pin 1] / [llength $pins]}]
+    set middle_y [expr {$middle_y + [lindex $pin 2] / [llength $pins]}]
+  }
+  set number 0
+  while {[llength $pins]} {
+    set pins [lsort -real -decreasing -index 3 [lmap pin $pins {
+      list {*}[lrange $pin 0 2] [expr {abs([lindex $pin 1] - $middle_x) + abs([lindex $pin 2] - $middle_y)}]
+    }]]
+    lassign [lindex $pins 0] seed seed_x seed_y
+    set pins [lsort -real -index 3 [lmap pin $pins {
+      list {*}[lrange $pin 0 2] [expr {abs([lindex $pin 1] - $seed_x) + abs([lindex $pin 2] - $seed_y)}]
+    }]]
+    set members [lrange $pins 0 [expr {$::spare_tie_fanout - 1}]]
+    set pins [lrange $pins $::spare_tie_fanout end]
     set x 0.0
     set y 0.0
     foreach member $members {
       set x [expr {$x + [lindex $member 1] / [llength $members]}]
       set y [expr {$y + [lindex $member 2] / [llength $members]}]
     }
-    set number [expr {$group + 1}]
+    incr number
     set tie [place_cell "${::spare_prefix}${cluster}_[string range [$master getName] 7 end]_$number" $master $x $y]
     set net [odb::dbNet_create $::block "${::spare_prefix}${cluster}_${kind}_$number"]
     [lindex [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
@@ -433,6 +449,10 @@ foreach net [$block getNets] {
   $net setWireType FIXED
   lappend held_nets $net
 }
+# Tie nets stay on Metal2 and Metal3, below the clock trunks and most of
+# the gated branches on Metal4 and Metal5, whose load a long tie wire beside
+# them would raise.
+if {$spare_tie_layers ne ""} { keep_nets_on_layers $spare_tie_layers [lmap net $spare_nets { $net getName }] }
 puts "global route of the tie nets: [follow_layout_edits]"
 
 # A pin that the open columns still leave without a way in, beside a
@@ -539,6 +559,7 @@ while {1} {
     incr added
   }
   foreach net $spare_nets { $net setDoNotTouch 1 }
+  if {$spare_tie_layers ne ""} { keep_nets_on_layers $spare_tie_layers [lmap net $spare_nets { $net getName }] }
   global_connect
   follow_layout_edits
   set result [route_ties]

@@ -114,6 +114,10 @@ built = "build/spare/views/*.lib"
 committed = "views/pin_order.csv"
 built = "build/spare/views/pin_order.csv"
 
+[[rebuilt]]
+committed = "views/spare_cells.csv"
+built = "build/spare/views/spare_cells.csv"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
