@@ -439,7 +439,7 @@ lies over the free sites. The plan and the stage were then fixed as below.
      - Run the sign-off on the spare layout and keep the tie as the plan
        asks, or record the failure.
      - sign-off ``constrained`` on release 1.3
-     - open
+     - passed, 33 of 33 items with the clocks tied
    * - P4
      - A 16-bit read-mux leg needs 16 ``mux2`` and a split select. The grid
        gives two within 200 um of ``u_cfg_sym.read_data``; 16 come from
@@ -471,10 +471,11 @@ lies over the free sites. The plan and the stage were then fixed as below.
        corridors between the SRAMs seldom have. Placed widest first from
        the points, the flop reach was up to 168.5 um.
      - serious
-     - The stage measures the reach per kind on the placed spares and adds
-       clusters of the missing kinds at the farthest cell.
+     - The stage measures the reach per kind on the placed and routed
+       spares and adds clusters of the missing kinds at the farthest cell.
      - ``make spare-check`` on release 1.3
-     - open
+     - gates within 145 um; the flop missed at 105 cells, up to 180.7 um
+       (``signoff/pending``)
    * - P8
      - The plan gave no sign-off configuration for release 1.3 or for a
        later metal-only change.

@@ -349,6 +349,64 @@ the timing models, GDS, netlist and parasitics of release 1.2 for release
 1.2.1's. Every figure of release 1.2.1 is timed with the kit's Liberty,
 standard cells revision 0.1.4, which is also what the models carry.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2.1 with spare cells for metal-only changes. Its
+function, ports, pin order, outline, abstract and every released cell,
+net and wire are release 1.2.1's, so the top keeps the LEF and pin order
+(byte for byte the same) and swaps the timing models, GDS, netlist and
+parasitics. The netlist view holds the spares and their tie cells, which
+the top's LVS needs.
+
+The spares stand in 145 clusters: 112 on a 120 um checkerboard over the
+core, the channels beside the SRAMs included, 30 added where a kind was
+out of reach, two read groups beside ``u_cfg_sym.read_data`` and
+``u_cfg.response_data`` and a group of four flops over the management
+domain. ``views/spare_cells.csv`` lists every spare and tie cell by name,
+cell and centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - cell
+     - count
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 158, 115
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 114, 114
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 114, 117
+     - ``sg13g2_mux2_1``
+     - 190
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 162, 162
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 159, 158
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 114, 113
+     - ``sg13g2_dlygate4sd3_1``
+     - 113
+   * - ``sg13g2_sdfrbpq_1``
+     - 182
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 589, 134
+
+Every gate kind lies within 145 um (Manhattan, centre to centre) of every
+standard cell. A spare flop is within 150 um of every cell but 105 in the
+corridor between the two rows of history SRAMs, where the nearest is up to
+180.7 um away (the run record Spare cells). Every spare input is tied: the
+flops' clock, scan enable, scan input and data low, their reset high, so
+no clock or reset tree changed, and every output is open. The spare flops
+are on no clock tree and no scan chain. Names begin with ``spare_``.
+
+A metal-only change may touch Metal1 to Metal5 and Via1 to Via4. The
+TopMetal1 grid, TopVia1 and every base layer stay. How a spare flop joins
+a clock leaf, its reset, the scan enable and a chain is set out in the
+plan (Spare cells (release 1.3), Using a spare).
+
 Configuration stream
 --------------------
 

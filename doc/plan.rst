@@ -859,9 +859,14 @@ and its reset goes high, so the reset trees do not change either. Outputs
 are left open. The kit's fanout limit of 8 applies to tie cells too, so a
 base cluster, with 30 inputs to hold low and one high, gets four
 ``sg13g2_tielo`` and one ``sg13g2_tiehi``, a control cluster, with 48 and
-two, six and one, and a read group, with 58, eight. Each tie cell stands at
-the middle of its loads. The tie cells are spare constants as well for a
-later fix. A base cluster is 252.2 um2 with its ties, a control cluster
+two, six and one, and a read group, with 58, eight. The pins of a tie cell
+are the up to eight nearest to the cluster's farthest pin that is not yet
+tied, and the tie cell stands at their middle, so the tie nets stay short.
+They are routed on Metal2 and Metal3 only, below the clock trunks and most
+gated clock branches on Metal4 and Metal5: in a first build, two tie nets
+that ran 80 um beside a gated branch on Metal4 added 5 fF to it and took
+12 ps of hold from a scan link at the typical corner. The tie cells are
+spare constants as well for a later fix. A base cluster is 252.2 um2 with its ties, a control cluster
 386.5 um2, a read group 406.4 um2 and the management group 275.8 um2.
 
 Spread and count

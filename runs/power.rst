@@ -302,3 +302,83 @@ in their working copies. Applied to a checkout of release 1.1 (``git apply``
 then ``make gds power-rates``), each gives its attempt's RTL; the flow
 repeats exactly, but the figures were not rebuilt from the patches.
 
+
+Release 1.0 on the kit's Liberty
+--------------------------------
+
+Release 1.0's full-rate figure, 131.41 mW, was read with the flow
+platform's copies of the standard-cell Liberty (revision 0.1.3), while
+release 1.1 and later are signed off on the kit's own (revision 0.1.4, with
+the SRAMs' own files). To compare the releases on one library, release 1.0
+was rebuilt from a clean checkout of ``1c78a07`` with ``make gds`` at eight
+threads (9 min 26 s) and its power read once with each library. Both runs
+read the full-rate ``workload`` run over the stream window of the record
+(29,198 to 51,848 ns) at the typical corner, with the same activity and
+extracted parasitics and 100% of 305,905 pins annotated.
+
+The platform run used the configuration of the record, release 1.0's
+``signoff/rxdsp.toml`` with the ``[vars]`` and ``[power]`` tables that set
+the stream window (commit ``ec70d08``). The kit run used the same file with
+the ``[[corner]]`` entries and the SRAM ``lib`` entries of the current
+configurations added and nothing else. It is kept as
+``runs/release10_kit_power.toml`` and was run from the checkout's root as
+``signoff/rxdsp_r10_kit_power.toml``::
+
+    signoff run signoff/rxdsp_r10_kit_power.toml --only power -j 4
+
+    PASS  power        4 of 4 items passed, 360 s
+            note: activity is counted from 29198 to 51848 ns of the run's 67904.1
+    figures: power_mw=133.91
+
+.. list-table:: Full rate over the stream window, typical corner (mW)
+   :header-rows: 1
+
+   * - layout, Liberty
+     - total
+     - internal
+     - switching
+     - clock network
+     - registers
+     - combinational logic
+     - macros
+   * - release 1.0, platform's (record)
+     - 131.41
+     - 87.57
+     - 43.83
+     - 12.34
+     - 45.85
+     - 44.57
+     - 28.65
+   * - release 1.0, kit's
+     - 133.91
+     - 87.56
+     - 46.33
+     - 12.69
+     - 46.01
+     - 46.55
+     - 28.66
+   * - release 1.2.1, kit's
+     - 134.55
+     - 86.71
+     - 47.83
+     - 12.92
+     - 46.24
+     - 46.73
+     - 28.66
+
+Leakage is 0.017 mW in every row.
+
+- The rebuilt layout repeats release 1.0. Its platform run gives 131.41 mW
+  with every group and unit of the record, and release 1.0's own
+  configuration, which reads the whole run, gives 57.8828 mW, the
+  ``power_mw`` of its ``runs/signoff.csv``. Its clock, trunk, hold-buffer,
+  cell-area and slack figures equal the release record. No SHA-256 of
+  release 1.0's DEF was recorded, so the DEF itself was not compared.
+- The kit's Liberty reads release 1.0 2.49 mW (1.90%) higher, close to the
+  1.95% seen on release 1.1. All of it is switching power, which with the
+  same parasitics and activity comes from the cells' pin capacitances: the
+  combinational logic +1.98 mW (half of it in the ACS) and the clock
+  network +0.35 mW. The SRAMs read the same.
+- On one library, release 1.2.1 is 0.64 mW (0.48%) above release 1.0.
+  Release 1.1 reads 1.35 mW below release 1.0 there, and the ECO's added
+  cells (1.98 mW) take more than that margin.

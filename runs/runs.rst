@@ -204,3 +204,14 @@ worst at the fast corner.
      - 0 (router), 0 (deck)
      - 1.277
      - ``eco.rst``, ``release.rst``
+   * - spare cells (release 1.3): 2,808 spares and tie cells in release
+       1.2.1's free sites, released wires fixed, tie nets on Metal2 and
+       Metal3
+     - GDS, sign-off
+     - +0.243 (flow); +0.074 (sign-off, kit's Liberty)
+     - 0
+     - +0.055 (flow); +0.087 (sign-off)
+     - 0 (routed)
+     - 0 (router), 0 (deck)
+     - 1.314
+     - ``spare.rst``

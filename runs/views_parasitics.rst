@@ -62,11 +62,11 @@ The capacitance per length agrees, so the excess is a near fixed amount of
 2 um of wire, +22% from 2 to 5 um, +14% from 5 to 10 um, +8.7% from 10 to
 20 um, and +0.4% over 100 um. A fit on the wiring puts about 0.1 fF on
 each Via1 pin access, but it explains only a quarter of the spread. The
-router's older extraction engines (``e6c046fa``, ``164eeb49``,
-``79f63564``) give yet another split, +0.45% in total, and the path at
-+0.029 ns. Its options for neighbour reach (3 to 20 tracks), context depth
-(1 to 10 layers) and coupling threshold moved the total between +1.2% and
-+2.65% and never closed the gap.
+router's extractor with its older models gives yet another split, +0.45%
+in total, and the path at +0.029 ns. Its settings for neighbour reach (3 to
+20 tracks), context depth (1 to 10 layers) and coupling threshold moved the
+total between +1.2% and +2.65% and never closed the gap. The settings that
+were tried are listed with the tools (``tools/README.rst``).
 
 Where the 42 ps come from
 -------------------------

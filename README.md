@@ -18,7 +18,57 @@ stand in the south-west in facing pairs, the four survivor banks in the
 south-east in two columns with every bank's pins facing north, and the
 logic fills the north band under its pins.
 
-## Status: release 1.2.1
+## Status: release 1.2.1 signed off, release 1.3 in progress
+
+Release 1.2.1 (commit `2280782`) is the signed-off release. Main now holds
+release 1.3, which puts spare cells into release 1.2.1's routed database
+so that a later fix can be made in metal and vias alone (the plan, Spare
+cells (release 1.3); review rows P1 to P13; `runs/spare.rst`). It is not
+released yet. What main holds for it, measured in the working build:
+
+- The spare stage (`flow/spare.tcl`, `make spare-gds`) puts 2,085 spares
+  and 723 tie cells, 37,331 um2 or 2.92% of the standard-cell area (bar
+  1.5 to 3%), into free sites of release 1.2.1's routed database: 112
+  clusters on a 120 um checkerboard, 30 more where a kind was out of
+  reach, two 16-bit read groups and four management flops. Every input
+  is tied, every output open, the spare flops are on no clock tree and no
+  scan chain, and every name starts with `spare_`. Every released cell is
+  locked and every released wire fixed while the tie nets are routed:
+  `make spare-nets-check` finds all 92,028 released nets with their
+  wires unchanged.
+- Sign-off: `signoff/rxdsp_spare.toml`, with a `[frozen]` table on
+  release 1.2.1's DEF that keeps ports, pins, pin order, outline,
+  placement, netlist, logic and clock trees and excepts only `spare_*`,
+  gives **SIGNOFF PASS** in the working build (31 checks, 35 min 40 s with
+  `--record`). Worst setup and hold
+  slack of every mode and corner are within 5 ps of release 1.2.1's
+  (none loses more than 4.1 ps; `func` setup at the slow corner +0.0743 ns
+  against +0.0753 ns, hold at the fast corner +0.0872 ns against +0.0871
+  ns; `make spare-path-signoff` gives the cause of every endpoint that
+  lost over 5 ps). The routed netlist is proved equal to the
+  patched RTL (`make spare-equiv`), the views' LEF and pin order are
+  byte for byte release 1.2.1's and the hand-off check passes
+  (models within 15.4 ps of flat timing; flat timing of the views +0.0066
+  ns setup in `func`, 11 ps below release 1.2.1's on the router's
+  extraction, and +0.0926 ns hold); the netlist view holds the spares, and
+  `views/spare_cells.csv` lists them.
+- Every gate kind is within 145 um of every standard cell. The spare flop
+  misses the 150 um bar at 105 cells in the corridor between the two rows
+  of history SRAMs, up to 180.7 um away, after three attempts
+  (`signoff/pending`, `runs/spare.rst`, Reach); `make spare-check` fails
+  on it.
+- Open for the release: `make signoff` from a clean checkout with the
+  spare configuration in it, the release run on the spare configuration,
+  and the kit's extra DRC rules on the spare GDS (started in the working
+  build, not finished at this commit).
+
+Release 1.0's layout, rebuilt from its commit, reads 133.91 mW at full
+rate on the kit's Liberty (131.41 mW on the platform's), so the full-rate
+row now compares the releases on one Liberty revision: release 1.2.1 is
+0.64 mW above release 1.0 (`runs/power.rst`, Release 1.0 on the kit's
+Liberty; `runs/release10_kit_power.toml` is the configuration used).
+
+### Release 1.2.1
 
 Release 1.2 is a functional ECO on release 1.1. It adds four read-only
 registers, `SQ` of each pair at `0xD4 + p`, that hold the mean squared
@@ -87,13 +137,12 @@ unchanged layout signed off with the same kit's Liberty.
 Open items:
 
 - The block's power stays above its own targets and stands in
-  `signoff/pending`: 134.55 mW at full rate against release 1.0's 131.41
-  mW (2.54 mW of it the kit's Liberty, which reads release 1.1's unchanged
-  layout 1.95% higher than the platform's on which release 1.0 was
-  measured; 1.98 mW the ECO's added cells, where the plan expected well
-  under 1 mW), and 72.77 and 37.31 mW at half and quarter rate against
-  the plan's 64.9 and 35.2 mW, because the ACS loop logic evaluates once
-  more per symbol at a reduced rate (`runs/power.rst`).
+  `signoff/pending`: 134.55 mW at full rate against release 1.0's 133.91
+  mW, both on the kit's Liberty (release 1.0 read 131.41 mW on the
+  platform's), because the ECO's added cells take 1.98 mW where the plan
+  expected well under 1 mW; and 72.77 and 37.31 mW at half and quarter
+  rate against the plan's 64.9 and 35.2 mW, because the ACS loop logic
+  evaluates once more per symbol at a reduced rate (`runs/power.rst`).
 - No test sets bits 13 to 15 of `SQ` (or 19 to 21 of the window sum), and
   the interface gives no bound below 36,864: a search reached 5,854, bit
   12, and whether legal inputs can go higher was neither shown nor ruled
@@ -109,7 +158,7 @@ over the whole run, configuration and drain included.
 
 | power over the symbol stream, typical corner | release 1.0 (platform's Liberty) | plan's expected | release 1.1 (kit's Liberty) | release 1.2.1 (kit's Liberty) | run |
 |---|---|---|---|---|---|
-| full rate (target: not above release 1.0) | 131.41 mW | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | sign-off `power`, `make eco-power-rates` |
+| full rate (target: not above release 1.0) | 131.41 mW (133.91 mW on the kit's Liberty) | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | sign-off `power`, `make eco-power-rates` |
 | half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | `make eco-power-rates`, `runs/power.rst` |
 | quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | `make eco-power-rates`, `runs/power.rst` |
 
@@ -153,16 +202,25 @@ The 2,690 cells that the release 1.2.1 ECO added, in cyan (`make
 eco-picture`): over the four LMS units in the west half and between them
 and the configuration logic in the north band.
 
+![Spare cells of release 1.3](runs/images/spare_cells.png)
+
+The 2,808 spare and tie cells of release 1.3, in cyan (`make
+spare-picture`): clusters on the 120 um checkerboard, in the channels
+beside the SRAMs, and the read and management groups over the
+configuration logic in the north-west.
+
 ## Hand-off
 
 The block is handed to the PHY top owner with these views. `make views`
-builds release 1.1's from its routed database into `build/views/`, and
-`make eco-views` the ECO's from its own into `build/eco/views/`. The
-small ones that the top reads directly are committed in `views/`: they are
-the ECO's (release 1.2.1's, from main's ECO layout), and the ECO's sign-off configuration holds all of them equal
-to a fresh build, while release 1.1's holds its LEF and pin order, which
-the ECO left byte for byte the same (release 1.1's own timing models are
-those of commit `e53e351`). The integration notes
+builds release 1.1's from its routed database into `build/views/`, `make
+eco-views` release 1.2.1's into `build/eco/views/`, and `make spare-views`
+release 1.3's into `build/spare/views/`. The small ones that the top reads
+directly are committed in `views/`: on main they are release 1.3's, which
+the spare configuration holds equal to a fresh build, with the list of
+spare cells (`views/spare_cells.csv`); the release 1.1 and 1.2.1
+configurations hold the LEF and pin order, byte for byte the same in all
+three (release 1.2.1's own timing models are those of commit `2280782`,
+release 1.1's those of `e53e351`). The integration notes
 (`doc/integration.rst`) give placement, supplies, clocks, resets, the
 configuration stream, the test interface and the use of each view.
 
@@ -172,6 +230,7 @@ configuration stream, the test interface and the use of each view.
 | abstract, pins on Metal2 along the north edge, supplies on TopMetal1 | `rxdsp.lef` | `views/` |
 | timing models: slow aged (`func`), slow fresh (`func_fresh`), fast | `rxdsp_slow.lib`, `rxdsp_slow_fresh.lib`, `rxdsp_fast.lib` | `views/` |
 | pin order along the north edge, with direction, layer, position, width and group | `pin_order.csv` | `views/` |
+| spare and tie cells of release 1.3 by name, cell and centre | `spare_cells.csv` | `views/` |
 | final netlist with scan | `rxdsp.v` | `build/views/` |
 | parasitics, slow and fast | `rxdsp_slow.spef`, `rxdsp_fast.spef` | `build/views/` |
 | derated constraints by mode, flat | `rxdsp_func.sdc`, `rxdsp_func_fresh.sdc`, `rxdsp_shift.sdc`, `rxdsp_shift_fresh.sdc` | `build/views/` |
@@ -215,8 +274,9 @@ tests, the patched bench, the sweep and the control and step writes of the
 signal-quality ECO on the patched RTL. The floorplan check, the four-state
 run, the scan shift, the sweep, the control and step writes and the
 patched bench (with its two reset bad cases) are each also run on a bad
-case that must fail. It takes about 18 to 23 minutes on 15 cores, the
-longer with other runs beside it.
+case that must fail. The steps run in three lanes side by side (the layout
+at eight threads, the function checks at six, the benches at one), each
+stopping at its first failure.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
@@ -228,11 +288,17 @@ the layout checks there, and the ECO's own checks (frozen list, released
 scan links, scan shift of the routed ECO netlist, its proof against the
 patched RTL, four-state run, live-read cut and settings bench on the
 patched RTL, patched model and bench with their bad cases, and the
-endpoint comparison with release 1.1 on the sign-off's parasitics). It
-runs outside CI, in over an hour on 15 cores. `make power-rates` and `make
+endpoint comparison with release 1.1 on the sign-off's parasitics). Last
+it builds release 1.3 in `build/spare` and runs its sign-off
+configuration, the layout checks there and its own checks (reach, area
+and ties of the spares, the released nets' wires, the scan check with the
+spare flops listed, scan shift, its proof against the patched RTL, and the
+endpoint comparison with release 1.2.1 with the 5 ps rule), each with its
+bad case. It runs outside CI, in over two hours on 15 cores. `make power-rates` and `make
 eco-power-rates` give the power at full, half and quarter rate by group
-and unit (the latter also by kind of added cell), and `make
-drc-extra` and `make eco-drc-extra` run the kit's extra DRC rules, which
+and unit (the latter also by kind of added cell), `make
+spare-power-rates` the power of the spares, and `make drc-extra`, `make
+eco-drc-extra` and `make spare-drc-extra` run the kit's extra DRC rules, which
 the sign-off leaves out for a block of this size, on the GDS of release 1.1
 and of the ECO (over three hours each).
 
