@@ -449,10 +449,11 @@ foreach net [$block getNets] {
   $net setWireType FIXED
   lappend held_nets $net
 }
+
 # Tie nets stay on Metal2 and Metal3, below the clock trunks and most of
 # the gated branches on Metal4 and Metal5, whose load a long tie wire beside
 # them would raise.
-if {$spare_tie_layers ne ""} { keep_nets_on_layers $spare_tie_layers [lmap net $spare_nets { $net getName }] }
+keep_nets_on_layers $spare_tie_layers [lmap net $spare_nets { $net getName }]
 puts "global route of the tie nets: [follow_layout_edits]"
 
 # A pin that the open columns still leave without a way in, beside a
@@ -559,7 +560,7 @@ while {1} {
     incr added
   }
   foreach net $spare_nets { $net setDoNotTouch 1 }
-  if {$spare_tie_layers ne ""} { keep_nets_on_layers $spare_tie_layers [lmap net $spare_nets { $net getName }] }
+  keep_nets_on_layers $spare_tie_layers [lmap net $spare_nets { $net getName }]
   global_connect
   follow_layout_edits
   set result [route_ties]

@@ -293,6 +293,39 @@ router's timer's reconvergence credit of the capture clock (71.2 ps less
 on the spare layout), while the sign-off reads them 5 to 10 ps lower; the
 cause of that difference in the router's timer was not traced.
 
+Power
+-----
+
+``make spare-power-rates`` reads the spare configuration's power at each
+rate over the stream window at the typical corner, and the share of the
+spares from the sign-off's power of every instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - release 1.2.1 (mW)
+     - release 1.3 (mW)
+     - spares and tie cells
+   * - full
+     - 134.55
+     - 134.58
+     - 0.450 uW, all leakage
+   * - half
+     - 72.77
+     - 72.79
+     - 0.450 uW, all leakage
+   * - quarter
+     - 37.31
+     - 37.32
+     - 0.450 uW, all leakage
+
+The spares switch nothing, since every input is tied and no clock reaches
+them. The flops take 0.119 uW of it, the tie cells 0.042 uW. The 0.01 to
+0.03 mW more of the block is switching power of released nets, whose load
+the tie wires beside them raise. The three power rows in
+``signoff/pending`` now give release 1.3's figures.
+
 Not done
 --------
 

@@ -52,6 +52,10 @@ released yet. What main holds for it, measured in the working build:
   ns setup in `func`, 11 ps below release 1.2.1's on the router's
   extraction, and +0.0926 ns hold); the netlist view holds the spares, and
   `views/spare_cells.csv` lists them.
+- Power: the spares and tie cells take 0.45 uW, all leakage, at every
+  rate; the block reads 134.58, 72.79 and 37.32 mW at full, half and
+  quarter rate, 0.01 to 0.03 mW over release 1.2.1 from the tie wires'
+  load on released nets (`make spare-power-rates`).
 - Every gate kind is within 145 um of every standard cell. The spare flop
   misses the 150 um bar at 105 cells in the corridor between the two rows
   of history SRAMs, up to 180.7 um away, after three attempts
