@@ -132,6 +132,45 @@ gates moved), and reach measured after routing with clusters added at the
 farthest cells (180.7 um). Taking that run needs a released cell to move,
 which the release forbids, so the miss stands in ``signoff/pending``.
 
+Sign-off
+--------
+
+Both runs are on the working build, whose spare stage repeats byte for byte
+(a trial in another folder gave the same DEF). ``signoff run
+signoff/rxdsp_spare.toml -j 8 --record`` wrote the configuration's
+``record`` rows and passed every other check (35 min 40 s); the release
+run then passed with those rows compared::
+
+    signoff run signoff/rxdsp_spare.toml --release -j 6
+    SIGNOFF PASS rxdsp_spare: 32 passed; not applicable: levels, faults     (39 min 8 s)
+
+    PASS  frozen       9 of 9 items passed
+            note: netlist: frozen.except allows 2808 changes
+            note: logic: frozen.except allows 182 changes
+            note: clock_tree: frozen.except allows 182 changes
+    PASS  constrained  33 of 33 items passed
+    PASS  lvs          11 of 11 items passed
+
+The 182 changes under ``logic`` and ``clock_tree`` are the spare flops,
+which the sign-off counts as new registers and new clock sinks; their
+clocks are tied, so no clock tree changed. ``cells_moved`` and
+``cells_removed`` are 0 (goals), and fill taken out is not counted as a
+removed cell. The ``constrained`` check passes with the spare flops'
+clocks tied low, which the review feared the timer would report as
+unclocked registers (review row P3).
+
+The project's own checks on release 1.3 were run one by one in the
+working build: ``spare-check`` fails on the flop's reach only (above) and
+its bad case fails as expected; ``spare-nets-check`` (92,028 released nets
+unchanged), ``spare-scan-check`` (182 spare flops listed off the chains),
+``spare-scan-shift`` (9 chains), ``spare-equiv`` (equivalent to the
+patched RTL), ``spare-path-signoff``, ``check-handoff``, ``check-clocks``,
+``check-hold-buffers``, ``check-trunks``, ``exceptions`` and ``views``
+pass, and the bad cases of the released-net check, the endpoint
+comparison, the hand-off, clock, hold-buffer, trunk, exception and view
+checks fail as expected. A
+clean ``make signoff`` with release 1.3 in it has not been run.
+
 Tie nets beside a clock branch
 ------------------------------
 

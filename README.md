@@ -40,7 +40,8 @@ released yet. What main holds for it, measured in the working build:
   release 1.2.1's DEF that keeps ports, pins, pin order, outline,
   placement, netlist, logic and clock trees and excepts only `spare_*`,
   gives **SIGNOFF PASS** in the working build (31 checks, 35 min 40 s with
-  `--record`). Worst setup and hold
+  `--record`), and the release run on it **SIGNOFF PASS** with the release
+  bars (32 checks, 39 min 8 s). Worst setup and hold
   slack of every mode and corner are within 5 ps of release 1.2.1's
   (none loses more than 4.1 ps; `func` setup at the slow corner +0.0743 ns
   against +0.0753 ns, hold at the fast corner +0.0872 ns against +0.0871
@@ -62,9 +63,12 @@ released yet. What main holds for it, measured in the working build:
   (`signoff/pending`, `runs/spare.rst`, Reach); `make spare-check` fails
   on it.
 - Open for the release: `make signoff` from a clean checkout with the
-  spare configuration in it, the release run on the spare configuration,
-  and the kit's extra DRC rules on the spare GDS (started in the working
-  build, not finished at this commit).
+  spare configuration in it (about two and a half hours; not run), the
+  release run on such a checkout, and the kit's extra DRC rules on the
+  spare GDS (started in the working build, not finished at this commit).
+  The project's own checks were run one by one in the working build
+  (`runs/spare.rst`, Sign-off); all pass but `spare-check`, on the flop's
+  reach.
 
 Release 1.0's layout, rebuilt from its commit, reads 133.91 mW at full
 rate on the kit's Liberty (131.41 mW on the platform's), so the full-rate
@@ -280,7 +284,9 @@ run, the scan shift, the sweep, the control and step writes and the
 patched bench (with its two reset bad cases) are each also run on a bad
 case that must fail. The steps run in three lanes side by side (the layout
 at eight threads, the function checks at six, the benches at one), each
-stopping at its first failure.
+stopping at its first failure. On a clean clone of commit `337dc2b`, with
+an empty HOME and another run on two cores beside it, `.ci/run` took 8 min
+27 s on 15 cores (22 min 51 s at `8ef487b`, one step after another).
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
