@@ -24,7 +24,9 @@ Release 1.2.1 (commit `2280782`) is the signed-off release. Main now holds
 release 1.3, which puts spare cells into release 1.2.1's routed database
 so that a later fix can be made in metal and vias alone (the plan, Spare
 cells (release 1.3); review rows P1 to P13; `runs/spare.rst`). It is not
-released yet. What main holds for it, measured in the working build:
+released yet. What main holds for it, measured in the working build made
+by the flow of commit `494055d` (later commits change records and docs,
+and one line of the stage's script without changing what it does):
 
 - The spare stage (`flow/spare.tcl`, `make spare-gds`) puts 2,085 spares
   and 723 tie cells, 37,331 um2 or 2.92% of the standard-cell area (bar
