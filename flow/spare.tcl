@@ -129,11 +129,13 @@ proc pin_spans {master} {
 
 proc pins_open {master site_x row_y orient} {
   set height [$master getHeight]
+  set width [$master getWidth]
   foreach boxes [pin_spans $master] {
     set open 0
     foreach box $boxes {
       lassign $box left right bottom top
-      if {$orient ne "R0"} { lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top }
+      if {$orient in {MX R180}} { lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top }
+      if {$orient in {MY R180}} { lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right }
       foreach track $::pad_tracks {
         set y [expr {$track * $::pad_step}]
         if {$y < $bottom || $y > $top} continue
@@ -152,8 +154,12 @@ proc pins_open {master site_x row_y orient} {
 
 # The free stretch of the rows near a point that puts a cell of this master
 # closest to it, in Manhattan distance from the cell's centre, with its pins
-# open.
+# open. While spare_mirror is set, a place whose pins are shut in the row's
+# orientation is tried again mirrored about the cell's upright axis, which
+# moves each pin across the cell.
 set row_height_dbu [expr {round($row_height * $dbu)}]
+set spare_mirror 0
+set mirrored [dict create R0 MY MX R180]
 proc nearest_site {x y master {strict 1}} {
   set width [$master getWidth]
   set best {}
@@ -167,7 +173,9 @@ proc nearest_site {x y master {strict 1}} {
   foreach entry [lsort -real -index 0 $order] {
     lassign $entry dy index
     if {$dy >= $best_cost} break
-    lassign [lindex $::row_list $index] x1 row_y x2
+    lassign [lindex $::row_list $index] x1 row_y x2 row_orient
+    set orients [list $row_orient]
+    if {$::spare_mirror} { lappend orients [dict get $::mirrored $row_orient] }
     set position 0
     foreach stretch [lindex $::free $index] {
       lassign $stretch left right
@@ -184,15 +192,19 @@ proc nearest_site {x y master {strict 1}} {
           if {$gain >= $best_cost} break
           foreach candidate [list [expr {$site_x - $step * $::site_dbu}] [expr {$site_x + $step * $::site_dbu}]] {
             if {$candidate < $left || $candidate + $width > $right} continue
-            if {[dict exists $::refused [$master getName],$index,$candidate]} continue
-            if {!$strict || [pins_open $master $candidate $row_y [lindex $::row_list $index 3]]} { set found $candidate; break }
+            foreach orient $orients {
+              if {[dict exists $::refused [$master getName],$index,$candidate,$orient]} continue
+              if {!$strict || [pins_open $master $candidate $row_y $orient]} { set found [list $candidate $orient]; break }
+            }
+            if {$found ne ""} break
           }
           if {$found ne ""} break
         }
         if {$found ne ""} {
-          set cost [expr {$dy + abs($found + $width / 2.0 - $x)}]
+          lassign $found found_x found_orient
+          set cost [expr {$dy + abs($found_x + $width / 2.0 - $x)}]
           if {$cost < $best_cost} {
-            set best [list $index $position $found]
+            set best [list $index $position $found_x $found_orient]
             set best_cost $cost
           }
         }
@@ -205,14 +217,14 @@ proc nearest_site {x y master {strict 1}} {
 
 # Takes the sites and the fill under them.
 proc take_site {place width} {
-  lassign $place index position site_x
+  lassign $place index position site_x orient
   set stretches [lindex $::free $index]
   lassign [lindex $stretches $position] left right
   set pieces {}
   if {$site_x > $left} { lappend pieces [list $left $site_x] }
   if {$right > $site_x + $width} { lappend pieces [list [expr {$site_x + $width}] $right] }
   lset ::free $index [lreplace $stretches $position $position {*}$pieces]
-  lassign [lindex $::row_list $index] x1 row_y x2 orient
+  lassign [lindex $::row_list $index] x1 row_y
   return [list $site_x $row_y $orient]
 }
 
@@ -506,7 +518,7 @@ proc route_ties {} {
       # again if it is near enough.
       set box [$inst getBBox]
       set index [release_site $inst]
-      dict set refused [[$inst getMaster] getName],$index,[$box xMin] 1
+      dict set refused [[$inst getMaster] getName],$index,[$box xMin],[$inst getOrient] 1
       dict incr refusals $name
       lassign [dict get $targets $name] x y
       $inst setPlacementStatus PLACED
@@ -532,9 +544,12 @@ set result [route_ties]
 # Where a standard cell is still farther than the reach, less a margin, from
 # a spare of some kind, once the router has taken every spare, the kinds
 # missing there get a cluster at that cell, the farthest first, and the new
-# clusters are routed in turn.
+# clusters are routed in turn. Their places may be mirrored: the one run of
+# free sites long enough for the flop between the history SRAMs has released
+# Metal2 over RESET_B in the row's orientation.
 set added 0
 set last {}
+set spare_mirror 1
 while {1} {
   write_def $layout_dir/11_spare_reach.def
   set wanted [split [exec python3 scripts/spare_reach.py $layout_dir/11_spare_reach.def --lef $cell_lef \
