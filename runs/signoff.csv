@@ -37,7 +37,7 @@ rxdsp_spare,bench_decoded_per_cycle,1
 rxdsp_spare,bench_stream_end_ns,51848
 rxdsp_spare,bench_stream_start_ns,29198
 rxdsp_spare,bench_tentative_latency_cycles,10
-rxdsp_spare,cell_area_um2,1.31424e+06
+rxdsp_spare,cell_area_um2,1.31401e+06
 rxdsp_spare,core_area_um2,2.94214e+06
 rxdsp_spare,die_area_um2,3.08975e+06
 rxdsp_spare,excepted_endpoints,4192
@@ -45,8 +45,8 @@ rxdsp_spare,exceptions,16
 rxdsp_spare,hold_slack_ns,0.087185
 rxdsp_spare,max_delays_ns,7.5
 rxdsp_spare,period_ns,7.5
-rxdsp_spare,power_mw,134.58
+rxdsp_spare,power_mw,134.579
 rxdsp_spare,setup_slack_ns,0.074342
 rxdsp_spare,synth_cells,73076
 rxdsp_spare,timed_endpoints,111610
-rxdsp_spare,wire_length_um,4.97251e+06
+rxdsp_spare,wire_length_um,4.97227e+06
