@@ -472,10 +472,11 @@ lies over the free sites. The plan and the stage were then fixed as below.
        the points, the flop reach was up to 168.5 um.
      - serious
      - The stage measures the reach per kind on the placed and routed
-       spares and adds clusters of the missing kinds at the farthest cell.
+       spares and adds clusters of the missing kinds at the farthest cell,
+       whose cells may stand mirrored where that opens their pins.
      - ``make spare-check`` on release 1.3
-     - gates within 145 um; the flop missed at 105 cells, up to 180.7 um
-       (``signoff/pending``)
+     - fixed: gates within 145 um, the flop within 146.3 um; three
+       attempts before mirroring left it at 180.7 um
    * - P8
      - The plan gave no sign-off configuration for release 1.3 or for a
        later metal-only change.

@@ -359,8 +359,8 @@ net and wire are release 1.2.1's, so the top keeps the LEF and pin order
 parasitics. The netlist view holds the spares and their tie cells, which
 the top's LVS needs.
 
-The spares stand in 145 clusters: 112 on a 120 um checkerboard over the
-core, the channels beside the SRAMs included, 30 added where a kind was
+The spares stand in 142 clusters: 112 on a 120 um checkerboard over the
+core, the channels beside the SRAMs included, 27 added where a kind was
 out of reach, two read groups beside ``u_cfg_sym.read_data`` and
 ``u_cfg.response_data`` and a group of four flops over the management
 domain. ``views/spare_cells.csv`` lists every spare and tie cell by name,
@@ -390,14 +390,14 @@ cell and centre.
      - ``sg13g2_dlygate4sd3_1``
      - 113
    * - ``sg13g2_sdfrbpq_1``
-     - 182
+     - 179
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 589, 134
+     - 586, 131
 
 Every gate kind lies within 145 um (Manhattan, centre to centre) of every
-standard cell. A spare flop is within 150 um of every cell but 105 in the
-corridor between the two rows of history SRAMs, where the nearest is up to
-180.7 um away (the run record Spare cells). Every spare input is tied: the
+standard cell, and a spare flop within 146.3 um (the run record Spare
+cells). A few spares stand mirrored about their upright axis, among them
+the flop between the two rows of history SRAMs. Every spare input is tied: the
 flops' clock, scan enable, scan input and data low, their reset high, so
 no clock or reset tree changed, and every output is open. The spare flops
 are on no clock tree and no scan chain. Names begin with ``spare_``.

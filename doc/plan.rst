@@ -896,7 +896,9 @@ SRAMs.
 - The reach is then measured per kind on the placed spares. Where a
   standard cell is farther than 145 um from a spare of some kind, the kinds
   missing there get a cluster at that cell, the farthest first, until none
-  is or no free site brings one nearer.
+  is or no free site brings one nearer. A cell of such a cluster may stand
+  mirrored about its upright axis where that opens its pins, which moves
+  each pin across the cell (the flop's ``RESET_B`` by 2.25 um).
 
 ``make spare-check`` measures the reach of every kind and the share on the
 final layout, checks every tie, and fails outside the bars.

@@ -27,14 +27,14 @@ What the stage put in
      - two read groups (``u_cfg_sym.read_data``, ``u_cfg.response_data``)
        and the management flops
    * - clusters added for reach
-     - 30, holding only the kinds missing at their cell
+     - 27, holding only the kinds missing at their cell
    * - cells
-     - 2,808: 2,085 spares and 723 tie cells (589 ``tielo``, 134 ``tiehi``)
+     - 2,799: 2,082 spares and 717 tie cells (586 ``tielo``, 131 ``tiehi``)
    * - area
-     - 37,331 um2, 2.92% of the 1,276,909 um2 of standard cells
+     - 37,097 um2, 2.91% of the 1,276,909 um2 of standard cells
        (bar 1.5 to 3%)
    * - tie nets
-     - 723, routed on Metal2 and Metal3 only
+     - 717, routed on Metal2 and Metal3 only
    * - fill cells taken out
      - 3,916, and the finish stage filled what the spares left free
    * - released nets with other wires
@@ -43,7 +43,7 @@ What the stage put in
 Spares by kind: ``inv_1`` 158, ``inv_4`` 115, ``buf_1`` 114, ``buf_4``
 117, ``nand2_1`` 162, ``nor2_1`` 162, ``and2_1`` 114, ``or2_1`` 113,
 ``xor2_1`` 114, ``xnor2_1`` 114, ``mux2_1`` 190, ``a21oi_1`` 159,
-``o21ai_1`` 158, ``dlygate4sd3_1`` 113, ``sdfrbpq_1`` 182.
+``o21ai_1`` 158, ``dlygate4sd3_1`` 113, ``sdfrbpq_1`` 179.
 
 ``runs/images/spare_cells.png`` shows them in cyan (``make spare-picture``).
 
@@ -64,9 +64,9 @@ put a cell more than 30 um from its place, the router judges the nearest
 free site. A cell that the router refuses, or beside which the tie nets
 leave a violation, moves to the next place round its target, and after
 three refusals takes open columns only. The final build needed 12 rounds
-for the grid, and 177 moves in all::
+for the grid, and 168 moves in all::
 
-    round 1: 17 spares moved to the next place
+    round 1: 18 spares moved to the next place
     ...
     round 12: 1 spares moved to the next place
     detailed route of the tie nets: overflow 0.0 edges 0 violations 0
@@ -113,24 +113,33 @@ the final layout:
    * - ``and2_1``
      - 140.1
      - ``sdfrbpq_1``
-     - **180.7**
+     - 146.3
    * - ``or2_1``
      - 144.0
      -
      -
 
-The flop misses the bar at 105 standard cells in the corridor between the
-two rows of history SRAMs (x 740 to 870 um, y 172 to 214 um), the worst
-180.7 um away. The flop needs 35 free sites in a row. Within 150 um of
-those cells the corridor has one run that long (36 sites at 851.52 um in
-the row at 192.78 um), and the router found no way into the flop's
-``RESET_B`` there, with released Metal2 over the pin. Three attempts were
-made: placement from the grid points with open columns over the whole row
-(worst 198 um), the router's judgement of the nearest free sites with
-refused places kept out (the only run refused, then worst 225 um after the
-gates moved), and reach measured after routing with clusters added at the
-farthest cells (180.7 um). Taking that run needs a released cell to move,
-which the release forbids, so the miss stands in ``signoff/pending``.
+Every kind is within the bar of 150 um of every one of the 91,583
+standard cells; the flop comes nearest to it, 146.3 um from a register of
+``u_hist_a``, where no free site brings one nearer.
+
+The flop took four attempts. It needs 35 free sites in a row, and the
+corridor between the two rows of history SRAMs (x 740 to 870 um, y 172 to
+214 um) has one run that long within 150 um of its cells: 36 sites at
+851.52 um in the row at 192.78 um, where released Metal2 at x 858.72 um
+lies over the flop's ``RESET_B`` in the row's orientation. The first three
+attempts left 105 cells of the corridor out of reach: placement from the
+grid points with open columns over the whole row (worst 198 um), the
+router's judgement of the nearest free sites with refused places kept out
+(the run refused, then 225 um after the gates moved), and reach measured
+after routing with clusters added at the farthest cells (180.7 um). The
+fourth lets a cell added for reach stand mirrored about its upright axis
+where that opens its pins, which moves ``RESET_B`` 2.25 um across the cell
+to a free column: ``spare_k112_sdfrbpq_1`` stands there mirrored (``S``),
+and the corridor is within reach. Eleven spares and tie cells of the
+clusters added for reach stand mirrored; the grid's placement is
+unchanged (the stage's placement DEF is the same byte for byte), and three
+clusters fewer were needed for reach.
 
 Sign-off
 --------
@@ -349,18 +358,18 @@ spares from the sign-off's power of every instance:
    * - full
      - 134.55
      - 134.58
-     - 0.450 uW, all leakage
+     - 0.448 uW, all leakage
    * - half
      - 72.77
      - 72.79
-     - 0.450 uW, all leakage
+     - 0.448 uW, all leakage
    * - quarter
      - 37.31
      - 37.32
-     - 0.450 uW, all leakage
+     - 0.448 uW, all leakage
 
 The spares switch nothing, since every input is tied and no clock reaches
-them. The flops take 0.119 uW of it, the tie cells 0.042 uW. The 0.01 to
+them. The flops take 0.117 uW of it, the tie cells 0.042 uW. The 0.01 to
 0.03 mW more of the block is switching power of released nets, whose load
 the tie wires beside them raise. The three power rows in
 ``signoff/pending`` now give release 1.3's figures.
@@ -368,7 +377,6 @@ the tie wires beside them raise. The three power rows in
 Not done
 --------
 
-- The flop reach above.
 - The spare ``dlygate4sd3_1`` cells count as hold buffers in ``make
   check-hold-buffers``, which takes every delay cell, so the hold-buffer
-  share reads 2.16% where release 1.2.1 read 2.09%.
+  share reads 2.17% where release 1.2.1 read 2.09%.
