@@ -215,3 +215,14 @@ worst at the fast corner.
      - 0 (router), 0 (deck)
      - 1.314
      - ``spare.rst``
+   * - spare cells, fourth reach attempt: a cell added for reach may stand
+       mirrored; 2,799 spares and tie cells, the flop within 146.3 um of
+       every cell
+     - GDS, sign-off
+     - +0.243 (flow); +0.074 (sign-off, kit's Liberty)
+     - 0
+     - +0.055 (flow); +0.087 (sign-off)
+     - 0 (routed)
+     - 0 (router), 0 (deck)
+     - 1.314
+     - ``spare.rst``
