@@ -177,6 +177,29 @@ working build, and all pass: ``spare-check`` (reach and area above),
 the bad cases of the reach, released-net, endpoint comparison, hand-off,
 clock, hold-buffer, trunk, exception and view checks fail as expected.
 
+A build of commit ``1f909ef`` from an empty build folder, on a new
+machine, made release 1.1's, release 1.2.1's and release 1.3's DEFs with
+the SHA-256 of the working build's (``2f4212ba...``, ``9f0eabdc...``,
+``09de9707...``; ``make spare-gds``, 6 min 34 s), and release 1.3's
+LEF, pin order, three timing models and spare list byte for byte the
+committed ones. In that build ``spare-check``, ``spare-nets-check``,
+``spare-scan-check``, ``spare-scan-shift`` (SCAN PASS, 9 chains) and
+``spare-equiv`` (EQUIVALENT) passed, ``spare-check-bad`` and
+``spare-nets-check-bad`` failed as expected, and the release run passed
+(15 min 49 s)::
+
+    PASS  frozen       9 of 9 items passed, 295 s
+            note: netlist: frozen.except allows 2799 changes
+    PASS  slack        84 of 84 items passed, 362 s
+    PASS  drc          3 of 3 items passed, 736 s
+    PASS  lvs          11 of 11 items passed, 861 s
+    SIGNOFF PASS rxdsp_spare: 32 passed; not applicable: levels, faults
+
+``make signoff`` was started in the same build and stopped in its first
+configuration when the session's time ran short; the kit's extra DRC
+rules were started on release 1.3's GDS and stopped for the same reason.
+Neither has a result (Not done).
+
 Tie nets beside a clock branch
 ------------------------------
 
@@ -386,3 +409,7 @@ Not done
 - The spare ``dlygate4sd3_1`` cells count as hold buffers in ``make
   check-hold-buffers``, which takes every delay cell, so the hold-buffer
   share reads 2.17% where release 1.2.1 read 2.09%.
+- ``make signoff`` from a clean checkout has not been run to its end with
+  the spare configuration in it, and the kit's extra DRC rules have not
+  been run on release 1.3's GDS (Sign-off); release 1.3 is not released
+  until both pass.

@@ -24,53 +24,61 @@ Release 1.2.1 (commit `2280782`) is the signed-off release. Main now holds
 release 1.3, which puts spare cells into release 1.2.1's routed database
 so that a later fix can be made in metal and vias alone (the plan, Spare
 cells (release 1.3); review rows P1 to P13; `runs/spare.rst`). It is not
-released yet. What main holds for it, measured in the working build made
-by the flow of commit `494055d` (later commits change records and docs,
-and one line of the stage's script without changing what it does):
+released yet. Its layout comes from the flow of commit `9f35b69` (later
+commits change views, records and docs only); the figures below come from
+the working build made by that flow and from a build of commit `1f909ef`
+made from an empty build folder (`runs/spare.rst`, Sign-off):
 
-- The spare stage (`flow/spare.tcl`, `make spare-gds`) puts 2,085 spares
-  and 723 tie cells, 37,331 um2 or 2.92% of the standard-cell area (bar
+- The spare stage (`flow/spare.tcl`, `make spare-gds`) puts 2,082 spares
+  and 717 tie cells, 37,097 um2 or 2.91% of the standard-cell area (bar
   1.5 to 3%), into free sites of release 1.2.1's routed database: 112
-  clusters on a 120 um checkerboard, 30 more where a kind was out of
-  reach, two 16-bit read groups and four management flops. Every input
+  clusters on a 120 um checkerboard, 27 more where a kind was out of
+  reach, two 16-bit read groups and the management flops. Every input
   is tied, every output open, the spare flops are on no clock tree and no
   scan chain, and every name starts with `spare_`. Every released cell is
   locked and every released wire fixed while the tie nets are routed:
   `make spare-nets-check` finds all 92,028 released nets with their
   wires unchanged.
+- Reach: every kind is within 146.3 um of every standard cell (bar 150
+  um; `make spare-check`). The flop, which missed at 180.7 um after three
+  attempts, met the bar at the fourth, which lets a cell added for reach
+  stand mirrored where that opens its pins (`runs/spare.rst`, Reach).
 - Sign-off: `signoff/rxdsp_spare.toml`, with a `[frozen]` table on
   release 1.2.1's DEF that keeps ports, pins, pin order, outline,
   placement, netlist, logic and clock trees and excepts only `spare_*`,
-  gives **SIGNOFF PASS** in the working build (31 checks, 35 min 40 s with
-  `--record`), and the release run on it **SIGNOFF PASS** with the release
-  bars (32 checks, 39 min 8 s). Worst setup and hold
-  slack of every mode and corner are within 5 ps of release 1.2.1's
-  (none loses more than 4.1 ps; `func` setup at the slow corner +0.0743 ns
-  against +0.0753 ns, hold at the fast corner +0.0872 ns against +0.0871
-  ns; `make spare-path-signoff` gives the cause of every endpoint that
-  lost over 5 ps). The routed netlist is proved equal to the
-  patched RTL (`make spare-equiv`), the views' LEF and pin order are
-  byte for byte release 1.2.1's and the hand-off check passes
-  (models within 15.4 ps of flat timing; flat timing of the views +0.0066
-  ns setup in `func`, 11 ps below release 1.2.1's on the router's
-  extraction, and +0.0926 ns hold); the netlist view holds the spares, and
-  `views/spare_cells.csv` lists them.
+  gives **SIGNOFF PASS** in the working build (31 checks, 31 min 13 s with
+  `--record`). Worst setup and hold slack of every mode and corner are
+  within 5 ps of release 1.2.1's (none loses more than 4.1 ps; `func`
+  setup at the slow corner +0.0743 ns against +0.0753 ns, hold at the
+  fast corner +0.0872 ns against +0.0871 ns; `make spare-path-signoff`
+  gives the cause of every endpoint that lost over 5 ps). The routed
+  netlist is proved equal to the patched RTL (`make spare-equiv`), the
+  views' LEF and pin order are byte for byte release 1.2.1's and the
+  hand-off check passes (models within 15.4 ps of flat timing; flat
+  timing of the views +0.0066 ns setup in `func` and +0.0926 ns hold);
+  the netlist view holds the spares, and `views/spare_cells.csv` lists
+  them. Every own check passed in the working build, each bad case
+  failing.
+- A build of commit `1f909ef` from an empty build folder gave release
+  1.1's, release 1.2.1's and release 1.3's DEFs byte for byte the working
+  build's, and release 1.3's views byte for byte the committed ones.
+  In that build the own checks of reach, released nets, the scan check,
+  scan shift and the proof passed, the bad cases of reach and released
+  nets failed as expected, and `signoff run signoff/rxdsp_spare.toml
+  --release -j 8` gave **SIGNOFF PASS** with the release bars (32 checks,
+  15 min 49 s).
 - Power: the spares and tie cells take 0.45 uW, all leakage, at every
   rate; the block reads 134.58, 72.79 and 37.32 mW at full, half and
   quarter rate, 0.01 to 0.03 mW over release 1.2.1 from the tie wires'
   load on released nets (`make spare-power-rates`).
-- Every gate kind is within 145 um of every standard cell. The spare flop
-  misses the 150 um bar at 105 cells in the corridor between the two rows
-  of history SRAMs, up to 180.7 um away, after three attempts
-  (`signoff/pending`, `runs/spare.rst`, Reach); `make spare-check` fails
-  on it.
-- Open for the release: `make signoff` from a clean checkout with the
-  spare configuration in it (about two and a half hours; not run), the
-  release run on such a checkout, and the kit's extra DRC rules on the
-  spare GDS (started in the working build, not finished at this commit).
-  The project's own checks were run one by one in the working build
-  (`runs/spare.rst`, Sign-off); all pass but `spare-check`, on the flop's
-  reach.
+- Open for the release: `make signoff` from a clean checkout with all
+  three configurations and every own check (about two and a half hours)
+  was started on `1f909ef` and stopped in its first configuration when
+  the session's time ran short, so it has not been run to its end with
+  the spare configuration in it; and the kit's extra DRC rules (about
+  three and a half hours on one core) have not been run on release 1.3's
+  GDS: the run was started and stopped for the same reason. Until both
+  pass, release 1.2.1 stays the signed-off release.
 
 Release 1.0's layout, rebuilt from its commit, reads 133.91 mW at full
 rate on the kit's Liberty (131.41 mW on the platform's), so the full-rate
@@ -214,7 +222,7 @@ and the configuration logic in the north band.
 
 ![Spare cells of release 1.3](runs/images/spare_cells.png)
 
-The 2,808 spare and tie cells of release 1.3, in cyan (`make
+The 2,799 spare and tie cells of release 1.3, in cyan (`make
 spare-picture`): clusters on the 120 um checkerboard, in the channels
 beside the SRAMs, and the read and management groups over the
 configuration logic in the north-west.
@@ -311,8 +319,8 @@ eco-power-rates` give the power at full, half and quarter rate by group
 and unit (the latter also by kind of added cell), `make
 spare-power-rates` the power of the spares, and `make drc-extra`, `make
 eco-drc-extra` and `make spare-drc-extra` run the kit's extra DRC rules, which
-the sign-off leaves out for a block of this size, on the GDS of release 1.1
-and of the ECO (over three hours each).
+the sign-off leaves out for a block of this size, on the GDS of release 1.1,
+of the ECO and of release 1.3 (over three hours each).
 
 Other targets: `make synth`, `make units` (cells by unit), `make layout`,
 `make gds`, `make views`, `make pictures`, `make equiv`, `make acs-slice`,
