@@ -352,8 +352,8 @@ standard cells revision 0.1.4, which is also what the models carry.
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2.1 with spare cells for metal-only changes. Its
-function, ports, pin order, outline, abstract and every released cell,
+Release 1.3 is release 1.2.1 with spare cells for metal-only changes. It
+is commit ``7cae27a``. Its function, ports, pin order, outline, abstract and every released cell,
 net and wire are release 1.2.1's, so the top keeps the LEF and pin order
 (byte for byte the same) and swaps the timing models, GDS, netlist and
 parasitics. The netlist view holds the spares and their tie cells, which
@@ -639,6 +639,17 @@ slack below zero.
 
 Sign-off status
 ---------------
+
+Release 1.3 is signed off: on a clean checkout of ``7cae27a``, the whole
+sign-off with the kit's Liberty passes on release 1.1's layout, on release
+1.2.1's and on release 1.3's with its frozen table on release 1.2.1, the
+release run on release 1.3 passes, every one of the project's own checks
+passes, and the kit's extra DRC rules find no marker on release 1.3's GDS
+(the run record Releases, Release 1.3). Its worst setup and hold slack
+are within 5 ps of release 1.2.1's in every mode and corner, the hand-off
+check passes on its views (models within 15.4 ps of flat timing), and the
+spares add 0.45 uW of leakage, 134.58 mW at full rate in all. The items
+below hold for it as for release 1.2.1.
 
 Release 1.2.1 is signed off: on a clean checkout of ``2280782``, the whole
 sign-off with the kit's Liberty passes on release 1.1's layout and on the

@@ -1,6 +1,155 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2.1 with spare cells for metal-only changes, put
+into release 1.2.1's routed database by the spare stage (``runs/spare.rst``).
+Its release commit is ``7cae27a``. The first two runs below were made in
+a clean clone of ``7cae27a`` in a folder of its own, whose build folder started
+empty, at the default of eight threads. ``make signoff`` there builds
+release 1.1 to GDS and its views, then the ECO and its views, then the
+spare stage and its views, and runs the three sign-off configurations and
+the own checks on the three layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - time
+   * - ``make signoff``
+     - ``7cae27a``
+     - SIGNOFF PASS on ``signoff/rxdsp.toml``, 31 checks, on
+       ``signoff/rxdsp_eco.toml``, 32 checks, and on
+       ``signoff/rxdsp_spare.toml``, 32 checks; every own check passed
+       and every bad case failed as expected
+     - 74 min 59 s
+   * - ``signoff run signoff/rxdsp_spare.toml --release``
+     - ``7cae27a``
+     - SIGNOFF PASS, 32 checks, release bars
+     - 16 min 7 s
+   * - ``make spare-drc-extra``
+     - ``7cae27a``, an earlier build (below)
+     - 862 rules, no marker
+     - 6,287 s
+
+In this build the DEFs of release 1.1, release 1.2.1 and release 1.3 are
+byte for byte those of the working build (SHA-256 ``2f4212ba...``,
+``9f0eabdc...``, ``09de9707...``), and release 1.3's LEF, pin order, three
+timing models and spare list byte for byte the committed ones in
+``views/``.
+
+An earlier ``make signoff`` of the same commit, in the developers' checkout
+with a build folder that also started empty, ended with ``own check
+failed: eco-model``: that machine had no pytest, which the README lists
+among the required tools. Every other own check and all three
+configurations passed there. With pytest installed, ``make eco-model``
+passed alone (69 tests), and the run above was made afterwards from the
+start.
+
+``make signoff``, the spare configuration::
+
+    PASS  slack        84 of 84 items passed, 365 s
+    PASS  frozen       9 of 9 items passed, 380 s
+            note: netlist: frozen.except allows 2799 changes
+            note: logic: frozen.except allows 179 changes
+            note: clock_tree: frozen.except allows 179 changes
+    PASS  lvs          11 of 11 items passed, 981 s
+    PASS  drc          3 of 3 items passed, 1034 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  goals        6 of 6 items passed, 0 s
+            note: cells_added = 2799, with no bound
+            note: nets_rerouted = 717, with no bound
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=134.58 period_ns=7.5 setup_slack_ns=0.074342 hold_slack_ns=0.087185 ...
+    SIGNOFF PASS rxdsp_spare: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 26 checks passed as well). The other two
+configurations in the same run::
+
+    figures: ... power_mw=132.56 period_ns=7.5 setup_slack_ns=0.07915 hold_slack_ns=0.087076 ...
+    SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, levels, faults
+    figures: ... power_mw=134.55 period_ns=7.5 setup_slack_ns=0.075275 hold_slack_ns=0.087106 ...
+    SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: levels, faults
+
+The own checks on release 1.3, in the same ``make signoff``::
+
+    clock clk_sym    7241 flops 12 SRAM pins  insertion 1.893 ns  skew 0.390 ns
+    clock clk_mgmt    534 flops  0 SRAM pins  insertion 1.299 ns  skew 0.074 ns
+    hold buffers 2582 (2467 named hold*, 115 other delay cells), 28568 um2, 2.17 % of the cell area (budget 8.0 %)
+    trunk wire 38533.5 um: 38327.4 um on Metal4/Metal5 under clock_trunk (99.47 %), 206.1 um of stubs within 1.5 um of a pin (farthest 1.14 um), 0.0 um elsewhere
+    all modes         111610 timed endpoints,   4192 matched by path exceptions summed over lines,   2096 distinct
+    worst difference slow: setup -15.4 ps (td_b_sym[1]), hold -14.7 ps (corr_c_data[2]), limit 20 ps
+    views  func         slow     +0.0066  u_acs.g_state[5].code_ab_reg[17]$_DFF_PP0_/D       +0.2330  u_survivor.u_surv_0.u_ram/A_DIN[1]
+    views  func         fast     +2.5342  u_input.s1_sample[20]$_DFF_PP0_/D                  +0.0926  u_cfg_sym.g_pair[0].g_tap[5].c16[7]$_DFF_PP0_/SCD
+    hand-off check passed, 0 faults
+    spare area 37097 um2, 2.91 % of the standard-cell area of 1276909 um2 (range 1.5 to 3 %)
+      sg13g2_sdfrbpq_1          146.3 um  u_hist_a.held[3]$_DFF_PP0_
+    spare check passed
+    released nets 92028, added nets 717 (717 with the prefix spare_)
+    released nets unchanged
+    spare flops off the chains: 179 (prefix spare_), kept off the clock trees and chains until a metal-only change uses one
+    SCAN PASS 9 chains, 970 cycles
+    Verdict: EQUIVALENT (exit 0)
+    MODE func
+      worst setup slack: release 1.1 +0.0747 ns, ECO +0.0735 ns, change -1.2 ps
+      ECO worst setup slack within 5 ps of release 1.1: met
+
+(the endpoint comparison's labels are the ECO's; here "release 1.1" is
+release 1.2.1 and "ECO" is release 1.3). The bad cases of the reach,
+released-net, endpoint comparison, hand-off, clock, hold-buffer, trunk,
+exception and view checks failed as expected.
+
+The release run on the same checkout::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  slack        84 of 84 items passed, 294 s
+    PASS  frozen       9 of 9 items passed, 355 s
+            note: netlist: frozen.except allows 2799 changes
+    PASS  drc          3 of 3 items passed, 812 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          11 of 11 items passed, 855 s
+    PASS  mutants      2 of 2 items passed, 956 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp_spare: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 22 checks passed as well). The release run takes no
+``--record``; ``record`` held its figures to the rows of the working
+build's recording run, which this commit carries.
+
+Worst slack of release 1.3 in every mode and corner is in
+``runs/spare.rst`` (Timing); the sign-off's figures of this run are the
+same to the picosecond: ``func`` setup at the slow corner +0.0743 ns
+(release 1.2.1 +0.0753 ns), ``func`` hold at the fast corner +0.0872 ns
+(+0.0871 ns).
+
+Extra DRC rules on the release 1.3 GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's extra rules ran with the command of ``make spare-drc-extra`` on
+the release 1.3 GDS of the earlier build of ``7cae27a`` named above (the
+one whose ``make signoff`` stopped on the missing pytest), beside the runs
+above, from 15:54 to 17:38 on the machine's clock, one core for the extra
+deck. That GDS holds the same cells and shapes as this build's by
+KLayout's layout comparison (``klayout.db.LayoutDiff``); the two files
+differ in their time stamps only, and the DEFs are the same byte for byte.
+It ran 862 KLayout rules (540, 272, 41 and 9 in the four rule sets) and
+found no marker::
+
+    PASS  drc          3 of 3 items passed, 6287 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL rxdsp-extra-drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The deck's own log ends with ``Number of DRC errors for maximum rule set:
+0`` and ``KLayout DRC run for maximum ruleSet completed in 6103.89
+seconds``.
+
 Release 1.2.1
 -------------
 

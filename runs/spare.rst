@@ -195,10 +195,12 @@ committed ones. In that build ``spare-check``, ``spare-nets-check``,
     PASS  lvs          11 of 11 items passed, 861 s
     SIGNOFF PASS rxdsp_spare: 32 passed; not applicable: levels, faults
 
-``make signoff`` was started in the same build and stopped in its first
-configuration when the session's time ran short; the kit's extra DRC
-rules were started on release 1.3's GDS and stopped for the same reason.
-Neither has a result (Not done).
+Release 1.3 is commit ``7cae27a``. From a clean clone of it with an empty
+build folder, ``make signoff`` gave SIGNOFF PASS on all three
+configurations with every own check passing and each bad case failing
+(74 min 59 s), the release run passed (32 checks, 16 min 7 s), and the
+kit's extra DRC rules found no marker on release 1.3's GDS (862 rules,
+6,287 s); the run record Releases (Release 1.3) gives the excerpts.
 
 Tie nets beside a clock branch
 ------------------------------
@@ -409,7 +411,6 @@ Not done
 - The spare ``dlygate4sd3_1`` cells count as hold buffers in ``make
   check-hold-buffers``, which takes every delay cell, so the hold-buffer
   share reads 2.17% where release 1.2.1 read 2.09%.
-- ``make signoff`` from a clean checkout has not been run to its end with
-  the spare configuration in it, and the kit's extra DRC rules have not
-  been run on release 1.3's GDS (Sign-off); release 1.3 is not released
-  until both pass.
+- The endpoint comparison (``make spare-path-signoff``) reuses the ECO's
+  report, whose two sides read "release 1.1" and "ECO"; for release 1.3
+  they are release 1.2.1 and release 1.3.

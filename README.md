@@ -18,16 +18,24 @@ stand in the south-west in facing pairs, the four survivor banks in the
 south-east in two columns with every bank's pins facing north, and the
 logic fills the north band under its pins.
 
-## Status: release 1.2.1 signed off, release 1.3 in progress
+## Status: release 1.3 signed off
 
-Release 1.2.1 (commit `2280782`) is the signed-off release. Main now holds
-release 1.3, which puts spare cells into release 1.2.1's routed database
-so that a later fix can be made in metal and vias alone (the plan, Spare
-cells (release 1.3); review rows P1 to P13; `runs/spare.rst`). It is not
-released yet. Its layout comes from the flow of commit `9f35b69` (later
-commits change views, records and docs only); the figures below come from
-the working build made by that flow and from a build of commit `1f909ef`
-made from an empty build folder (`runs/spare.rst`, Sign-off):
+Release 1.3 (commit `7cae27a`) is the signed-off release. It puts spare
+cells into release 1.2.1's routed database so that a later fix can be
+made in metal and vias alone (the plan, Spare cells (release 1.3); review
+rows P1 to P13; `runs/spare.rst`). Its layout comes from the flow of
+commit `9f35b69`; the commits after it up to `7cae27a` change views,
+records and docs only. From a clean checkout of `7cae27a` in a folder of
+its own with an empty build folder, `make signoff` built release 1.1,
+release 1.2.1 and release 1.3 to GDS with their views and gave **SIGNOFF
+PASS** on all three configurations (31, 32 and 32 checks), with every own
+check passing and each bad case failing as expected (74 min 59 s); the
+release run on the spare configuration gave **SIGNOFF PASS** with the
+release bars (32 checks, 16 min 7 s); and the kit's extra DRC rules
+found no marker on release 1.3's GDS (862 rules, 6,287 s). Release 1.3
+replaces release 1.2.1 at the top: the LEF and pin order are byte for
+byte the same, and the timing models, GDS, netlist (with the spares) and
+parasitics are new (`runs/release.rst`, Release 1.3):
 
 - The spare stage (`flow/spare.tcl`, `make spare-gds`) puts 2,082 spares
   and 717 tie cells, 37,097 um2 or 2.91% of the standard-cell area (bar
@@ -45,40 +53,21 @@ made from an empty build folder (`runs/spare.rst`, Sign-off):
   stand mirrored where that opens its pins (`runs/spare.rst`, Reach).
 - Sign-off: `signoff/rxdsp_spare.toml`, with a `[frozen]` table on
   release 1.2.1's DEF that keeps ports, pins, pin order, outline,
-  placement, netlist, logic and clock trees and excepts only `spare_*`,
-  gives **SIGNOFF PASS** in the working build (31 checks, 31 min 13 s with
-  `--record`). Worst setup and hold slack of every mode and corner are
-  within 5 ps of release 1.2.1's (none loses more than 4.1 ps; `func`
-  setup at the slow corner +0.0743 ns against +0.0753 ns, hold at the
-  fast corner +0.0872 ns against +0.0871 ns; `make spare-path-signoff`
-  gives the cause of every endpoint that lost over 5 ps). The routed
-  netlist is proved equal to the patched RTL (`make spare-equiv`), the
-  views' LEF and pin order are byte for byte release 1.2.1's and the
-  hand-off check passes (models within 15.4 ps of flat timing; flat
-  timing of the views +0.0066 ns setup in `func` and +0.0926 ns hold);
-  the netlist view holds the spares, and `views/spare_cells.csv` lists
-  them. Every own check passed in the working build, each bad case
-  failing.
-- A build of commit `1f909ef` from an empty build folder gave release
-  1.1's, release 1.2.1's and release 1.3's DEFs byte for byte the working
-  build's, and release 1.3's views byte for byte the committed ones.
-  In that build the own checks of reach, released nets, the scan check,
-  scan shift and the proof passed, the bad cases of reach and released
-  nets failed as expected, and `signoff run signoff/rxdsp_spare.toml
-  --release -j 8` gave **SIGNOFF PASS** with the release bars (32 checks,
-  15 min 49 s).
+  placement, netlist, logic and clock trees and excepts only `spare_*`.
+  Worst setup and hold slack of every mode and corner are within 5 ps of
+  release 1.2.1's (none loses more than 4.1 ps; `func` setup at the slow
+  corner +0.0743 ns against +0.0753 ns, hold at the fast corner +0.0872
+  ns against +0.0871 ns; `make spare-path-signoff` gives the cause of
+  every endpoint that lost over 5 ps). The routed netlist is proved equal
+  to the patched RTL (`make spare-equiv`), the views' LEF and pin order
+  are byte for byte release 1.2.1's and the hand-off check passes (models
+  within 15.4 ps of flat timing; flat timing of the views +0.0066 ns
+  setup in `func` and +0.0926 ns hold); the netlist view holds the
+  spares, and `views/spare_cells.csv` lists them.
 - Power: the spares and tie cells take 0.45 uW, all leakage, at every
   rate; the block reads 134.58, 72.79 and 37.32 mW at full, half and
   quarter rate, 0.01 to 0.03 mW over release 1.2.1 from the tie wires'
   load on released nets (`make spare-power-rates`).
-- Open for the release: `make signoff` from a clean checkout with all
-  three configurations and every own check (about two and a half hours)
-  was started on `1f909ef` and stopped in its first configuration when
-  the session's time ran short, so it has not been run to its end with
-  the spare configuration in it; and the kit's extra DRC rules (about
-  three and a half hours on one core) have not been run on release 1.3's
-  GDS: the run was started and stopped for the same reason. Until both
-  pass, release 1.2.1 stays the signed-off release.
 
 Release 1.0's layout, rebuilt from its commit, reads 133.91 mW at full
 rate on the kit's Liberty (131.41 mW on the platform's), so the full-rate
@@ -150,17 +139,28 @@ quarter rate and the split of the added cells' power come from `make
 eco-power-rates` in the working build, whose ECO layout is byte for byte
 the clean build's, and the `record` rows from the working build's two
 recording runs (`runs/release.rst`). Release 1.1's column is its
-unchanged layout signed off with the same kit's Liberty.
+unchanged layout signed off with the same kit's Liberty. Release 1.3's
+column comes from `make signoff` (74 min 59 s) and the release run on a
+clean checkout of `7cae27a`, with its power from `make spare-power-rates`
+in a working build whose spare DEF is byte for byte the clean build's
+(`runs/release.rst`, Release 1.3; `runs/spare.rst`).
 
 Open items:
 
 - The block's power stays above its own targets and stands in
-  `signoff/pending`: 134.55 mW at full rate against release 1.0's 133.91
-  mW, both on the kit's Liberty (release 1.0 read 131.41 mW on the
-  platform's), because the ECO's added cells take 1.98 mW where the plan
-  expected well under 1 mW; and 72.77 and 37.31 mW at half and quarter
-  rate against the plan's 64.9 and 35.2 mW, because the ACS loop logic
-  evaluates once more per symbol at a reduced rate (`runs/power.rst`).
+  `signoff/pending`: release 1.3 reads 134.58 mW at full rate against
+  release 1.0's 133.91 mW, both on the kit's Liberty (release 1.0 read
+  131.41 mW on the platform's), because the release 1.2 ECO's added cells
+  take 1.98 mW where the plan expected well under 1 mW; and 72.79 and
+  37.32 mW at half and quarter rate against the plan's 64.9 and 35.2 mW,
+  because the ACS loop logic evaluates once more per symbol at a reduced
+  rate (`runs/power.rst`). The spares add 0.45 uW.
+- `make check-hold-buffers` counts every delay cell, so the 113 spare
+  delay cells raise release 1.3's hold-buffer share from 2.09% to 2.17%;
+  the check has no exception for the `spare_` prefix.
+- The endpoint comparison of release 1.3 (`make spare-path-signoff`)
+  reuses the ECO's report, whose two sides are labelled "release 1.1" and
+  "ECO"; there they mean release 1.2.1 and release 1.3 (`runs/spare.rst`).
 - No test sets bits 13 to 15 of `SQ` (or 19 to 21 of the window sum), and
   the interface gives no bound below 36,864: a search reached 5,854, bit
   12, and whether legal inputs can go higher was neither shown nor ruled
@@ -174,40 +174,40 @@ build of `e53e351` byte for byte. The power check reads the symbol stream
 of the workload run; the 57.9 mW given for release 1.0 was the average
 over the whole run, configuration and drain included.
 
-| power over the symbol stream, typical corner | release 1.0 (platform's Liberty) | plan's expected | release 1.1 (kit's Liberty) | release 1.2.1 (kit's Liberty) | run |
-|---|---|---|---|---|---|
-| full rate (target: not above release 1.0) | 131.41 mW (133.91 mW on the kit's Liberty) | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | sign-off `power`, `make eco-power-rates` |
-| half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | `make eco-power-rates`, `runs/power.rst` |
-| quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | `make eco-power-rates`, `runs/power.rst` |
+| power over the symbol stream, typical corner | release 1.0 (platform's Liberty) | plan's expected | release 1.1 (kit's Liberty) | release 1.2.1 (kit's Liberty) | release 1.3 (kit's Liberty) | run |
+|---|---|---|---|---|---|---|
+| full rate (target: not above release 1.0) | 131.41 mW (133.91 mW on the kit's Liberty) | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | **134.58 mW, not met**, of which 0.45 uW in the spares | sign-off `power`, `make eco-power-rates`, `make spare-power-rates` |
+| half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | **72.79 mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `runs/power.rst` |
+| quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | **37.32 mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `runs/power.rst` |
 
-| target | limit | release 1.1 | release 1.2.1 (ECO) | run |
-|---|---|---|---|---|
-| whole sign-off, kit's Liberty | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks with the `[frozen]` table; release run SIGNOFF PASS with the release bars | `make signoff`, release run, `runs/release.rst` |
-| ECO: start cells moved, cells removed | none moved; removed only in the changed cones | | 0 moved, 0 resized; 144 released cells removed, the gates of the changed cones and ten repair buffers that fed only them, each listed under `except` | sign-off `frozen`, `make eco-frozen-check` |
-| ECO: released scan links | every one on its released driver | | 0 off their released net (release 1.2: 427) | `make eco-scan-links` |
-| ECO: cells added, nets rerouted | recorded | | 2,690 cells added, 4,694 nets rerouted | sign-off `frozen` |
-| setup slack, every mode, slow corner, aged derate and OCV | 0 or more; ECO within 10 ps of release 1.1 in `func` and `func_fresh` | +0.079 ns `func`, +0.497 ns `func_fresh`, +2.349 ns `shift`, +2.615 ns `shift_fresh` | +0.075 ns `func`, +0.497 ns `func_fresh`, +1.129 ns `shift`, +1.465 ns `shift_fresh` | sign-off `slack`, `make eco-path-check` |
-| hold slack, every mode, slow and fast corners | 0 or more | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | sign-off `slack` |
-| flat timing of the views, every endpoint, mode and corner | 0 or more | +0.009 ns setup, +0.093 ns hold | +0.018 ns setup (ACS loop), +0.088 ns hold | `make check-handoff` |
-| hand-off models against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | `make check-handoff` |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | the same | sign-off `sdc` |
-| input and output budgets | as in the interface | as specified, met | as specified, met | sign-off `sdc`, `slack` |
-| maximum transition | 0.8 ns data, 0.35 ns clock | 37 of 37 items; clock slew at the registers 123.8 ps at the typical corner (bar 150 ps) | 37 of 37 items; 127.1 ps | sign-off `electrical`, `clocks` |
-| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 1.838 ns `clk_sym`, 1.299 ns `clk_mgmt` | 1.892 ns `clk_sym` (latest a new `SQ` sum flop), 1.299 ns `clk_mgmt` | `make check-clocks` |
-| skew, flops and SRAM clock pins | at most 0.6 ns | 0.340 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | `make check-clocks` |
-| hold buffers | under 8% of cell area | 2.03% (2,290 cells) | 2.09% (2,469 cells) | `make check-hold-buffers` |
-| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule | 0.0 um off the rule | `make check-trunks` |
-| starting utilization; outline; pins | 52%; 2.5:1; north edge in spine order | 52.00%; 2779.20 x 1111.74 um; 147 pins at 18.24 um on Metal2 | the same; LEF and pin order byte for byte release 1.1's | `make floorplan-check`, sign-off `goals`, `frozen` |
-| static IR drop | 3% per rail | 0.095% VDD | 0.095% VDD | sign-off `ir` |
-| sample to tentative decision; decoded symbols per cycle | at most 10 cycles; at least 1.0 | 10; 1.0 | 10; 1.0 | sign-off `goals`, bench |
-| timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | sign-off `exceptions`, `make exceptions` |
-| bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, with the reset and reload sweeps) | sign-off `bench`, `gatesim`; `make eco-bench` |
-| mutants; coverage, lines and branches | 85%, 70% in control; 90% | 29 of 30, 18 of 20; 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | sign-off `mutants`, `coverage` |
-| equivalence | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; the routed ECO netlist against the patched RTL by `make eco-equiv` | sign-off `equiv`, `rtl` |
-| crossings | listed and judged | 13 of 13 items | 13 of 13 items | sign-off `crossings` |
-| DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | 0 markers of 862 rules on the ECO GDS (12,580 s) | `make drc-extra`, `make eco-drc-extra` |
-| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534 | 905 to 906, and 534 | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift` |
+| target | limit | release 1.1 | release 1.2.1 (ECO) | release 1.3 (spares) | run |
+|---|---|---|---|---|---|
+| whole sign-off, kit's Liberty | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks with the `[frozen]` table; release run SIGNOFF PASS with the release bars | SIGNOFF PASS, 32 checks with the `[frozen]` table on release 1.2.1, excepting only `spare_*`; release run SIGNOFF PASS with the release bars | `make signoff`, release run, `runs/release.rst` |
+| ECO: start cells moved, cells removed | none moved; removed only in the changed cones | | 0 moved, 0 resized; 144 released cells removed, the gates of the changed cones and ten repair buffers that fed only them, each listed under `except` | 0 moved, 0 removed; fill taken out only where spares stand | sign-off `frozen`, `make eco-frozen-check` |
+| ECO: released scan links | every one on its released driver | | 0 off their released net (release 1.2: 427) | all 92,028 released nets, scan links among them, with their wires unchanged | `make eco-scan-links`, `make spare-nets-check` |
+| ECO: cells added, nets rerouted | recorded | | 2,690 cells added, 4,694 nets rerouted | 2,799 cells added (2,082 spares, 717 tie cells), 717 tie nets routed | sign-off `frozen` |
+| setup slack, every mode, slow corner, aged derate and OCV | 0 or more; ECO within 10 ps of release 1.1 in `func` and `func_fresh` | +0.079 ns `func`, +0.497 ns `func_fresh`, +2.349 ns `shift`, +2.615 ns `shift_fresh` | +0.075 ns `func`, +0.497 ns `func_fresh`, +1.129 ns `shift`, +1.465 ns `shift_fresh` | +0.074 ns `func`, +0.496 ns `func_fresh`, +1.126 ns `shift`, +1.462 ns `shift_fresh`; within 5 ps of release 1.2.1 in every mode and corner | sign-off `slack`, `make eco-path-check`, `make spare-path-signoff` |
+| hold slack, every mode, slow and fast corners | 0 or more | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | sign-off `slack` |
+| flat timing of the views, every endpoint, mode and corner | 0 or more | +0.009 ns setup, +0.093 ns hold | +0.018 ns setup (ACS loop), +0.088 ns hold | +0.007 ns setup (ACS loop), +0.093 ns hold | `make check-handoff` |
+| hand-off models against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.7 ps hold | `make check-handoff` |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | the same | the same | sign-off `sdc` |
+| input and output budgets | as in the interface | as specified, met | as specified, met | as specified, met | sign-off `sdc`, `slack` |
+| maximum transition | 0.8 ns data, 0.35 ns clock | 37 of 37 items; clock slew at the registers 123.8 ps at the typical corner (bar 150 ps) | 37 of 37 items; 127.1 ps | 37 of 37 items; 127.1 ps | sign-off `electrical`, `clocks` |
+| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 1.838 ns `clk_sym`, 1.299 ns `clk_mgmt` | 1.892 ns `clk_sym` (latest a new `SQ` sum flop), 1.299 ns `clk_mgmt` | 1.893 ns `clk_sym`, 1.299 ns `clk_mgmt` | `make check-clocks` |
+| skew, flops and SRAM clock pins | at most 0.6 ns | 0.340 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | `make check-clocks` |
+| hold buffers | under 8% of cell area | 2.03% (2,290 cells) | 2.09% (2,469 cells) | 2.17% (2,582 cells, counting the 113 spare delay cells) | `make check-hold-buffers` |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule | 0.0 um off the rule | 0.0 um off the rule | `make check-trunks` |
+| starting utilization; outline; pins | 52%; 2.5:1; north edge in spine order | 52.00%; 2779.20 x 1111.74 um; 147 pins at 18.24 um on Metal2 | the same; LEF and pin order byte for byte release 1.1's | the same; LEF and pin order byte for byte release 1.2.1's | `make floorplan-check`, sign-off `goals`, `frozen` |
+| static IR drop | 3% per rail | 0.095% VDD | 0.095% VDD | 0.093% VDD | sign-off `ir` |
+| sample to tentative decision; decoded symbols per cycle | at most 10 cycles; at least 1.0 | 10; 1.0 | 10; 1.0 | 10; 1.0 | sign-off `goals`, bench |
+| timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | sign-off `exceptions`, `make exceptions` |
+| bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, with the reset and reload sweeps) | 16 of 16; 24 of 24 | sign-off `bench`, `gatesim`; `make eco-bench` |
+| mutants; coverage, lines and branches | 85%, 70% in control; 90% | 29 of 30, 18 of 20; 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | sign-off `mutants`, `coverage` |
+| equivalence | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; the routed ECO netlist against the patched RTL by `make eco-equiv` | 6 of 6, 7 of 7 items; the routed netlist with the spares against the patched RTL by `make spare-equiv` | sign-off `equiv`, `rtl` |
+| crossings | listed and judged | 13 of 13 items | 13 of 13 items | 13 of 13 items | sign-off `crossings` |
+| DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean with the spares, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | 0 markers of 862 rules on the ECO GDS (12,580 s) | 0 markers of 862 rules on the release 1.3 GDS (6,287 s) | `make drc-extra`, `make eco-drc-extra`, `make spare-drc-extra` |
+| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534 | 905 to 906, and 534 | 905 to 906, and 534; the 179 spare flops on no chain | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift`, `spare-scan-shift`, `spare-scan-check` |
 
 The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
 which comes nearest, and the plan is sized from the measured count (the
