@@ -120,6 +120,11 @@ $(ECO)/synth/rxdsp.v: $(ECO)/synth/inputs.sha
 	OUT=$(ECO)/synth RTL_DIR=$(ECO_SRC)/rtl FFE_TAPS=$(FFE_TAPS) THREADS=$(THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(ECO)/synth/synth.log
 	! grep 'SDC-002' $(ECO)/synth/synth.log
 
+# RELEASE 1.4 SYNTHESIS
+$(R14)/synth/rxdsp.v: $(R14)/synth/inputs.sha
+	OUT=$(R14)/synth RTL_DIR=$(R14_SRC)/rtl FFE_TAPS=$(FFE_TAPS) THREADS=$(THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(R14)/synth/synth.log
+	! grep 'SDC-002' $(R14)/synth/synth.log
+
 # ECO SCAN SHIFT AND FOUR-STATE RUN
 eco-scan-shift:
 	$(SCAN_SIM_RUN) -f $(ECO)/scan/files.f --top scan_shift_tb +lengths=$(ECO)/scan/lengths.txt \
@@ -208,3 +213,56 @@ spare-scan-shift:
 	    > $(SPARE)/scan/scan_shift.log 2>&1 || { tail -20 $(SPARE)/scan/scan_shift.log; exit 1; }
 	grep -q '^SCAN PASS' $(SPARE)/scan/scan_shift.log
 	grep '^chain\|^SCAN' $(SPARE)/scan/scan_shift.log
+
+# RELEASE 1.4: EQUIVALENCE, SCAN SHIFT AND THE PATCHED RTL
+r14-equiv:
+	python3 tools/equiv_job.py $(R14_LAYOUT)/10_final.v --rtl $(R14_SRC)/rtl --stages $(R14)/synth/stages \
+	    --work $(R14)/equiv --ffe-taps $(FFE_TAPS) --threads $(THREADS)
+	cd $$(realpath $(R14)/equiv) && $(EQUIV_RUN) job.yaml
+
+r14-scan-shift:
+	$(SCAN_SIM_RUN) -f $(R14)/scan/files.f --top scan_shift_tb +lengths=$(R14)/scan/lengths.txt \
+	    > $(R14)/scan/scan_shift.log 2>&1 || { tail -20 $(R14)/scan/scan_shift.log; exit 1; }
+	grep -q '^SCAN PASS' $(R14)/scan/scan_shift.log
+	grep '^chain\|^SCAN' $(R14)/scan/scan_shift.log
+
+r14-xprop:
+	timeout 300 $(SIM_RUN) -f $(R14)/xprop/files.f --top xprop_tb \
+	    > $(R14)/xprop/xprop.log 2>&1 || { tail -20 $(R14)/xprop/xprop.log; exit 1; }
+	grep '^XPROP PASS' $(R14)/xprop/xprop.log
+
+r14-cut-read:
+	timeout 300 $(SIM_RUN) -f $(R14)/cut_read/files.f --top cut_read_tb \
+	    > $(R14)/cut_read/cut_read.log 2>&1 || { tail -20 $(R14)/cut_read/cut_read.log; exit 1; }
+	grep '^CUT ' $(R14)/cut_read/cut_read.log
+	grep -q '^CUT PASS' $(R14)/cut_read/cut_read.log
+
+r14-settings:
+	timeout 300 $(SIM_RUN) -f $(R14)/settings/files.f --top settings_tb \
+	    > $(R14)/settings/settings.log 2>&1 || { tail -20 $(R14)/settings/settings.log; exit 1; }
+	grep '^SETTINGS ' $(R14)/settings/settings.log
+	grep -q '^SETTINGS PASS' $(R14)/settings/settings.log
+
+r14-bench:
+	@while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g' | tr -c 'A-Za-z0-9=,\n' '_'); \
+	    $(SIM_RUN) -f $(R14)/bench/files.f --top $(BENCH_TOP) $$plusargs \
+	        > $(R14)/bench/$$name.log 2>&1 || { tail -20 $(R14)/bench/$$name.log; exit 1; }; \
+	    grep -q 'BENCH PASS' $(R14)/bench/$$name.log || { tail -20 $(R14)/bench/$$name.log; exit 1; }; \
+	    echo "r14 bench $$plusargs: pass"; \
+	done < $(R14)/bench/runs.txt
+
+# Every run on release 1.3's RTL, each keeping the checks that its errors
+# name, once each.
+r14-bench-before:
+	@while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g; s/^test=//' | tr -c 'A-Za-z0-9=,\n' '_'); \
+	    $(SIM_RUN) -f $(R14)/bench/before/files.f --top $(BENCH_TOP) $$plusargs > $(R14)/bench/before/$$name.log 2>&1; \
+	    if grep -q 'BENCH PASS' $(R14)/bench/before/$$name.log; then \
+	        echo "$$name: passed"; \
+	    else \
+	        grep '^ERROR: [^[]*\[' $(R14)/bench/before/$$name.log | sed 's/^ERROR: [^[]*\[\([a-z_]*\)\] .*/\1/' \
+	            | awk '!seen[$$0]++' | sed "s/^/$$name: /"; \
+	    fi; \
+	done < $(R14)/bench/runs.txt > $(R14)/bench/before/failures.txt
+	diff $(R14_BEFORE)/expected.txt $(R14)/bench/before/failures.txt
