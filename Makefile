@@ -76,12 +76,17 @@ build/bench/runs.txt: tb/runs.json
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 
+# RELEASE 1.4
+R14 := build/r14
+R14_SRC := $(R14)/src
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/spare.mk
+include flow/r14.mk
 
 # SCAN SHIFT
 # Every chain of the placed netlist is flushed at its listed length. The bad case

@@ -71,7 +71,7 @@ the bench runs in CI.
      - serious
      - ``configured`` level set only by a reload's last transfer, read by the
        endpoint; the symbol reset also reaches the management domain through
-       a synchronizer that it clears directly.
+       a synchronizer that it clears directly, read through a second one.
      - bench run ``sym_pulse``
      - passed in the bench
    * - R7
@@ -151,25 +151,34 @@ the bench runs in CI.
        status 0 and the cleared value, if the symbol side took the request
        after its reset.
      - serious
-     - None needed. The endpoint drops the transfer at the first
-       ``clk_mgmt`` edge that sees the symbol domain in reset, and counts
-       it done only while it sees it out of reset. The symbol reset pin
-       clears that view directly and holds it low for at least two edges, so
-       the drop always comes first, and ``configured`` is seen low no later
-       than the domain is seen out of reset, so no new read starts on the
-       cleared taps. After its reset the symbol side takes no request until
-       it has seen the request low. Reset before the request crosses, or
+     - The endpoint drops the transfer at the first ``clk_mgmt`` edge that
+       sees the symbol domain in reset, and counts it done only while it
+       sees it out of reset. It sees the reset through ``u_sym_view_sync``,
+       two stages behind the synchronizer that the pin clears, so every
+       management register takes the reset at the same edge, from the second
+       or third after its assertion and for at least two edges. An
+       acknowledge raised before the reset can still complete the read in
+       that time, with the value held before the reset, since the holding
+       register has no reset. After its reset the symbol side takes no
+       request until it has seen the request low, and its request
+       synchronizer resets to a raised request, so the guard waits for the
+       endpoint to drop a request raised before the reset and the cleared
+       copies never take one. ``configured`` is cleared with the copies and
+       seen low before the domain is seen out of reset, so no new read
+       starts on the cleared taps. Reset before the request crosses, or
        before its acknowledge is seen: status 1, data 0. Acknowledge seen
        first: status 0 with the value held before the reset.
      - bench run ``sym_inflight`` (resets 1 ns and one ``clk_mgmt`` cycle
        plus 4 ns after the read, both before the request crosses);
        ``make cut-read``, a one-cycle reset swept in 0.9 ns steps over the
-       whole handshake, so every order occurs
-     - already handled: ``sym_inflight`` passes with status 1 at both
-       delays; ``cut-read`` gives status 1 at 239 offsets up to 199 ns after
-       the address byte and status 0 with the live value at 89 offsets from
-       200 ns on, never the cleared value, and fails on an endpoint that
-       keeps its request through the reset
+       whole handshake, so every order occurs; ``make r14-reset-view``, no
+       management register reads a flop that ``rst_sym_n`` clears but
+       through a synchronizer's first stage
+     - fixed in release 1.4: on its RTL ``cut-read`` gives status 1 at 151
+       offsets up to 119.98 ns after the address byte and status 0 with the
+       live value at 177 offsets from 120.88 ns on, never the cleared value;
+       the reset-view check passes on its routed netlist and fails on
+       release 1.3's, whose endpoint read the directly cleared view as data
 
 Gated pipeline
 --------------

@@ -301,8 +301,9 @@ each case. The top must keep to these rules.
   of the configuration stream restart on a packet boundary.
 - ``test_mode`` is low whenever the resets are used in the mission, because
   test mode bypasses the reset synchronizers.
-- A ``rst_sym_n`` pulse of one ``clk_sym`` cycle is enough. The block
-  stretches it into the management domain itself.
+- A ``rst_sym_n`` pulse of one ``clk_sym`` cycle is enough, at any phase
+  of ``clk_mgmt``. The block stretches it into the management domain itself
+  and reads it there only through a synchronizer.
 
 In the functional modes the reset pins have no clocked budget. Their paths
 into the block are bounded to one symbol period, so the top need not time

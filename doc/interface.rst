@@ -233,7 +233,9 @@ Datapath arithmetic
 
 All arithmetic is two's complement. ``>>>`` is an arithmetic shift, which
 rounds toward minus infinity. ``sat_n`` clips to the range of an n-bit
-signed number.
+signed number. ``rnd_8(v)`` is ``v / 256`` rounded to the nearest integer
+with halves away from zero, ``(v + 128) >>> 8`` for ``v >= 0`` and
+``-((128 - v) >>> 8)`` for ``v < 0``.
 
 FFE (S2 to S3)
 ~~~~~~~~~~~~~~
@@ -366,11 +368,15 @@ Over each segment ``L`` of 32 final decisions it accumulates, with
     accp   += ef[k] * sgn3(af[k-1])
 
 Samples before ``x[0]`` and ``af[-1]`` count as 0. After the last decision
-of the segment, with adaptation on and not frozen, and then both
-accumulators cleared:
+of each segment the taps take the values below where adaptation is on and
+not frozen, and both accumulators are then cleared whatever ``CTRL`` says:
 
-    c16[j] <- sat_16(c16[j] - ((acc[j] << FFE_STEP) >>> 8))
-    p12    <- sat_12(p12 + ((accp << POST_STEP) >>> 8))
+    c16[j] <- sat_16(c16[j] - rnd_8(acc[j] << FFE_STEP))
+    p12    <- sat_12(p12 + rnd_8(accp << POST_STEP))
+
+The rounding is symmetric, so errors of either sign move a tap alike and a
+converged equalizer stays converged at every ``STEP``. A shifted sum within
+128 of zero leaves the tap as it is.
 
 Signal quality
 ~~~~~~~~~~~~~~
@@ -427,7 +433,9 @@ The update from segment ``L`` takes effect for the FFE products of samples
 The update is ready before that point at every rate, since segment ``L``
 leaves the decoder with the survivor writes of segment ``L + 4``. The live
 registers read back through the endpoint hold the newest update, which may
-be ahead of the one in use.
+be ahead of the one in use. This holds while ``adc_strobe`` keeps the
+spacing of its rate. After a longer gap an update may take effect one
+segment earlier.
 
 Latency
 ~~~~~~~
@@ -626,10 +634,17 @@ Resets
 ~~~~~~
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer of their own domain. ``rst_sym_n`` is also brought into the
-management domain by a synchronizer that it clears directly, so even a
-one-cycle pulse shows there for at least two ``clk_mgmt`` cycles. With
-``test_mode`` high the synchronizers are bypassed.
+synchronizer of their own domain. ``rst_sym_n`` also clears a synchronizer
+on ``clk_mgmt`` directly, which holds its output low until the second
+``clk_mgmt`` edge after the reset ends. The endpoint reads that output only
+through a second two-stage synchronizer, which only ``rst_mgmt_n`` clears,
+so no management register sees the reset at a different edge from another.
+Even a one-cycle pulse shows in the management domain for at least two
+``clk_mgmt`` cycles, from the second or third edge after the reset is
+asserted. After its reset the symbol side takes no request until it has
+seen the request low, so it never takes one raised before the reset. With
+``test_mode`` high the reset synchronizers are bypassed, but the endpoint's
+view of ``rst_sym_n`` still comes through both synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +712,13 @@ Collisions
        A read is never answered from the cleared taps.
    * - write of ``CTRL`` with reload and a pending reload
      - One reload.
+   * - write of ``CTRL`` with reload during ``rst_sym_n``
+     - The reload runs at once and the reset voids it. The endpoint reloads
+       again once the reset has ended.
+   * - write of ``CTRL`` or ``STEP`` and an LMS update
+     - The update takes ``CTRL`` and ``POST_STEP`` once and ``FFE_STEP`` for
+       each tap as it updates it, one a cycle from tap 0, so a new
+       ``FFE_STEP`` may reach only the later taps of that update.
    * - back-to-back packets
      - Taken in order with no gap, each after the previous one's transfer
        or response.

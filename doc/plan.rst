@@ -205,7 +205,12 @@ Coefficient timing
 ~~~~~~~~~~~~~~~~~~
 
 The LMS updates the live taps once per segment of final decisions, one tap
-a cycle through a single update datapath. The FFE loads its applied taps
+a cycle through a single update datapath. The datapath rounds the shifted
+sum to the nearest integer with halves away from zero, by adding 127 with
+the sum's inverted sign as carry before the shift, and the postcursor
+update does the same. Rounding toward minus infinity, as a bare shift does,
+would move every FFE tap up and the postcursor down by about half an LSB a
+segment on a clean line. The FFE loads its applied taps
 from the live registers when a sample whose index is a multiple of 32 enters
 S2, and the postcursor subtraction loads its applied tap when such a symbol
 enters S5. The update from segment ``L`` must therefore land after that load
@@ -251,7 +256,11 @@ request or acknowledge (R7). A reload ends by setting ``configured`` only if
 no symbol reset came after its first transfer (R14), and while
 ``configured`` is low the datapath is held cleared (R15). The symbol reset is
 brought into the management domain by a synchronizer that it clears
-directly, so a one-cycle pulse is seen (R6).
+directly, so a one-cycle pulse is seen (R6). That synchronizer's fall has
+no relation to ``clk_mgmt``, so the endpoint reads it only through a second
+two-stage synchronizer, ``u_sym_view_sync``, which only the management reset
+clears, and no management register can see the reset at another edge than
+the rest (R16).
 
 Clocks, gating and scan
 -----------------------
@@ -386,8 +395,9 @@ Ports between strobes
 
 ``td_*`` and ``dec_data`` hold the values of the last symbol that they
 carried until the next strobe, and read zero after the datapath was
-cleared until its first symbol. This is as in release 1.0, since ``td_*``
-load from the S8 registers, which already changed only for a symbol. While
+cleared until its first symbol. ``td_*`` load from the S8 registers, which
+change only for a symbol, and they load zero while the datapath is cleared,
+because at a clear S8 still holds the symbol that S7 handed it. While
 ``configured`` is low the valid bits, state registers and counters are
 cleared, and the stage registers load whatever reaches them, which no
 output uses (G5).
@@ -545,8 +555,10 @@ reset pin is timed from a synchronizer output. In shift, ``test_mode``
 bypasses the synchronizers and the tester drives both resets in step with
 the shift clocks. The ports therefore get the 40% test budget, as
 ``scan_en`` does, and recovery and removal are checked at every reset pin.
-``rst_sym_n`` gets the budget on both clocks, because in shift it also
-reaches the management domain through the bypass of ``u_sym_active_sync``.
+``rst_sym_n`` gets the budget on both clocks, because it also clears
+``u_sym_active_sync``, which runs on ``clk_mgmt``. The endpoint's view
+``u_sym_view_sync`` is taken ahead of that synchronizer's test bypass, so
+no test path runs from the pin into it.
 
 The check fails when a crossing exception matches an endpoint kind that its
 section does not name, or a path that starts on the endpoint's own clock:
@@ -973,6 +985,34 @@ synchronizer), electrical (a net over the fanout), slack with recovery
 (function), the clock check (skew) and the frozen table (base layers).
 Until then the scan check lists spare flops by their prefix as off the
 chains.
+
+Mends (release 1.4)
+-------------------
+
+Release 1.4 mends three faults of the delivered RTL in one functional ECO on
+release 1.3's routed layout, with the ECO flow of release 1.2. Pins, their
+order, the outline and every released cell's place stay as they are, the
+spares among them, and the top owner swaps the timing models only.
+
+- The LMS updates round to nearest (Coefficient timing).
+- ``td_*`` load zero under a clear (Ports between strobes).
+- The endpoint reads the symbol reset through ``u_sym_view_sync``, and the
+  symbol side's request synchronizer carries the request inverted, so that
+  its reset reads as a raised request and the guard after a reset waits for
+  the endpoint to drop a request raised before it (R16).
+
+The netlist update keeps the spares, which the spare stage marked
+don't-touch. The new gates and the cells that the ECO stage makes take the
+prefix ``r14``, since release 1.3 already holds ``eco`` names. The two new
+flops of ``u_sym_view_sync`` run on ``clk_mgmt`` and join the management
+chain behind their nearest released flop, so chain 8 grows to 536 flops
+and the symbol chains keep their lengths.
+
+Release 1.4 has its own sign-off configuration on release 1.3's final DEF,
+with the removed cells listed under ``except``, and the project's checks
+of release 1.2.1 run again on it, with a check that no management register
+reads a flop that ``rst_sym_n`` clears directly but through a synchronizer's
+first stage.
 
 Floorplan
 ---------

@@ -12,6 +12,10 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# Cells and nets that this stage makes take a prefix that no earlier ECO of
+# the start database used, because their names must be new.
+set edit_prefix $::env(RXDSP_ECO_PREFIX)
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -162,10 +166,10 @@ dict for {name loads} $tapped {
   set net [$block findNet $name]
   set source [[driver_of $net] getInst]
   lassign [center_of $source] x y
-  set buffer [odb::dbInst_create $block $isolation_master "eco_tap_buffer_$isolated"]
+  set buffer [odb::dbInst_create $block $isolation_master "${edit_prefix}_tap_buffer_$isolated"]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  set tap [odb::dbNet_create $block "eco_tap_$isolated"]
+  set tap [odb::dbNet_create $block "${edit_prefix}_tap_$isolated"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $tap
   foreach load $loads { $load connect $tap }
@@ -212,6 +216,7 @@ close $channel
 set chain_input [dict create]
 set symbol_order {}
 set symbol_count 0
+set other_orders [dict create]
 foreach chain $chains {
   lassign $chain index clock length order
   if {[llength $order] != $length} { error "chain $index lists [llength $order] flops, not $length" }
@@ -219,42 +224,91 @@ foreach chain $chains {
   if {$clock eq "clk_sym"} {
     lappend symbol_order {*}$order
     incr symbol_count
+  } else {
+    dict set other_orders $index $order
   }
 }
 
-set anchors {}
-foreach inst $symbol_order {
-  if {[regexp {sync\.stage|sync\.q} [$inst getName]]} continue
-  lappend anchors $inst [center_of $inst]
-}
-set behind [dict create]
-foreach flop $new_flops {
-  set here [center_of $flop]
-  set best ""
-  set best_distance 1e30
-  foreach {inst place} $anchors {
-    set d [distance $here $place]
-    if {$d < $best_distance} { set best $inst; set best_distance $d }
+# The clock port of a flop, up its tree through buffers and clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set input [$source findITerm A]
+    if {$input eq "NULL"} { set input [$source findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
-  dict lappend behind $best $flop
+  error "no clock port above [$inst getName]"
 }
-set joined {}
-foreach inst $symbol_order {
-  lappend joined $inst
-  if {![dict exists $behind $inst]} continue
-  set waiting [dict get $behind $inst]
-  set last $inst
-  while {[llength $waiting]} {
-    set here [center_of $last]
-    set next [lindex $waiting 0]
-    foreach flop $waiting {
-      if {[distance $here [center_of $flop]] < [distance $here [center_of $next]]} { set next $flop }
+
+proc anchors_of {order} {
+  set anchors {}
+  foreach inst $order {
+    if {[regexp {sync\.stage|sync\.q} [$inst getName]]} continue
+    lappend anchors $inst [center_of $inst]
+  }
+  return $anchors
+}
+
+proc join_behind {order flops} {
+  set anchors [anchors_of $order]
+  set behind [dict create]
+  foreach flop $flops {
+    set here [center_of $flop]
+    set best ""
+    set best_distance 1e30
+    foreach {inst place} $anchors {
+      set d [distance $here $place]
+      if {$d < $best_distance} { set best $inst; set best_distance $d }
     }
-    lappend joined $next
-    set waiting [lsearch -all -inline -not -exact $waiting $next]
-    set last $next
+    dict lappend behind $best $flop
   }
+  set joined {}
+  foreach inst $order {
+    lappend joined $inst
+    if {![dict exists $behind $inst]} continue
+    set waiting [dict get $behind $inst]
+    set last $inst
+    while {[llength $waiting]} {
+      set here [center_of $last]
+      set next [lindex $waiting 0]
+      foreach flop $waiting {
+        if {[distance $here [center_of $flop]] < [distance $here [center_of $next]]} { set next $flop }
+      }
+      lappend joined $next
+      set waiting [lsearch -all -inline -not -exact $waiting $next]
+      set last $next
+    }
+  }
+  return $joined
 }
+
+# A new flop of another clock joins the chain of that clock, which keeps its
+# length otherwise.
+set symbol_flops {}
+set other_flops [dict create]
+foreach flop $new_flops {
+  set port [clock_port $flop]
+  if {$port eq "clk_sym"} {
+    lappend symbol_flops $flop
+    continue
+  }
+  set target ""
+  foreach chain $chains {
+    lassign $chain index clock
+    if {$clock eq $port} { set target $index; break }
+  }
+  if {$target eq ""} { error "no scan chain of $port for [$flop getName]" }
+  dict lappend other_flops $target $flop
+}
+dict for {index flops} $other_flops {
+  dict set other_orders $index [join_behind [dict get $other_orders $index] $flops]
+}
+set joined [join_behind $symbol_order $symbol_flops]
 
 # Cuts fall on equal shares; a cut that would end a chain on a synchronizer's
 # first stage moves one flop on.
@@ -291,7 +345,11 @@ set listing [open $report_dir/scan_chains.txt w]
 set index 0
 foreach chain $chains {
   lassign $chain chain_index clock length order
-  if {$clock eq "clk_sym"} { set order [lindex $cut_orders $index] }
+  if {$clock eq "clk_sym"} {
+    set order [lindex $cut_orders $index]
+  } else {
+    set order [dict get $other_orders $chain_index]
+  }
   set input [dict get $chain_input $chain_index]
   puts $listing "chain $chain_index $clock [llength $order]"
   set previous ""
@@ -311,11 +369,11 @@ foreach chain $chains {
       }
       if {$link eq [[$previous findITerm Q] getNet] && [distance [center_of $previous] [center_of $inst]] > $eco_scan_hop * $dbu} {
         lassign [center_of $previous] x y
-        set buffer [odb::dbInst_create $block $scan_buffer_master "eco_scan_buffer_$scan_buffers"]
+        set buffer [odb::dbInst_create $block $scan_buffer_master "${edit_prefix}_scan_buffer_$scan_buffers"]
         $buffer setLocation [expr {int($x)}] [expr {int($y)}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $link
-        set link [odb::dbNet_create $block "eco_scan_link_$scan_buffers"]
+        set link [odb::dbNet_create $block "${edit_prefix}_scan_link_$scan_buffers"]
         [$buffer findITerm X] connect $link
         incr scan_buffers
       }
@@ -431,7 +489,7 @@ foreach gate $new_gates {
   set sinks [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[llength $sinks] <= $clock_leaf_size} continue
   lassign [center_of $gate] gate_x gate_y
-  set root_net [add_clock_buffer $root_master "eco_clkroot_[$gated_net getName]" $gate_x $gate_y $gated_net]
+  set root_net [add_clock_buffer $root_master "${edit_prefix}_clkroot_[$gated_net getName]" $gate_x $gate_y $gated_net]
   set sinks [lsort -real -index 1 [lmap iterm $sinks { list $iterm {*}[center_of [$iterm getInst]] }]]
   set groups [expr {int(ceil([llength $sinks] / double($clock_leaf_size)))}]
   for {set group 0} {$group < $groups} {incr group} {
@@ -442,7 +500,7 @@ foreach gate $new_gates {
       set x [expr {$x + [lindex $member 1] / [llength $members]}]
       set y [expr {$y + [lindex $member 2] / [llength $members]}]
     }
-    set leaf_net [add_clock_buffer $leaf_master "eco_clkbuf_${group}_[$gated_net getName]" $x $y $root_net]
+    set leaf_net [add_clock_buffer $leaf_master "${edit_prefix}_clkbuf_${group}_[$gated_net getName]" $x $y $root_net]
     foreach member $members { [lindex $member 0] connect $leaf_net }
     incr leaf_buffers
   }

@@ -5,7 +5,8 @@ RXDSP_BUILD ?= build
 RXDSP_NETLIST ?= build/synth/rxdsp.v
 RXDSP_SDC ?= constraints/func.sdc
 RXDSP_THREADS ?= $(THREADS)
-export RXDSP_BUILD RXDSP_NETLIST RXDSP_SDC RXDSP_THREADS RXDSP_ECO_START RXDSP_ECO_CHAINS RXDSP_SPARE_START RXDSP_SPARE_CHAINS
+RXDSP_ECO_PREFIX ?= eco
+export RXDSP_BUILD RXDSP_NETLIST RXDSP_SDC RXDSP_THREADS RXDSP_ECO_START RXDSP_ECO_CHAINS RXDSP_ECO_PREFIX RXDSP_SPARE_START RXDSP_SPARE_CHAINS
 
 LAYOUT := $(RXDSP_BUILD)/layout
 LAYOUT_INPUTS := flow/settings.tcl $(RXDSP_SDC) $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc)) $(SETUP)
@@ -48,7 +49,7 @@ $(eval $(call layout_stage,9_route_detail,eco_edit,$(LAYOUT)/eco_netlist.v $(RXD
 $(LAYOUT)/eco_netlist.v: scripts/eco_netlist.py $(RXDSP_NETLIST) $(RXDSP_ECO_CHAINS)
 	@mkdir -p $(@D)
 	python3 scripts/eco_netlist.py $(RXDSP_NETLIST) --chains $(RXDSP_ECO_CHAINS) --out $@ \
-	    --new-flops $(LAYOUT)/eco_new_flops.txt
+	    --new-flops $(LAYOUT)/eco_new_flops.txt --prefix $(RXDSP_ECO_PREFIX)
 
 $(LAYOUT)/reports/scan_chains.txt: $(LAYOUT)/9_route_detail.odb
 endif

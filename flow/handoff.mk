@@ -3,16 +3,11 @@
 # never rebuild them.
 HANDOFF := $(RXDSP_BUILD)/handoff
 HANDOFF_VIEWS ?= $(RXDSP_BUILD)/views
-# The committed views are release 1.3's, built from the spare build's
-# layout, so the spare build (RXDSP_SPARE) holds them to its flat timing.
-# Release 1.1's and release 1.2.1's layouts are held to the views freshly
-# built from them, which are their own committed views (sign-off's rebuilt
-# check holds their LEF and pin order).
-ifeq ($(RXDSP_SPARE),)
+# The committed views are release 1.4's, so its build passes
+# HANDOFF_COMMITTED=views and holds them to its flat timing. The earlier
+# layouts are held to the views freshly built from them, which are their own
+# committed views (sign-off's rebuilt check holds their LEF and pin order).
 HANDOFF_COMMITTED ?= $(RXDSP_BUILD)/views
-else
-HANDOFF_COMMITTED ?= views
-endif
 HANDOFF_CORNERS := slow slow_fresh fast
 HANDOFF_JOBS ?= 3
 HANDOFF_BAD := tests/cases/handoff_bad

@@ -107,6 +107,13 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
 if {![llength $tables]} { error "the model holds no delay table" }
 if {![llength $checks]} { error "the model holds no setup or hold table" }
 
+# A port whose only path to a clock ends on clear pins, as rst_sym_n to
+# clk_mgmt does, has checks for its releasing edge alone.
+set check_edges [dict create]
+foreach table $checks {
+  dict set check_edges [dict get $table pin] [dict get $table clock] [dict get $table type],[dict get $table edge] 1
+}
+
 # Arrivals at a port from the rising edge of a clock, early and late for each
 # edge, with the derates.
 proc port_arrivals {port clock} {
@@ -266,6 +273,7 @@ proc port_checks {port} {
     set period [get_property [get_clocks $clock] period]
     foreach {key value} [list hold_rising,rise $rise_hold hold_rising,fall $fall_hold \
                              setup_rising,rise $rise_setup setup_rising,fall $fall_setup] {
+      if {![dict exists $::check_edges $port $clock $key]} continue
       if {![string is double -strict $value]} { error "$port has no [string map {, " "} $key] path to $clock" }
       dict set checks $clock $key [expr {[string match setup* $key] ? $period - $value : $value}]
     }
@@ -314,6 +322,7 @@ dict for {port clocks} $check_clocks {
     set point [lindex [dict get $check_slews $clock] end],[lindex [dict get $check_slews $port] end]
     foreach {type delay} {setup_rising max hold_rising min} {
       foreach edge {rise fall} {
+        if {![dict exists $check_edges $port $clock $type,$edge]} continue
         set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] \
           -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
         if {![llength $ends]} { error "$port: the path search finds no $type path to $clock from a $edge edge" }

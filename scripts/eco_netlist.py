@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--chains", type=Path, required=True, help="scan chains of the released layout")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--new-flops", type=Path, required=True, help="list of flops that no chain holds")
+    parser.add_argument("--prefix", default="eco", help="prefix of the gate names, one that no earlier ECO used")
     arguments = parser.parse_args()
 
     text = arguments.netlist.read_text()
@@ -109,7 +110,7 @@ def main():
         indent, master, raw_name, body = match.groups()
         name = plain(raw_name)
         if re.fullmatch(r"_\d+_", name) and name not in flops:
-            raw_name = "eco" + name + " "
+            raw_name = arguments.prefix + name + " "
         if name in retyped:
             pins = instances[name][1]
             return f"{indent}{retyped[name]} {raw_name}(.X({net_text(pins['Y'])}), .A({net_text(pins['A'])}));"

@@ -96,7 +96,7 @@ reason = "the four-phase handshake and the configured level, each through its ow
 scheme = "reset"
 from = ["rst_sym_n", "rst_mgmt_n"]
 modes = ["func", "func_fresh"]
-reason = "asserted asynchronously and released through the reset synchronizers; rst_sym_n also clears the management domain's view of it directly"
+reason = "asserted asynchronously and released through the reset synchronizers; rst_sym_n also clears u_sym_active_sync, whose output the endpoint of this release reads as data, a fault that release 1.4 mends"
 
 [[crossing]]
 scheme = "qualified"

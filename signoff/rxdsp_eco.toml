@@ -241,7 +241,7 @@ modes = ["shift", "shift_fresh"]
 input_pct = [0.0, 40.0]
 
 # HAND-OFF VIEWS
-# The committed views are release 1.3's, which keep this layout's LEF and
+# The committed views are release 1.4's, which keep this layout's LEF and
 # pin order byte for byte; the ECO's own timing models are those of its
 # release commit, 2280782.
 [[rebuilt]]
@@ -262,7 +262,7 @@ reason = "the four-phase handshake and the configured level, each through its ow
 scheme = "reset"
 from = ["rst_sym_n", "rst_mgmt_n"]
 modes = ["func", "func_fresh"]
-reason = "asserted asynchronously and released through the reset synchronizers; rst_sym_n also clears the management domain's view of it directly"
+reason = "asserted asynchronously and released through the reset synchronizers; rst_sym_n also clears u_sym_active_sync, whose output the endpoint of this release reads as data, a fault that release 1.4 mends"
 
 [[crossing]]
 scheme = "qualified"

@@ -101,14 +101,12 @@ modes = ["shift", "shift_fresh"]
 input_pct = [0.0, 40.0]
 
 # HAND-OFF VIEWS
-# The committed views are release 1.3's, built again from its final layout.
+# The committed views are release 1.4's, which keep this layout's LEF, pin
+# order and spare list byte for byte; release 1.3's own timing models are
+# those of its release commit, 7cae27a.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/spare/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/spare/views/*.lib"
 
 [[rebuilt]]
 committed = "views/pin_order.csv"
@@ -128,7 +126,7 @@ reason = "the four-phase handshake and the configured level, each through its ow
 scheme = "reset"
 from = ["rst_sym_n", "rst_mgmt_n"]
 modes = ["func", "func_fresh"]
-reason = "asserted asynchronously and released through the reset synchronizers; rst_sym_n also clears the management domain's view of it directly"
+reason = "asserted asynchronously and released through the reset synchronizers; rst_sym_n also clears u_sym_active_sync, whose output the endpoint of this release reads as data, a fault that release 1.4 mends"
 
 [[crossing]]
 scheme = "qualified"
