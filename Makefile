@@ -232,7 +232,9 @@ CI_SIGNOFF_JOBS := 6
 CI_LANE_layout := layout ci-equiv ci-early floorplan-check-bad scan-shift scan-shift-bad
 CI_LANE_function := ci-model ci-function
 CI_LANE_benches := xprop xprop-bad cut-read cut-read-bad settings settings-bad step-bad \
-                   eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad eco-cut-read eco-settings
+                   eco-model eco-bench eco-bench-bad eco-reset-bad eco-sweep-bad eco-cut-read eco-settings \
+                   r14-model r14-bench r14-bench-before r14-cut-read r14-settings r14-xprop \
+                   r14-reset-view-synth r14-reset-view-synth-bad r14-reset-view-unit
 CI_STEPS := $(CI_LANE_layout) $(CI_LANE_function) $(CI_LANE_benches)
 
 .PHONY: ci ci-lane-layout ci-lane-function ci-lane-benches $(CI_STEPS) signoff
@@ -281,7 +283,12 @@ ECO_OWN_CHECKS := eco-frozen-check eco-scan-links eco-scan-links-bad eco-scan-sh
 SPARE_OWN_CHECKS := spare-check spare-check-bad spare-nets-check spare-nets-check-bad spare-scan-check spare-scan-shift spare-equiv \
                     spare-path-signoff spare-path-compare-bad
 
-signoff: gds views eco-views eco-cases spare-views
+# Release 1.4 comes last, on release 1.3's routed database, in the same way.
+R14_OWN_CHECKS := r14-frozen-check r14-scan-check r14-scan-shift r14-scan-links r14-scan-links-bad r14-spare-check \
+                  r14-equiv r14-reset-view r14-reset-view-bad r14-xprop r14-cut-read r14-settings \
+                  r14-model r14-bench r14-bench-before r14-path-signoff r14-path-compare-bad
+
+signoff: gds views eco-views eco-cases spare-views r14-views r14-cases
 	status=0; \
 	signoff run signoff/rxdsp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -299,6 +306,13 @@ signoff: gds views eco-views eco-cases spare-views
 	    $(SPARE_MAKE) $$check || { echo "own check failed on release 1.3: $$check"; status=1; }; \
 	done; \
 	for check in $(SPARE_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/rxdsp_r14.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(ECO_LAYOUT_CHECKS); do \
+	    $(R14_MAKE) $$check || { echo "own check failed on release 1.4: $$check"; status=1; }; \
+	done; \
+	for check in $(R14_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -19,10 +19,9 @@ set reset_sync_pins [get_pins {u_*_sync.u_sync.*/RESET_B}]
 # Both resets are asserted asynchronously and released through synchronizers of
 # their own domain, so only the clear pins of the synchronizers are bounded from
 # the ports. Every other reset pin is timed from a synchronizer output.
-# rst_sym_n also clears u_sym_active_sync on clk_mgmt. Timing does not run
-# through a clear, and that synchronizer feeds only the first stage of
-# u_sym_view_sync, whose data pin is bounded with the other synchronizers, so
-# the clear needs no bound of its own.
+# rst_sym_n also clears u_sym_active_sync on clk_mgmt, which feeds only the
+# first stage of u_sym_view_sync. Timing does not run through a clear, and
+# none is needed there, because the cleared level lasts over a clk_mgmt edge.
 set_max_delay -ignore_clock_latency -from $reset_inputs -to $reset_sync_pins $crossing_bound
 # Removal is not checked there, because the second stage resolves the release.
 set_false_path -hold -from $reset_inputs -to $reset_sync_pins

@@ -93,14 +93,15 @@ $(R14)/scan/files.f: $(R14_LAYOUT)/10_final.odb tb/scan_shift_tb.sv
 	printf '%s\n' $(KIT_MODELS) $(R14_LAYOUT)/10_final.v tb/scan_shift_tb.sv > $@
 
 r14-scan-links: spare-views r14-views
-	python3 scripts/eco_scan_links.py $(SPARE)/views/rxdsp.v $(R14)/views/rxdsp.v
+	python3 scripts/eco_scan_links.py $(SPARE)/views/rxdsp.v $(R14)/views/rxdsp.v --spare-prefix $(SPARE_PREFIX)
 
 $(R14)/scan_links_bad/rxdsp.v: $(ECO_SCAN_LINKS_BAD)/hang_on_output.py $(R14)/views/views_check.txt
 	@mkdir -p $(@D)
 	python3 $< $(R14)/views/rxdsp.v --count 3 --out $@
 
 r14-scan-links-bad: spare-views $(R14)/scan_links_bad/rxdsp.v
-	! python3 scripts/eco_scan_links.py $(SPARE)/views/rxdsp.v $(R14)/scan_links_bad/rxdsp.v > $(R14)/scan_links_bad/check.log
+	! python3 scripts/eco_scan_links.py $(SPARE)/views/rxdsp.v $(R14)/scan_links_bad/rxdsp.v --spare-prefix $(SPARE_PREFIX) \
+	    > $(R14)/scan_links_bad/check.log
 	grep '^FAIL 3 released scan links changed their driver' $(R14)/scan_links_bad/check.log
 
 # SPARE CELLS
@@ -121,7 +122,7 @@ r14-equiv: $(R14_LAYOUT)/10_final.odb $(R14)/synth/rxdsp.v
 # data and must fail with the endpoints in its expected.txt.
 RESET_VIEW_BAD := tests/cases/reset_view_bad
 
-.PHONY: r14-reset-view r14-reset-view-synth r14-reset-view-bad r14-reset-view-synth-bad
+.PHONY: r14-reset-view r14-reset-view-synth r14-reset-view-bad r14-reset-view-synth-bad r14-reset-view-unit
 r14-reset-view:
 	timeout 300 python3 scripts/check_reset_view.py $(R14_LAYOUT)/10_final.v
 
@@ -132,6 +133,9 @@ r14-reset-view-bad:
 	@mkdir -p $(R14)/checks
 	timeout 300 python3 scripts/check_reset_view.py $(SPARE_LAYOUT)/10_final.v > $(R14)/checks/reset_view_bad.log || test $$? -eq 1
 	grep '^FAIL' $(R14)/checks/reset_view_bad.log | diff $(RESET_VIEW_BAD)/expected.txt -
+
+r14-reset-view-unit:
+	timeout 300 python3 -m pytest -q $(RESET_VIEW_BAD)/test_check_reset_view.py
 
 r14-reset-view-synth-bad: $(ECO)/synth/rxdsp.v
 	@mkdir -p $(R14)/checks

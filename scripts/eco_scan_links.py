@@ -21,7 +21,7 @@ CELL = re.compile(r'\n\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*);')
 PIN = re.compile(r'\.(\w+)\(([^()]*)\)')
 PASS_THROUGH = ('sg13g2_buf', 'sg13g2_dlygate')
 INVERTER = 'sg13g2_inv'
-NEW_SCAN_BUFFER = 'eco_scan_buffer_'
+NEW_SCAN_BUFFER = ('eco_scan_buffer_', 'r14_scan_buffer_')
 
 
 def load(path):
@@ -80,6 +80,7 @@ def main():
     parser.add_argument('released', help='final netlist of the released layout')
     parser.add_argument('changed', help='final netlist of the changed layout')
     parser.add_argument('--examples', type=int, default=10)
+    parser.add_argument('--spare-prefix', help='spare flops, which must stay off every chain in both netlists')
     args = parser.parse_args()
 
     old_flops, old_drivers, old_loads, old_fanout = load(args.released)
@@ -95,7 +96,14 @@ def main():
     new_links = links(new_flops, new_drivers, new_loads)
 
     kept, behind, buffered, moved_load, broken = 0, 0, 0, 0, []
+    spares = [flop for flop in common if args.spare_prefix and flop.startswith(args.spare_prefix)]
+    for flop in spares:
+        for side, found in (('released', old_links), ('changed', new_links)):
+            if found.get(flop):
+                broken.append((flop, f'spare flop with {len(found[flop])} links in the {side} netlist'))
     for flop in common:
+        if flop in spares:
+            continue
         old = old_links.get(flop, [])
         new = new_links.get(flop, [])
         if len(old) != 1:
@@ -123,6 +131,8 @@ def main():
         broken.append((flop, f'link {old_net} to {old_load} is now {new_net} to {new_load}'))
 
     print(f'scan flops in both netlists {len(common)}, new in the changed netlist {len(new_flops) - len(common)}')
+    if args.spare_prefix:
+        print(f'  spare flops, off every chain {len(spares)}')
     print(f'  links that now feed another scan load {moved_load}')
     print(f'  links kept on their released net {kept}')
     print(f'  links kept on their released net, with new buffers after it into another scan load or behind a changed output {behind}')

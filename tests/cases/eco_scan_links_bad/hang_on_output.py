@@ -19,7 +19,8 @@ def main():
     flop_outputs, buffers = {}, {}
     for cell, inst, body in CELL.findall(text):
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
-        if cell.startswith("sg13g2_sdf"):
+        # Spare flops have no output net.
+        if cell.startswith("sg13g2_sdf") and "Q" in pins:
             flop_outputs[pins["Q"]] = inst
         elif cell.startswith("sg13g2_buf") and "X" in pins:
             buffers[pins["X"]] = pins["A"]
