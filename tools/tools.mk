@@ -252,16 +252,17 @@ r14-bench:
 	    echo "r14 bench $$plusargs: pass"; \
 	done < $(R14)/bench/runs.txt
 
-# Every run on release 1.3's RTL, each keeping the checks that its errors
-# name, once each.
+# Every run on release 1.3's RTL, each keeping its error messages up to
+# their first figure, once each.
 r14-bench-before:
 	@while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | sed 's/ *+period_ns=[^ ]*//; s/^+//; s/ +/,/g; s/^test=//' | tr -c 'A-Za-z0-9=,\n' '_'); \
-	    $(SIM_RUN) -f $(R14)/bench/before/files.f --top $(BENCH_TOP) $$plusargs > $(R14)/bench/before/$$name.log 2>&1; \
+	    $(SIM_RUN) -f $(R14)/bench/before/files.f --top $(BENCH_TOP) $$plusargs +case_root=$(R14)/before_cases/ \
+	        > $(R14)/bench/before/$$name.log 2>&1; \
 	    if grep -q 'BENCH PASS' $(R14)/bench/before/$$name.log; then \
 	        echo "$$name: passed"; \
 	    else \
-	        grep '^ERROR: [^[]*\[' $(R14)/bench/before/$$name.log | sed 's/^ERROR: [^[]*\[\([a-z_]*\)\] .*/\1/' \
+	        grep '^ERROR: [^[]*\[' $(R14)/bench/before/$$name.log | sed 's/^ERROR: [^[]*\[[a-z_]*\] [^:]*: //; s/[0-9].*//; s/ *$$//' \
 	            | awk '!seen[$$0]++' | sed "s/^/$$name: /"; \
 	    fi; \
 	done < $(R14)/bench/runs.txt > $(R14)/bench/before/failures.txt
