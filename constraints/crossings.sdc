@@ -8,9 +8,9 @@ set crossing_bound 7.5
 # other domain (request, acknowledge, configured), so its data pin is bounded,
 # not clocked. u_sym_view_sync samples a flop of its own clock and is timed
 # as such.
-set_max_delay -ignore_clock_latency -to [get_pins {u_cfg.u_*_sync.stage*/D u_cfg_sym.u_*_sync.stage*/D}] $crossing_bound
+set_max_delay -ignore_clock_latency -to [get_pins {u_cfg*.u_*_sync.stage*/D}] $crossing_bound
 # Hold has no meaning for an asynchronous sample, which the second stage resolves.
-set_false_path -hold -to [get_pins {u_cfg.u_*_sync.stage*/D u_cfg_sym.u_*_sync.stage*/D}]
+set_false_path -hold -to [get_pins {u_cfg*.u_*_sync.stage*/D}]
 
 # MANAGEMENT TO SYMBOL HOLDING REGISTERS
 # Address, data and flags are loaded before the request rises and held until

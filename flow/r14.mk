@@ -145,9 +145,10 @@ r14-reset-view-synth-bad: $(ECO)/synth/rxdsp.v
 # PATCHED RTL, MODEL AND BENCH
 # The released four-state run, the live-read cut and the settings bench run
 # on release 1.4's RTL. Its model writes the cases into the copy, where its
-# bench reads them. The bench also runs on release 1.3's RTL with these
-# cases, where the checks of the three faults' tests must fail with the
-# errors in its expected.txt.
+# bench reads them. The bench also runs on release 1.3's RTL, with the same
+# cases made with release 1.3's LMS arithmetic, where the checks of the
+# converged equalizer and of the outputs between strobes must fail as its
+# expected.txt lists.
 R14_BEFORE := tests/cases/r14_before
 
 .PHONY: r14-xprop r14-cut-read r14-settings r14-cases r14-model r14-bench r14-bench-before
@@ -156,7 +157,7 @@ r14-cut-read: $(R14)/cut_read/files.f
 r14-settings: $(R14)/settings/files.f
 r14-cases: $(R14_SRC)/tests/cases/README.rst
 r14-bench: r14-cases $(R14)/bench/files.f $(R14)/bench/runs.txt
-r14-bench-before: r14-cases $(R14)/bench/before/files.f $(R14)/bench/runs.txt
+r14-bench-before: $(R14)/before_cases/README.rst $(R14)/bench/before/files.f $(R14)/bench/runs.txt
 
 $(R14)/xprop/files.f $(R14)/cut_read/files.f $(R14)/settings/files.f: $(R14)/%/files.f: $(R14_SRC)/design.json tb/xprop_tb.sv tb/cut_read_tb.sv tb/settings_tb.sv
 	@mkdir -p $(@D)
@@ -183,6 +184,11 @@ $(R14)/bench/runs.txt: $(R14_SRC)/design.json
 $(R14)/bench/before/files.f: $(R14)/bench/files.f $(ECO_SRC)/design.json
 	@mkdir -p $(@D)
 	sed 's|^$(R14_SRC)/rtl/|$(ECO_SRC)/rtl/|' $< > $@
+
+# Release 1.4's cases made with release 1.3's LMS arithmetic, so that the
+# runs on release 1.3's RTL fail on the new checks alone.
+$(R14)/before_cases/README.rst: $(R14_BEFORE)/floor_cases.py $(R14_SRC)/design.json
+	python3 $< --model $(R14_SRC)/model --out $(R14)/before_cases > $(R14)/before_cases.log
 
 # SETUP AND HOLD OF EVERY RELEASED ENDPOINT
 # Release 1.3 against release 1.4 on the sign-off's own slow parasitics of

@@ -10,7 +10,7 @@ set crossing_bound 7.5
 # as such.
 set_max_delay -ignore_clock_latency -to [get_pins */D] $crossing_bound
 # Hold has no meaning for an asynchronous sample, which the second stage resolves.
-set_false_path -hold -to [get_pins {u_cfg.u_*_sync.stage*/D u_cfg_sym.u_*_sync.stage*/D}]
+set_false_path -hold -to [get_pins {u_cfg*.u_*_sync.stage*/D}]
 
 # MANAGEMENT TO SYMBOL HOLDING REGISTERS
 # Address, data and flags are loaded before the request rises and held until
