@@ -408,6 +408,22 @@ TopMetal1 grid, TopVia1 and every base layer stay. How a spare flop joins
 a clock leaf, its reset, the scan enable and a chain is set out in the
 plan (Spare cells (release 1.3), Using a spare).
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3 in a functional ECO on its
+routed layout. The LMS updates round to nearest, so a converged equalizer
+stays converged at every ``STEP``; ``td_*`` read zero from a clear instead
+of showing the dropped symbol for a cycle; and the endpoint reads the
+symbol reset only through a synchronizer, so a ``rst_sym_n`` pulse at any
+phase of ``clk_mgmt`` can no longer hang the configuration port (the
+interface note, LMS and Resets). Its ports, pin order, outline, abstract and
+the place of every released cell, the spares among them, are release 1.3's,
+so the top keeps the LEF, the pin order and the spare list, byte for byte
+the same, and swaps the timing models, GDS, netlist and parasitics. A
+reset of the symbol domain now shows in ``STATUS`` bit 1 two ``clk_mgmt``
+cycles later than before.
+
 Configuration stream
 --------------------
 

@@ -579,23 +579,25 @@ section does not name, or a path that starts on the endpoint's own clock:
      - ``shift``
      - ``shift_fresh``
      - reason
-   * - ``crossings.sdc``, 9
-     - ``set_max_delay -ignore_clock_latency -to [get_pins {*_sync.stage*/D}] $crossing_bound``
+   * - ``crossings.sdc``, 11
+     - ``set_max_delay -ignore_clock_latency -to [get_pins {u_cfg*.u_*_sync.stage*/D}] $crossing_bound``
      - 3 synchronizer data pins
      - 3
      - 3
      - 3
-     - The first stage of each ``rxdsp_sync`` (request, acknowledge,
-       ``configured``) samples a level from the other domain.
-   * - ``crossings.sdc``, 11
-     - ``set_false_path -hold -to [get_pins {*_sync.stage*/D}]``
+     - The first stage of each handshake synchronizer (request,
+       acknowledge, ``configured``) samples a level from the other domain.
+       ``u_sym_view_sync`` samples a flop of its own clock and is timed as
+       such.
+   * - ``crossings.sdc``, 13
+     - ``set_false_path -hold -to [get_pins {u_cfg*.u_*_sync.stage*/D}]``
      - 3 synchronizer data pins
      - 3
      - 3
      - 3
      - The second stage resolves an asynchronous sample, so hold has no
        meaning there.
-   * - ``crossings.sdc``, 16
+   * - ``crossings.sdc``, 18
      - ``set_max_delay -ignore_clock_latency -from [get_cells {u_cfg.transfer_*}] -to [get_clocks clk_sym] $crossing_bound``
      - 502: 472 data pins, 30 clock-gate enables
      - 502
@@ -605,14 +607,14 @@ section does not name, or a path that starts on the endpoint's own clock:
        until the acknowledge returns. The symbol side reads them only under
        the synchronized request: the register copies and their clock-gate
        enables, the live read data and the handshake state.
-   * - ``crossings.sdc``, 18
+   * - ``crossings.sdc``, 20
      - ``set_false_path -hold -from [get_cells {u_cfg.transfer_*}] -to [get_clocks clk_sym]``
      - 502: 472 data pins, 30 clock-gate enables
      - 502
      - 502
      - 502
      - Held data cannot change near the symbol-side capture.
-   * - ``crossings.sdc``, 23
+   * - ``crossings.sdc``, 25
      - ``set_max_delay -ignore_clock_latency -from [get_cells {u_cfg_sym.read_data*}] -to [get_clocks clk_mgmt] $crossing_bound``
      - 16 data pins
      - 16
@@ -621,14 +623,14 @@ section does not name, or a path that starts on the endpoint's own clock:
      - Live read data is loaded before the acknowledge rises and held while
        it is high, and ``response_data`` takes it under the synchronized
        acknowledge.
-   * - ``crossings.sdc``, 25
+   * - ``crossings.sdc``, 27
      - ``set_false_path -hold -from [get_cells {u_cfg_sym.read_data*}] -to [get_clocks clk_mgmt]``
      - 16 data pins
      - 16
      - 16
      - 16
      - Held data cannot change near the management-side capture.
-   * - ``func.sdc`` and ``func_fresh.sdc``, 22
+   * - ``func.sdc`` and ``func_fresh.sdc``, 25
      - ``set_max_delay -ignore_clock_latency -from $reset_inputs -to $reset_sync_pins $crossing_bound``
      - 6 synchronizer clear pins
      - 6
@@ -636,7 +638,7 @@ section does not name, or a path that starts on the endpoint's own clock:
      - not given
      - Both resets are asserted asynchronously and released through the
        synchronizers of their own domain.
-   * - ``func.sdc`` and ``func_fresh.sdc``, 24
+   * - ``func.sdc`` and ``func_fresh.sdc``, 27
      - ``set_false_path -hold -from $reset_inputs -to $reset_sync_pins``
      - 6 synchronizer clear pins
      - 6

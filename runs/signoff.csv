@@ -33,6 +33,23 @@ rxdsp_eco,setup_slack_ns,0.075275
 rxdsp_eco,synth_cells,73076
 rxdsp_eco,timed_endpoints,111610
 rxdsp_eco,wire_length_um,4.9483e+06
+rxdsp_r14,bench_decoded_per_cycle,1
+rxdsp_r14,bench_stream_end_ns,51848
+rxdsp_r14,bench_stream_start_ns,29198
+rxdsp_r14,bench_tentative_latency_cycles,10
+rxdsp_r14,cell_area_um2,1.31894e+06
+rxdsp_r14,core_area_um2,2.94214e+06
+rxdsp_r14,die_area_um2,3.08975e+06
+rxdsp_r14,excepted_endpoints,4192
+rxdsp_r14,exceptions,16
+rxdsp_r14,hold_slack_ns,0.087297
+rxdsp_r14,max_delays_ns,7.5
+rxdsp_r14,period_ns,7.5
+rxdsp_r14,power_mw,134.763
+rxdsp_r14,setup_slack_ns,0.072141
+rxdsp_r14,synth_cells,73008
+rxdsp_r14,timed_endpoints,111638
+rxdsp_r14,wire_length_um,4.98727e+06
 rxdsp_spare,bench_decoded_per_cycle,1
 rxdsp_spare,bench_stream_end_ns,51848
 rxdsp_spare,bench_stream_start_ns,29198

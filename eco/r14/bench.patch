@@ -1,5 +1,5 @@
---- a/design.json	2026-12-23 04:33:06.992250203 +0000
-+++ b/design.json	2026-12-23 04:33:07.003579677 +0000
+--- a/design.json	2026-12-23 05:02:59.045846390 +0000
++++ b/design.json	2026-12-23 05:02:59.057284477 +0000
 @@ -52,7 +52,7 @@
      ],
      "inc": [],
@@ -10,20 +10,23 @@
      "seconds": 40,
      "plusargs": [
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 04:33:06.992813780 +0000
-+++ b/tb/README.rst	2026-12-23 04:33:07.000235727 +0000
-@@ -5,8 +5,8 @@
+--- a/tb/README.rst	2026-12-23 05:02:59.046305671 +0000
++++ b/tb/README.rst	2026-12-23 05:02:59.053571105 +0000
+@@ -4,9 +4,10 @@
+ ``rxdsp_tb`` holds one ``rxdsp`` as ``dut`` with its default parameters. It
  drives ``clk_sym`` at ``+period_ns`` (7.5 ns by default) and ``clk_mgmt`` at
  40 ns with a 3.1 ns offset, so the two clocks never share an edge. Scan
- inputs and ``test_mode`` are held at 0. Every run starts from the repository
+-inputs and ``test_mode`` are held at 0. Every run starts from the repository
 -root, reads its cases from ``build/eco/src/tests/cases/``, which the
 -release 1.2 model writes there, and ends with ``BENCH PASS`` or ``BENCH FAIL``
++inputs are held at 0, and ``test_mode`` too but in one step of
++``first_cycle``. Every run starts from the repository
 +root, reads its cases from ``build/r14/src/tests/cases/``, which the model
 +of the patched copy writes there, and ends with ``BENCH PASS`` or ``BENCH FAIL``
  as its last line. The bench was written from the interface
  specification and the case format alone.
  
-@@ -34,6 +34,14 @@
+@@ -34,6 +35,14 @@
    then holds every later symbol to it.
  - A missing, late or extra strobe fails at once, and the counts are checked
    at the end of the case. Outside a case both strobes must stay low.
@@ -38,7 +41,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - The configuration driver follows the packet rules: write ``0x13``, read
    ``0x21``, response ``0xA0 | status``. Valid stays high from byte to byte,
    and a response byte must be held while ``cfg_out_ready`` is low. During
-@@ -48,14 +56,16 @@
+@@ -48,14 +57,16 @@
  ``dec_strobe`` cycles over the window from the first to the last of them, and
  ``FIGURE stream_start_ns`` and ``FIGURE stream_end_ns``, which bound the
  streaming part of the run for a power window. ``+case=NAME`` replaces the
@@ -58,7 +61,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -109,7 +119,13 @@
+@@ -109,20 +120,35 @@
         before and during its response (no byte may follow), and in
         mid-packet; every register back to its reset value, the defaults
         reloaded into the live taps, framing intact; then the case is
@@ -73,7 +76,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - R7, R8
     * - ``+test=first_cycle``
       - short
-@@ -122,7 +138,12 @@
+      - a read and a write offered as ``rst_mgmt_n`` ends (taken only after
+        the reload), a write and a live read offered as ``rst_sym_n`` ends
+        (taken at once, the reload follows, the live read answers status
+-       1), sample strobes in the first cycles after ``rst_sym_n`` (ignored)
++       1), sample strobes in the first cycles after ``rst_sym_n`` (ignored);
++       then ``rst_mgmt_n`` with the symbol domain held in reset, once with
++       ``test_mode`` low and once high, where the bypass of the reset
++       synchronizer must raise ``cfg_in_ready`` exactly two ``clk_mgmt``
++       cycles sooner (70 and 68 cycles after the release)
+      - R7
+    * - ``+test=seed_reload``
       - frozen
       - seeds reloaded with adaptation frozen and read back from the live
         taps, before and after traffic; new seeds stay off the live taps
@@ -87,7 +100,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - R9
     * - ``+test=wrap``
       - wrap_low, wrap_high, overdriven
-@@ -262,6 +283,38 @@
+@@ -262,6 +288,38 @@
  high in every cycle from the restart to the next reset or reload, and
  ``td_*`` and ``dec_data`` must equal the case's values.
  
@@ -126,7 +139,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Readings of the specification
  -----------------------------
  
-@@ -280,6 +333,9 @@
+@@ -280,6 +338,9 @@
    still leaves must be the expected one at its exact cycle.
  - ``cfg_in_ready`` stays high between the bytes of one packet, so bytes
    offered back to back are taken in consecutive cycles.
@@ -136,7 +149,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Known gaps
  ----------
-@@ -334,5 +390,12 @@
+@@ -334,5 +395,12 @@
  - A symbol reset clears the signal-quality registers and the reload that
    follows clears them again, so the sweep cannot tell which of the two
    cleared a register. Only the outcome is held.
@@ -150,8 +163,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Every check reports through ``$error``, so a run also fails on the
    simulator's exit status.
 diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
---- a/tb/rxdsp_tb.sv	2026-12-23 04:33:06.992382551 +0000
-+++ b/tb/rxdsp_tb.sv	2026-12-23 04:33:07.000577077 +0000
+--- a/tb/rxdsp_tb.sv	2026-12-23 05:02:59.045949593 +0000
++++ b/tb/rxdsp_tb.sv	2026-12-23 05:02:59.053965604 +0000
 @@ -184,8 +184,9 @@
      $fclose(fd);
    endtask
@@ -372,7 +385,55 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
      steady_restart = -1;
      steady_first_dec = -1;
      steady_restarts = 0;
-@@ -1921,11 +2023,128 @@
+@@ -1718,6 +1820,47 @@
+     stream_case();
+   endtask
+ 
++  // RESET BYPASS
++  // With test_mode high the reset synchronizers are bypassed, so the endpoint
++  // leaves a management reset two clk_mgmt edges sooner. The symbol domain is
++  // held in reset, so the reload that follows drops every transfer at once and
++  // its length holds no crossing.
++  task automatic reset_release_cycles(input bit bypass, output int cycles);
++    set_mode(QUIET);
++    mgmt_step();
++    test_mode = bypass;
++    rst_mgmt_n = 1'b0;
++    cfg_in_valid = 1'b0;
++    idle_mgmt(4);
++    rst_mgmt_n = 1'b1;
++    shadow_reset();
++    cycles = 0;
++    while (cfg_in_ready !== 1'b1 && cycles < 1000) begin
++      mgmt_step();
++      cycles++;
++    end
++    test_mode = 1'b0;
++  endtask
++
++  task automatic test_reset_bypass();
++    int synchronized;
++    int bypassed;
++    sym_step();
++    rst_sym_n = 1'b0;
++    reset_release_cycles(1'b0, synchronized);
++    reset_release_cycles(1'b1, bypassed);
++    note($sformatf("management reset with the symbol domain in reset: cfg_in_ready high %0d clk_mgmt cycles after the release, %0d with test_mode high",
++                   synchronized, bypassed));
++    if (synchronized >= 1000 || bypassed >= 1000)
++      fail("cfg_in_ready stayed low after a management reset with the symbol domain in reset");
++    else if (synchronized - bypassed != 2)
++      fail($sformatf("with test_mode high the endpoint left its reset %0d clk_mgmt cycles sooner, 2 expected",
++                     synchronized - bypassed));
++    sym_step();
++    rst_sym_n = 1'b1;
++    wait_configured("reset bypass");
++  endtask
++
+   task automatic test_first_cycle();
+     int registers;
+     load_case(pick_case("short"));
+@@ -1921,11 +2064,128 @@
      stream_case();
    endtask
  
@@ -501,17 +562,21 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
      note($sformatf("test %s", test_name));
  
      repeat (2) sym_step();
-@@ -1962,11 +2181,16 @@
+@@ -1962,11 +2222,19 @@
          test_steady_sweep(SYMBOL_RESET);
        end
        "sym_inflight": test_sym_inflight();
 -      "mgmt_inflight": test_mgmt_inflight();
+-      "first_cycle": test_first_cycle();
 +      "mgmt_inflight": begin
 +        test_mgmt_inflight();
 +        reset_both();
 +        test_converged();
 +      end
-       "first_cycle": test_first_cycle();
++      "first_cycle": begin
++        test_first_cycle();
++        test_reset_bypass();
++      end
        "seed_reload": begin
          test_seed_reload();
          test_quality_frozen();
@@ -519,7 +584,7 @@ diff -ruN a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
        end
        "wrap": test_wrap();
        "reload_reset": begin
-@@ -1980,6 +2204,7 @@
+@@ -1980,6 +2248,7 @@
        end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
