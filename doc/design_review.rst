@@ -527,3 +527,42 @@ lies over the free sites. The plan and the stage were then fixed as below.
      - Both lists in the plan; spare power in the power record.
      - text; ``make spare-power-rates``
      - fixed in the plan
+
+Faults of release 1.3
+---------------------
+
+Three faults of release 1.3's RTL were mended in release 1.4 (the plan,
+Mends (release 1.4)). The third, the symbol reset read as data in the
+management domain, is row R16 above, worked again with the added delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - M1
+     - A converged equalizer on a clean line at ``STEP`` 0 walked off it:
+       the bare shift of the LMS updates rounded toward minus infinity, so
+       every FFE tap crept up and the postcursor down by about half an LSB
+       a segment.
+     - serious
+     - Both shifted sums rounded to nearest with halves away from zero
+       (``rnd_8`` in the interface, LMS).
+     - the bench's converged case at the end of ``mgmt_inflight``, every
+       live tap within 1 LSB of its seed over 8,192 symbols
+     - fixed in release 1.4; fails on release 1.3's RTL 409 samples in
+       (``make r14-bench-before``)
+   * - M2
+     - ``td_*`` showed the symbol that a clear dropped for one cycle with
+       ``td_strobe`` low, at a reload or the reload after ``rst_mgmt_n``.
+     - minor
+     - The S9 registers load zero under the clear.
+     - the held-output monitor in every bench run, with a reload in
+       running traffic in ``seed_reload``
+     - fixed in release 1.4; fails on release 1.3's RTL in
+       ``seed_reload`` and ``mgmt_restart``

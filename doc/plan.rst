@@ -227,7 +227,8 @@ for sample ``32(L + 5)`` and before the one for sample ``32(L + 6)``:
   ``32(L + 6)``, after that sample's load.
 
 So the update from segment ``L`` acts from sample ``32(L + 6)`` exactly, as
-the interface note states.
+the interface note states, while ``adc_strobe`` keeps the spacing of its
+rate. After a longer gap an update may take effect one segment earlier.
 
 SRAM timing
 ~~~~~~~~~~~

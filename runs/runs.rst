@@ -226,3 +226,14 @@ worst at the fast corner.
      - 0 (router), 0 (deck)
      - 1.314
      - ``spare.rst``
+   * - release 1.4 ECO on release 1.3's routed database: LMS rounding,
+       ``td_*`` at a clear, the symbol reset read through
+       ``u_sym_view_sync``; 588 cells added, 10 removed, spares kept
+     - GDS, sign-off
+     - +0.182 (flow); +0.072 (sign-off, kit's Liberty)
+     - 0
+     - +0.055 (flow); +0.087 (sign-off)
+     - 0 (routed)
+     - 0 (router), 0 (deck)
+     - 1.319
+     - ``r14.rst``
