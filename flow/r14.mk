@@ -218,7 +218,7 @@ r14-power-rates: $(R14_LAYOUT)/final.gds
 	    python3 scripts/power_breakdown.py build/signoff/r14_power_$$rate \
 	        --json build/signoff/r14_power_$$rate/breakdown.json || exit 1; \
 	done
-	python3 scripts/eco_power_share.py $(R14_LAYOUT)/reports/eco_added.txt $(POWER_RATES:%=build/signoff/r14_power_%)
+	python3 scripts/eco_power_share.py $(R14_LAYOUT)/reports/eco_added.txt $(POWER_RATES:%=build/signoff/r14_power_%) --prefix r14
 
 # KIT'S EXTRA DRC RULES ON RELEASE 1.4
 .PHONY: r14-drc-extra

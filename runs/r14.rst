@@ -195,3 +195,33 @@ chain, and the views' model writer keeps check tables of one edge, since
 
 The cells that the ECO added, in cyan (``make r14-picture``): over the four
 LMS units in the west half and in the configuration logic of the north band.
+
+Power
+-----
+
+``make r14-power-rates``, the sign-off's power check on release 1.4's
+layout over the stream window of each rate's case, typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - release 1.3
+     - release 1.4
+     - cells that release 1.4 added
+   * - full
+     - 134.58 mW
+     - 134.76 mW
+     - 0.12 mW, 0.04 mW of it in the 171 tap buffers
+   * - half
+     - 72.79 mW
+     - 72.94 mW
+     - 0.06 mW
+   * - quarter
+     - 37.32 mW
+     - 37.40 mW
+     - 0.03 mW
+
+The rest of the difference, 0.06 mW at full rate, is in released cells,
+whose activity follows the taps, which now stay where the line puts them.
+The power rows of ``signoff/pending`` carry these figures.

@@ -6,32 +6,34 @@ import re
 import sys
 from pathlib import Path
 
-# Kinds in the order in which a cell is matched, by its name and its master.
+# Kinds in the order in which a cell is matched, by its name, the ECO stage's
+# prefix and its master.
 KINDS = [
     ("new flops, their clock gates and clock buffers",
-     lambda name, master: re.search(r"sdfrbp|lgcp", master) or name.startswith(("eco_clkbuf_", "eco_clkroot_"))),
-    ("buffers through which new logic reads released nets", lambda name, master: name.startswith("eco_tap_buffer_")),
-    ("scan buffers", lambda name, master: name.startswith("eco_scan_buffer_")),
-    ("repair and hold buffers", lambda name, master: re.match(r"(hold|rebuffer|fanout|load_slew|split|wire|max_length|clone)\d", name)),
-    ("new logic gates, inverters and ties", lambda name, master: True),
+     lambda name, prefix, master: re.search(r"sdfrbp|lgcp", master) or name.startswith((f"{prefix}_clkbuf_", f"{prefix}_clkroot_"))),
+    ("buffers through which new logic reads released nets", lambda name, prefix, master: name.startswith(f"{prefix}_tap_buffer_")),
+    ("scan buffers", lambda name, prefix, master: name.startswith(f"{prefix}_scan_buffer_")),
+    ("repair and hold buffers", lambda name, prefix, master: re.match(r"(hold|rebuffer|fanout|load_slew|split|wire|max_length|clone)\d", name)),
+    ("new logic gates, inverters and ties", lambda name, prefix, master: True),
 ]
 
 
-def kind_of(name, master):
-    return next(label for label, match in KINDS if match(name, master))
+def kind_of(name, prefix, master):
+    return next(label for label, match in KINDS if match(name, prefix, master))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("added", type=Path, help="the ECO stage's list of added cells")
     parser.add_argument("runs", type=Path, nargs="+", help="output folders of power runs")
+    parser.add_argument("--prefix", default="eco", help="prefix of the cells that the ECO stage made")
     arguments = parser.parse_args()
 
     added = {}
     for line in arguments.added.read_text().splitlines():
         if line.strip():
             name, master = line.split()[:2]
-            added[name.replace("\\", "")] = kind_of(name.replace("\\", ""), master)
+            added[name.replace("\\", "")] = kind_of(name.replace("\\", ""), arguments.prefix, master)
     if not added:
         sys.exit("no added cells listed")
     counts = {label: sum(kind == label for kind in added.values()) for label, _ in KINDS}
