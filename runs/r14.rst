@@ -222,6 +222,7 @@ layout over the stream window of each rate's case, typical corner:
      - 37.40 mW
      - 0.03 mW
 
-The rest of the difference, 0.06 mW at full rate, is in released cells,
-whose activity follows the taps, which now stay where the line puts them.
-The power rows of ``signoff/pending`` carry these figures.
+The rest of the difference, 0.06 mW at full rate, is in released cells.
+The workload's taps now adapt with the new rounding, so their activity
+differs, but the split by cell was not traced. The power rows of
+``signoff/pending`` carry these figures.

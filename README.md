@@ -18,9 +18,95 @@ stand in the south-west in facing pairs, the four survivor banks in the
 south-east in two columns with every bank's pins facing north, and the
 logic fills the north band under its pins.
 
-## Status: release 1.3 signed off
+## Status: release 1.4 signed off
 
-Release 1.3 (commit `7cae27a`) is the signed-off release. It puts spare
+Release 1.4 (commit `@@RELEASE@@`) is the signed-off release. It mends
+three faults of release 1.3's RTL in one functional ECO on release 1.3's
+routed database, with release 1.3's spares kept where they stand (the
+plan, Mends (release 1.4); `runs/r14.rst`). The RTL, model and bench
+changes are the patches in `eco/r14/`, which make applies after the
+ECO's own to a copy in `build/r14/src`; the frozen RTL, the committed
+bench and the committed cases are release 1.1's. From a clean checkout
+of `@@RELEASE@@` in a folder of its own with an empty build folder, `make
+signoff` built release 1.1, 1.2.1, 1.3 and 1.4 to GDS with their views
+and gave **SIGNOFF PASS** on all four configurations (31, 32, 32 and 32
+checks), with every own check passing and each bad case failing as
+expected (@@CLEANTIME@@); the release run on release 1.4's configuration
+gave **SIGNOFF PASS** with the release bars (@@RELEASERUN@@); and the
+kit's extra DRC rules @@DRCEXTRA@@. Release 1.4 replaces release 1.3 at
+the top: the LEF, the pin order and the spare list are byte for byte the
+same, and the timing models, GDS, netlist and parasitics are new
+(`runs/release.rst`, Release 1.4).
+
+- LMS rounding. Both updates took the shifted sum with a bare arithmetic
+  shift, which rounds toward minus infinity, so a converged equalizer
+  walked off a clean line (FFE taps up, the postcursor down, by about
+  half an LSB a segment). They now round to nearest with halves away
+  from zero (`rnd_8` in the interface, LMS). The bench's converged case
+  (exact seeds, `STEP` 0, a flat line with postcursors of 8 to 11 LSB)
+  needs every live tap within 1 LSB of its seed over 8,192 symbols:
+  release 1.3's RTL leaves it 409 samples in, release 1.4's moves no tap.
+- Outputs at a clear. `td_*` showed, for one cycle with `td_strobe` low,
+  the symbol that a reload or a management reset dropped. The S9
+  registers now load zero under the clear. A monitor in every bench run
+  holds `td_*` and `dec_data` to the last strobed symbol or zero, and
+  fails on release 1.3's RTL in `seed_reload` and `mgmt_restart`.
+- The symbol reset in the management domain. The endpoint read a
+  synchronizer that `rst_sym_n` clears directly as data, so a reset
+  during a live read could split its registers across two edges and hang
+  the configuration port until `rst_mgmt_n`. It now reads that view
+  through `u_sym_view_sync`, which only `rst_mgmt_n` clears, and the
+  symbol side's request guard waits for the endpoint to drop a request
+  raised before the reset. `make r14-reset-view` finds 47 management
+  registers that read the cleared flop in release 1.3's netlist and none
+  in release 1.4's; the live-read sweep passes at all 328 offsets.
+- Sign-off: `signoff/rxdsp_r14.toml`, with a `[frozen]` table on release
+  1.3's DEF that keeps ports, pins, pin order, outline and placement and
+  names the 10 removed cells (0 moved, 0 resized, 588 added, 1,975 nets
+  rerouted). `func` setup at the slow corner +0.0721 ns (release 1.3
+  +0.0743 ns) and hold at the fast corner +0.0873 ns (+0.0872 ns); `make
+  r14-path-signoff` holds `func` and `func_fresh` within 10 ps of release
+  1.3 (-1.3 and -0.9 ps) and gives the cause of every endpoint that lost
+  more. The routed netlist is proved equal to the patched RTL (`make
+  r14-equiv`), and the hand-off check passes on the new models.
+- Power at full rate 134.76 mW (release 1.3 134.58 mW); at half and
+  quarter rate @@HALF@@ and @@QUARTER@@ mW (`make r14-power-rates`).
+
+Open items:
+
+- The block's power stays above its own targets and stands in
+  `signoff/pending`: release 1.4 reads 134.76 mW at full rate against
+  release 1.0's 133.91 mW, both on the kit's Liberty, because the release
+  1.2 ECO's added cells take 1.98 mW where the plan expected well under 1
+  mW; and @@HALF@@ and @@QUARTER@@ mW at half and quarter rate against the
+  plan's 64.9 and 35.2 mW, because the ACS loop logic evaluates once more
+  per symbol at a reduced rate (`runs/power.rst`).
+- `make check-hold-buffers` counts every delay cell, so the 113 spare
+  delay cells raise the hold-buffer share from 2.03% to 2.17%; the check
+  has no exception for the `spare_` prefix.
+- The endpoint comparisons of release 1.3 and 1.4 (`make
+  spare-path-signoff`, `make r14-path-signoff`) reuse the ECO's report,
+  whose two sides are labelled "release 1.1" and "ECO"; there they mean
+  the release before and the release after.
+- No test sets bits 13 to 15 of `SQ` (or 19 to 21 of the window sum), and
+  the interface gives no bound below 36,864 (`runs/eco.rst`, Not done).
+- Three mutants of the sign-off's draw survive, as they did on release
+  1.3: `u_input.s1_corr` never reset, `configured` stuck at 1 in the
+  sample valid, and the postcursor write of pair D inverted (28 and 18 of
+  their 30 and 20 caught @@MUTANTS@@). The draw of release 1.4's RTL added
+  a fourth, the management reset synchronizer's `test_mode` held at 0,
+  which the bench now catches (`first_cycle`).
+- The reset-view check follows a clear through buffers, inverters and
+  muxes only, and takes a synchronizer's first stage by its name.
+
+Scripts of the earlier ECO and of the spare stage stay in the tree and
+run on main: `flow/eco_edit.tcl` is the ECO stage of release 1.2.1 and
+of release 1.4, and `flow/spare.tcl` builds release 1.3 (`make
+eco-gds`, `make spare-gds`).
+
+### Release 1.3
+
+Release 1.3 (commit `7cae27a`) was signed off before release 1.4. It puts spare
 cells into release 1.2.1's routed database so that a later fix can be
 made in metal and vias alone (the plan, Spare cells (release 1.3); review
 rows P1 to P13; `runs/spare.rst`). Its layout comes from the flow of
@@ -145,27 +231,6 @@ clean checkout of `7cae27a`, with its power from `make spare-power-rates`
 in a working build whose spare DEF is byte for byte the clean build's
 (`runs/release.rst`, Release 1.3; `runs/spare.rst`).
 
-Open items:
-
-- The block's power stays above its own targets and stands in
-  `signoff/pending`: release 1.3 reads 134.58 mW at full rate against
-  release 1.0's 133.91 mW, both on the kit's Liberty (release 1.0 read
-  131.41 mW on the platform's), because the release 1.2 ECO's added cells
-  take 1.98 mW where the plan expected well under 1 mW; and 72.79 and
-  37.32 mW at half and quarter rate against the plan's 64.9 and 35.2 mW,
-  because the ACS loop logic evaluates once more per symbol at a reduced
-  rate (`runs/power.rst`). The spares add 0.45 uW.
-- `make check-hold-buffers` counts every delay cell, so the 113 spare
-  delay cells raise release 1.3's hold-buffer share from 2.09% to 2.17%;
-  the check has no exception for the `spare_` prefix.
-- The endpoint comparison of release 1.3 (`make spare-path-signoff`)
-  reuses the ECO's report, whose two sides are labelled "release 1.1" and
-  "ECO"; there they mean release 1.2.1 and release 1.3 (`runs/spare.rst`).
-- No test sets bits 13 to 15 of `SQ` (or 19 to 21 of the window sum), and
-  the interface gives no bound below 36,864: a search reached 5,854, bit
-  12, and whether legal inputs can go higher was neither shown nor ruled
-  out (`runs/eco.rst`, Not done).
-
 Earlier releases: release 1.1 is commit `e53e351` and release 1.0 commit
 `1c78a07`; `git checkout e53e351 && make signoff` (or `1c78a07`) builds
 and signs off either one with the sign-off of its day; main's `make gds`
@@ -174,40 +239,40 @@ build of `e53e351` byte for byte. The power check reads the symbol stream
 of the workload run; the 57.9 mW given for release 1.0 was the average
 over the whole run, configuration and drain included.
 
-| power over the symbol stream, typical corner | release 1.0 (platform's Liberty) | plan's expected | release 1.1 (kit's Liberty) | release 1.2.1 (kit's Liberty) | release 1.3 (kit's Liberty) | run |
-|---|---|---|---|---|---|---|
-| full rate (target: not above release 1.0) | 131.41 mW (133.91 mW on the kit's Liberty) | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | **134.58 mW, not met**, of which 0.45 uW in the spares | sign-off `power`, `make eco-power-rates`, `make spare-power-rates` |
-| half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | **72.79 mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `runs/power.rst` |
-| quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | **37.32 mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `runs/power.rst` |
+| power over the symbol stream, typical corner | release 1.0 (platform's Liberty) | plan's expected | release 1.1 (kit's Liberty) | release 1.2.1 (kit's Liberty) | release 1.3 (kit's Liberty) | release 1.4 (kit's Liberty) | run |
+|---|---|---|---|---|---|---|---|
+| full rate (target: not above release 1.0) | 131.41 mW (133.91 mW on the kit's Liberty) | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | **134.58 mW, not met**, of which 0.45 uW in the spares | **134.76 mW, not met**, of which @@ADDEDFULL@@ in the cells that release 1.4 added | sign-off `power`, `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates` |
+| half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | **72.79 mW, not met** | **@@HALF@@ mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates`, `runs/power.rst` |
+| quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | **37.32 mW, not met** | **@@QUARTER@@ mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates`, `runs/power.rst` |
 
-| target | limit | release 1.1 | release 1.2.1 (ECO) | release 1.3 (spares) | run |
-|---|---|---|---|---|---|
-| whole sign-off, kit's Liberty | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks with the `[frozen]` table; release run SIGNOFF PASS with the release bars | SIGNOFF PASS, 32 checks with the `[frozen]` table on release 1.2.1, excepting only `spare_*`; release run SIGNOFF PASS with the release bars | `make signoff`, release run, `runs/release.rst` |
-| ECO: start cells moved, cells removed | none moved; removed only in the changed cones | | 0 moved, 0 resized; 144 released cells removed, the gates of the changed cones and ten repair buffers that fed only them, each listed under `except` | 0 moved, 0 removed; fill taken out only where spares stand | sign-off `frozen`, `make eco-frozen-check` |
-| ECO: released scan links | every one on its released driver | | 0 off their released net (release 1.2: 427) | all 92,028 released nets, scan links among them, with their wires unchanged | `make eco-scan-links`, `make spare-nets-check` |
-| ECO: cells added, nets rerouted | recorded | | 2,690 cells added, 4,694 nets rerouted | 2,799 cells added (2,082 spares, 717 tie cells), 717 tie nets routed | sign-off `frozen` |
-| setup slack, every mode, slow corner, aged derate and OCV | 0 or more; ECO within 10 ps of release 1.1 in `func` and `func_fresh` | +0.079 ns `func`, +0.497 ns `func_fresh`, +2.349 ns `shift`, +2.615 ns `shift_fresh` | +0.075 ns `func`, +0.497 ns `func_fresh`, +1.129 ns `shift`, +1.465 ns `shift_fresh` | +0.074 ns `func`, +0.496 ns `func_fresh`, +1.126 ns `shift`, +1.462 ns `shift_fresh`; within 5 ps of release 1.2.1 in every mode and corner | sign-off `slack`, `make eco-path-check`, `make spare-path-signoff` |
-| hold slack, every mode, slow and fast corners | 0 or more | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | sign-off `slack` |
-| flat timing of the views, every endpoint, mode and corner | 0 or more | +0.009 ns setup, +0.093 ns hold | +0.018 ns setup (ACS loop), +0.088 ns hold | +0.007 ns setup (ACS loop), +0.093 ns hold | `make check-handoff` |
-| hand-off models against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.7 ps hold | `make check-handoff` |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | the same | the same | sign-off `sdc` |
-| input and output budgets | as in the interface | as specified, met | as specified, met | as specified, met | sign-off `sdc`, `slack` |
-| maximum transition | 0.8 ns data, 0.35 ns clock | 37 of 37 items; clock slew at the registers 123.8 ps at the typical corner (bar 150 ps) | 37 of 37 items; 127.1 ps | 37 of 37 items; 127.1 ps | sign-off `electrical`, `clocks` |
-| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 1.838 ns `clk_sym`, 1.299 ns `clk_mgmt` | 1.892 ns `clk_sym` (latest a new `SQ` sum flop), 1.299 ns `clk_mgmt` | 1.893 ns `clk_sym`, 1.299 ns `clk_mgmt` | `make check-clocks` |
-| skew, flops and SRAM clock pins | at most 0.6 ns | 0.340 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | `make check-clocks` |
-| hold buffers | under 8% of cell area | 2.03% (2,290 cells) | 2.09% (2,469 cells) | 2.17% (2,582 cells, counting the 113 spare delay cells) | `make check-hold-buffers` |
-| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule | 0.0 um off the rule | 0.0 um off the rule | `make check-trunks` |
-| starting utilization; outline; pins | 52%; 2.5:1; north edge in spine order | 52.00%; 2779.20 x 1111.74 um; 147 pins at 18.24 um on Metal2 | the same; LEF and pin order byte for byte release 1.1's | the same; LEF and pin order byte for byte release 1.2.1's | `make floorplan-check`, sign-off `goals`, `frozen` |
-| static IR drop | 3% per rail | 0.095% VDD | 0.095% VDD | 0.093% VDD | sign-off `ir` |
-| sample to tentative decision; decoded symbols per cycle | at most 10 cycles; at least 1.0 | 10; 1.0 | 10; 1.0 | 10; 1.0 | sign-off `goals`, bench |
-| timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | sign-off `exceptions`, `make exceptions` |
-| bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, with the reset and reload sweeps) | 16 of 16; 24 of 24 | sign-off `bench`, `gatesim`; `make eco-bench` |
-| mutants; coverage, lines and branches | 85%, 70% in control; 90% | 29 of 30, 18 of 20; 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | sign-off `mutants`, `coverage` |
-| equivalence | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; the routed ECO netlist against the patched RTL by `make eco-equiv` | 6 of 6, 7 of 7 items; the routed netlist with the spares against the patched RTL by `make spare-equiv` | sign-off `equiv`, `rtl` |
-| crossings | listed and judged | 13 of 13 items | 13 of 13 items | 13 of 13 items | sign-off `crossings` |
-| DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean with the spares, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | 0 markers of 862 rules on the ECO GDS (12,580 s) | 0 markers of 862 rules on the release 1.3 GDS (6,287 s) | `make drc-extra`, `make eco-drc-extra`, `make spare-drc-extra` |
-| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534 | 905 to 906, and 534 | 905 to 906, and 534; the 179 spare flops on no chain | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift`, `spare-scan-shift`, `spare-scan-check` |
+| target | limit | release 1.1 | release 1.2.1 (ECO) | release 1.3 (spares) | release 1.4 (mends) | run |
+|---|---|---|---|---|---|---|
+| whole sign-off, kit's Liberty | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks with the `[frozen]` table; release run SIGNOFF PASS with the release bars | SIGNOFF PASS, 32 checks with the `[frozen]` table on release 1.2.1, excepting only `spare_*`; release run SIGNOFF PASS with the release bars | SIGNOFF PASS, 32 checks with the `[frozen]` table on release 1.3; release run SIGNOFF PASS with the release bars | `make signoff`, release run, `runs/release.rst` |
+| ECO: start cells moved, cells removed | none moved; removed only in the changed cones | | 0 moved, 0 resized; 144 released cells removed, the gates of the changed cones and ten repair buffers that fed only them, each listed under `except` | 0 moved, 0 removed; fill taken out only where spares stand | 0 moved, 0 resized; 10 released cells removed, the gates of the changed cones and one repair inverter, each listed under `except` | sign-off `frozen`, `make eco-frozen-check`, `make r14-frozen-check` |
+| ECO: released scan links | every one on its released driver | | 0 off their released net (release 1.2: 427) | all 92,028 released nets, scan links among them, with their wires unchanged | 0 off their released net; the 179 spare flops on no chain | `make eco-scan-links`, `make spare-nets-check`, `make r14-scan-links` |
+| ECO: cells added, nets rerouted | recorded | | 2,690 cells added, 4,694 nets rerouted | 2,799 cells added (2,082 spares, 717 tie cells), 717 tie nets routed | 588 cells added, 1,975 nets rerouted | sign-off `frozen` |
+| setup slack, every mode, slow corner, aged derate and OCV | 0 or more; ECO within 10 ps of release 1.1 in `func` and `func_fresh` | +0.079 ns `func`, +0.497 ns `func_fresh`, +2.349 ns `shift`, +2.615 ns `shift_fresh` | +0.075 ns `func`, +0.497 ns `func_fresh`, +1.129 ns `shift`, +1.465 ns `shift_fresh` | +0.074 ns `func`, +0.496 ns `func_fresh`, +1.126 ns `shift`, +1.462 ns `shift_fresh`; within 5 ps of release 1.2.1 in every mode and corner | +0.072 ns `func`, +0.495 ns `func_fresh`, +1.141 ns `shift`, +1.477 ns `shift_fresh`; within 10 ps of release 1.3 in `func` (-1.3 ps) and `func_fresh` (-0.9 ps) | sign-off `slack`, `make eco-path-check`, `make spare-path-signoff`, `make r14-path-signoff` |
+| hold slack, every mode, slow and fast corners | 0 or more | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | +0.087 ns fast, +0.278 ns slow | sign-off `slack` |
+| flat timing of the views, every endpoint, mode and corner | 0 or more | +0.009 ns setup, +0.093 ns hold | +0.018 ns setup (ACS loop), +0.088 ns hold | +0.007 ns setup (ACS loop), +0.093 ns hold | +0.027 ns setup (ACS loop), +0.093 ns hold | `make check-handoff` |
+| hand-off models against flat timing | within 20 ps at every port | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.6 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.7 ps hold | 15.4 ps setup (`td_b_sym[1]`), 14.7 ps hold | `make check-handoff` |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode, 43 of 43 constraint items | the same | the same | the same | sign-off `sdc` |
+| input and output budgets | as in the interface | as specified, met | as specified, met | as specified, met | as specified, met | sign-off `sdc`, `slack` |
+| maximum transition | 0.8 ns data, 0.35 ns clock | 37 of 37 items; clock slew at the registers 123.8 ps at the typical corner (bar 150 ps) | 37 of 37 items; 127.1 ps | 37 of 37 items; 127.1 ps | 37 of 37 items; 127.0 ps | sign-off `electrical`, `clocks` |
+| insertion delay, flops and SRAM clock pins | at most 2.7 ns | 1.838 ns `clk_sym`, 1.299 ns `clk_mgmt` | 1.892 ns `clk_sym` (latest a new `SQ` sum flop), 1.299 ns `clk_mgmt` | 1.893 ns `clk_sym`, 1.299 ns `clk_mgmt` | 1.895 ns `clk_sym`, 1.299 ns `clk_mgmt` | `make check-clocks` |
+| skew, flops and SRAM clock pins | at most 0.6 ns | 0.340 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.390 ns `clk_sym`, 0.074 ns `clk_mgmt` | 0.393 ns `clk_sym`, 0.059 ns `clk_mgmt` | `make check-clocks` |
+| hold buffers | under 8% of cell area | 2.03% (2,290 cells) | 2.09% (2,469 cells) | 2.17% (2,582 cells, counting the 113 spare delay cells) | 2.17% (2,590 cells, counting the 113 spare delay cells) | `make check-hold-buffers` |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 0.0 um off the rule | 0.0 um off the rule | 0.0 um off the rule | 0.0 um off the rule | `make check-trunks` |
+| starting utilization; outline; pins | 52%; 2.5:1; north edge in spine order | 52.00%; 2779.20 x 1111.74 um; 147 pins at 18.24 um on Metal2 | the same; LEF and pin order byte for byte release 1.1's | the same; LEF and pin order byte for byte release 1.2.1's | the same; LEF and pin order byte for byte release 1.3's | `make floorplan-check`, sign-off `goals`, `frozen` |
+| static IR drop | 3% per rail | 0.095% VDD | 0.095% VDD | 0.093% VDD | 0.093% VDD | sign-off `ir` |
+| sample to tentative decision; decoded symbols per cycle | at most 10 cycles; at least 1.0 | 10; 1.0 | 10; 1.0 | 10; 1.0 | 10; 1.0 | sign-off `goals`, bench |
+| timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | 16 exceptions on 4,192 of 111,638 endpoints | sign-off `exceptions`, `make exceptions` |
+| bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, with the reset and reload sweeps) | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (release 1.4's bench with the converged case and the held-output monitor) | sign-off `bench`, `gatesim`; `make eco-bench`, `make r14-bench` |
+| mutants; coverage, lines and branches | 85%, 70% in control; 90% | 29 of 30, 18 of 20; 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | @@MUTANTCELL@@; 99.4%, 98.2% | sign-off `mutants`, `coverage` |
+| equivalence | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; the routed ECO netlist against the patched RTL by `make eco-equiv` | 6 of 6, 7 of 7 items; the routed netlist with the spares against the patched RTL by `make spare-equiv` | 6 of 6, 7 of 7 items; the routed netlist against release 1.4's RTL by `make r14-equiv` | sign-off `equiv`, `rtl` |
+| crossings | listed and judged | 13 of 13 items | 13 of 13 items | 13 of 13 items | 13 of 13 items, the symbol reset read through `u_sym_view_sync` | sign-off `crossings` |
+| DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean with the spares, 0, 0 | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | 0 markers of 862 rules on the ECO GDS (12,580 s) | 0 markers of 862 rules on the release 1.3 GDS (6,287 s) | @@DRCCELL@@ | `make drc-extra`, `make eco-drc-extra`, `make spare-drc-extra`, `make r14-drc-extra` |
+| scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534 | 905 to 906, and 534 | 905 to 906, and 534; the 179 spare flops on no chain | 905 to 906, and 536; the 179 spare flops on no chain | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift`, `spare-scan-shift`, `spare-scan-check`, `r14-scan-shift`, `r14-scan-check` |
 
 The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
 which comes nearest, and the plan is sized from the measured count (the
@@ -227,18 +292,25 @@ spare-picture`): clusters on the 120 um checkerboard, in the channels
 beside the SRAMs, and the read and management groups over the
 configuration logic in the north-west.
 
+![Cells added by release 1.4](runs/images/r14_cells.png)
+
+The 588 cells that release 1.4's ECO added, in cyan (`make r14-picture`):
+over the four LMS units in the west half and in the configuration logic
+of the north band.
+
 ## Hand-off
 
 The block is handed to the PHY top owner with these views. `make views`
 builds release 1.1's from its routed database into `build/views/`, `make
-eco-views` release 1.2.1's into `build/eco/views/`, and `make spare-views`
-release 1.3's into `build/spare/views/`. The small ones that the top reads
-directly are committed in `views/`: on main they are release 1.3's, which
-the spare configuration holds equal to a fresh build, with the list of
-spare cells (`views/spare_cells.csv`); the release 1.1 and 1.2.1
+eco-views` release 1.2.1's into `build/eco/views/`, `make spare-views`
+release 1.3's into `build/spare/views/` and `make r14-views` release 1.4's
+into `build/r14/views/`. The small ones that the top reads directly are
+committed in `views/`: on main they are release 1.4's, which its
+configuration holds equal to a fresh build, with the list of spare cells
+(`views/spare_cells.csv`, byte for byte release 1.3's); the other
 configurations hold the LEF and pin order, byte for byte the same in all
-three (release 1.2.1's own timing models are those of commit `2280782`,
-release 1.1's those of `e53e351`). The integration notes
+four (release 1.3's own timing models are those of commit `7cae27a`,
+release 1.2.1's those of `2280782`, release 1.1's those of `e53e351`). The integration notes
 (`doc/integration.rst`) give placement, supplies, clocks, resets, the
 configuration stream, the test interface and the use of each view.
 
@@ -255,9 +327,9 @@ configuration stream, the test interface and the use of each view.
 
 `make check-handoff` holds the abstract's pins to the pin order and the
 interface, and every port's slack through each model to flat timing of the
-netlist with its parasitics, within 20 ps (`runs/handoff.rst`); on the ECO
-build it reads the committed views, on release 1.1's build the views built
-from it. It also times the block flat from the views as a top would, over
+netlist with its parasitics, within 20 ps (`runs/handoff.rst`); on release
+1.4's build it reads the committed views, on the earlier builds the views
+built from them. It also times the block flat from the views as a top would, over
 every endpoint in the four modes at the slow and fast corners, and fails
 on any slack below zero (the run record Parasitics of the hand-off views).
 The views' SPEF comes from the router's own extraction, which loads short
@@ -266,7 +338,9 @@ nets more than the sign-off's; the block is closed against both.
 ## RTL freeze
 
 The RTL of release 1.1 is frozen at commit `f9922e9` (release 1.0's at
-`e6a0b3c`), and release 1.2's is that RTL with `eco/rtl.patch` applied. The outline was fixed at the first freeze in
+`e6a0b3c`), release 1.2's is that RTL with `eco/rtl.patch` applied, and
+release 1.4's is release 1.2's with `eco/r14/rtl.patch` applied after it.
+The outline was fixed at the first freeze in
 `flow/settings.tcl` at 52% starting utilization, is a locked goal, and is
 unchanged:
 
@@ -289,14 +363,17 @@ the RTL, the early sign-off on the placed DEF, the four-state run of the RTL,
 the scan shift of the placed netlist, the sweep of a symbol reset across a
 live read, the control and step writes in traffic, and the patched model's
 tests, the patched bench, the sweep and the control and step writes of the
-signal-quality ECO on the patched RTL. The floorplan check, the four-state
-run, the scan shift, the sweep, the control and step writes and the
-patched bench (with its two reset bad cases) are each also run on a bad
-case that must fail. The steps run in three lanes side by side (the layout
+signal-quality ECO on the patched RTL, then release 1.4's model tests,
+bench, four-state run, sweep and settings bench on its RTL, its bench on
+release 1.3's RTL (which must fail on the converged case and the
+held-output monitor) and the reset-view check on its synthesized netlist
+and on release 1.3's. The floorplan check, the four-state run, the scan
+shift, the sweep, the control and step writes and the patched bench (with
+its two reset bad cases) are each also run on a bad case that must
+fail. The steps run in three lanes side by side (the layout
 at eight threads, the function checks at six, the benches at one), each
-stopping at its first failure. On a clean clone of commit `337dc2b`, with
-an empty HOME and another run on two cores beside it, `.ci/run` took 8 min
-27 s on 15 cores (22 min 51 s at `8ef487b`, one step after another).
+stopping at its first failure. On a clean clone of commit @@CICOMMIT@@ with
+an empty HOME, `.ci/run` took @@CITIME@@ on 15 cores.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
@@ -314,13 +391,21 @@ configuration, the layout checks there and its own checks (reach, area
 and ties of the spares, the released nets' wires, the scan check with the
 spare flops listed, scan shift, its proof against the patched RTL, and the
 endpoint comparison with release 1.2.1 with the 5 ps rule), each with its
-bad case. It runs outside CI, in over two hours on 15 cores. `make power-rates` and `make
-eco-power-rates` give the power at full, half and quarter rate by group
-and unit (the latter also by kind of added cell), `make
-spare-power-rates` the power of the spares, and `make drc-extra`, `make
-eco-drc-extra` and `make spare-drc-extra` run the kit's extra DRC rules, which
-the sign-off leaves out for a block of this size, on the GDS of release 1.1,
-of the ECO and of release 1.3 (over three hours each).
+bad case. Last it builds release 1.4 in `build/r14` and runs its sign-off
+configuration, the layout checks there and its own checks (frozen list,
+scan check, scan shift and released scan links with the spares off the
+chains, the spares' reach, its proof against its RTL, the reset-view
+check and its bad case, four-state run, live-read cut, settings bench,
+model and bench on its RTL, its bench on release 1.3's RTL, and the
+endpoint comparison with release 1.3 with the 10 ps rule). It runs outside
+CI, in about @@CLEANHOURS@@ on 15 cores. `make power-rates`, `make
+eco-power-rates` and `make r14-power-rates` give the power at full, half
+and quarter rate by group and unit (the latter two also the share of the
+added cells), `make spare-power-rates` the power of the spares, and `make
+drc-extra`, `make eco-drc-extra`, `make spare-drc-extra` and `make
+r14-drc-extra` run the kit's extra DRC rules, which the sign-off leaves
+out for a block of this size, on the GDS of release 1.1, of the ECO, of
+release 1.3 and of release 1.4 (two to three and a half hours each).
 
 Other targets: `make synth`, `make units` (cells by unit), `make layout`,
 `make gds`, `make views`, `make pictures`, `make equiv`, `make acs-slice`,
@@ -357,7 +442,7 @@ committed files.
 | `flow/` | layout stages, view writers, settings and make rules |
 | `scripts/` | long-life set-up, the project's own checks, pictures |
 | `views/` | the committed hand-off views |
-| `eco/` | the signal-quality ECO's patches to the RTL, model and bench |
+| `eco/` | the signal-quality ECO's patches to the RTL, model and bench, and release 1.4's in `eco/r14/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
