@@ -657,7 +657,19 @@ slack below zero.
 Sign-off status
 ---------------
 
-Release 1.3 is signed off: on a clean checkout of ``7cae27a``, the whole
+Release 1.4 is signed off: on a clean checkout of ``f2f0168``, the whole
+sign-off with the kit's Liberty passes on the layouts of release 1.1,
+1.2.1, 1.3 and 1.4, release 1.4's with its frozen table on release 1.3,
+every one of the project's own checks passes, the release run on release
+1.4 passes, and the kit's extra DRC rules find no marker on release 1.4's
+GDS (the run record Releases, Release 1.4). Its worst ``func`` setup is
+within 2.2 ps of release 1.3's (+0.0721 ns), its hold the same
+(+0.0873 ns at the fast corner), the hand-off check passes on its views
+(models within 15.4 ps of flat timing, flat timing of the views +0.027 ns
+setup), and it takes 134.76 mW at full rate. The items below hold for it
+as for release 1.2.1.
+
+Release 1.3 was signed off: on a clean checkout of ``7cae27a``, the whole
 sign-off with the kit's Liberty passes on release 1.1's layout, on release
 1.2.1's and on release 1.3's with its frozen table on release 1.2.1, the
 release run on release 1.3 passes, every one of the project's own checks

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the three mends of ``runs/r14.rst``, made
+as a functional ECO on release 1.3's routed database. Its release commit is
+``f2f0168``. ``make signoff`` ran in a clean clone of ``f2f0168`` in a
+folder of its own beside the project, whose build folder started empty, at
+the default of eight threads. It builds release 1.1 to GDS and its views,
+then the ECO, the spare stage and release 1.4's ECO with their views, and
+runs the four sign-off configurations and the own checks on the four
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - time
+   * - ``make signoff``
+     - ``f2f0168``
+     - @@CLEANVERDICT@@
+     - @@CLEANTIME@@
+   * - ``signoff run signoff/rxdsp_r14.toml --release -j 4``
+     - ``f2f0168``, in the working build
+     - SIGNOFF PASS, 32 checks, release bars
+     - 34 min 17 s, beside the clean run
+   * - ``make r14-drc-extra``
+     - ``f2f0168``, in the working build
+     - @@DRCVERDICT@@
+     - @@DRCTIME@@
+   * - ``signoff run signoff/rxdsp_r14.toml --record -j 8``
+     - ``6e80f95``, in the working build, with the same layout and views;
+       ``f2f0168`` adds the reset-bypass step to the bench
+     - SIGNOFF PASS, 31 checks (``record`` is not applicable while
+       recording); the rows in ``runs/signoff.csv``
+     - 21 min
+
+@@CLEANDEFS@@
+
+A first ``make signoff`` of ``f2f0168``, in a clone outside the project's
+parent folder, was stopped after its first configuration had passed: its
+``lock`` check found no locked limits beside that folder and read as not
+applicable. The run above was then made from the start in a clone beside
+the project, where ``lock`` passes.
+
+The release run in the working build, whose release 1.4 DEF is the one
+that the ECO stage gave at every rebuild (SHA-256 ``68b95ae9ed50...``)::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 430 s
+            note: placement: frozen.except allows 10 changes
+    PASS  drc          3 of 3 items passed, 1128 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          11 of 11 items passed, 1310 s
+    PASS  slack        84 of 84 items passed, 1533 s
+    PASS  mutants      2 of 2 items passed, 1936 s
+            note: survivor 12 (all): .../rtl/rxdsp_input.sv:46: u_input.s1_corr is never reset
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxdsp_r14: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 23 checks passed as well). The release run takes no
+``--record``; ``record`` held its figures to the rows of the recording run.
+Its figures: ``func`` setup at the slow corner +0.0721 ns (release 1.3
++0.0743 ns), ``func`` hold at the fast corner +0.0873 ns (+0.0872 ns),
+134.76 mW, mutants 29 of 30 and 18 of 20, coverage 99.4% of lines and
+98.2% of branches.
+
 Release 1.3
 -----------
 

@@ -20,20 +20,20 @@ logic fills the north band under its pins.
 
 ## Status: release 1.4 signed off
 
-Release 1.4 (commit `@@RELEASE@@`) is the signed-off release. It mends
+Release 1.4 (commit `f2f0168`) is the signed-off release. It mends
 three faults of release 1.3's RTL in one functional ECO on release 1.3's
 routed database, with release 1.3's spares kept where they stand (the
 plan, Mends (release 1.4); `runs/r14.rst`). The RTL, model and bench
 changes are the patches in `eco/r14/`, which make applies after the
 ECO's own to a copy in `build/r14/src`; the frozen RTL, the committed
 bench and the committed cases are release 1.1's. From a clean checkout
-of `@@RELEASE@@` in a folder of its own with an empty build folder, `make
+of `f2f0168` in a folder of its own with an empty build folder, `make
 signoff` built release 1.1, 1.2.1, 1.3 and 1.4 to GDS with their views
 and gave **SIGNOFF PASS** on all four configurations (31, 32, 32 and 32
 checks), with every own check passing and each bad case failing as
 expected (@@CLEANTIME@@); the release run on release 1.4's configuration
-gave **SIGNOFF PASS** with the release bars (@@RELEASERUN@@); and the
-kit's extra DRC rules @@DRCEXTRA@@. Release 1.4 replaces release 1.3 at
+gave **SIGNOFF PASS** with the release bars (32 checks, 34 min 17 s, in the working build beside the clean run); and the
+kit's extra DRC rules found no marker on release 1.4's GDS (862 rules, 6,581 s). Release 1.4 replaces release 1.3 at
 the top: the LEF, the pin order and the spare list are byte for byte the
 same, and the timing models, GDS, netlist and parasitics are new
 (`runs/release.rst`, Release 1.4).
@@ -70,7 +70,7 @@ same, and the timing models, GDS, netlist and parasitics are new
   more. The routed netlist is proved equal to the patched RTL (`make
   r14-equiv`), and the hand-off check passes on the new models.
 - Power at full rate 134.76 mW (release 1.3 134.58 mW); at half and
-  quarter rate @@HALF@@ and @@QUARTER@@ mW (`make r14-power-rates`).
+  quarter rate 72.94 and 37.40 mW (`make r14-power-rates`).
 
 Open items:
 
@@ -78,12 +78,18 @@ Open items:
   `signoff/pending`: release 1.4 reads 134.76 mW at full rate against
   release 1.0's 133.91 mW, both on the kit's Liberty, because the release
   1.2 ECO's added cells take 1.98 mW where the plan expected well under 1
-  mW; and @@HALF@@ and @@QUARTER@@ mW at half and quarter rate against the
+  mW; and 72.94 and 37.40 mW at half and quarter rate against the
   plan's 64.9 and 35.2 mW, because the ACS loop logic evaluates once more
   per symbol at a reduced rate (`runs/power.rst`).
-- `make check-hold-buffers` counts every delay cell, so the 113 spare
-  delay cells raise the hold-buffer share from 2.03% to 2.17%; the check
-  has no exception for the `spare_` prefix.
+- `make check-hold-buffers` counts every delay cell, so the 115 delay
+  cells not named as hold buffers, 113 of them spares, raise the
+  hold-buffer share from 2.03% to 2.17%; the check has no exception for
+  the `spare_` prefix.
+- The held-output monitor needs zero where a running stream stops after a
+  reset or reload. The steady case's decisions are all zero, so its sweeps
+  can't show `td_*` after a clear, and a block that kept `td_*` through a
+  reload and cleared them only when `configured` rises would be caught
+  only where a running stream stops (`tb/README.rst`).
 - The endpoint comparisons of release 1.3 and 1.4 (`make
   spare-path-signoff`, `make r14-path-signoff`) reuse the ECO's report,
   whose two sides are labelled "release 1.1" and "ECO"; there they mean
@@ -92,10 +98,10 @@ Open items:
   the interface gives no bound below 36,864 (`runs/eco.rst`, Not done).
 - Three mutants of the sign-off's draw survive, as they did on release
   1.3: `u_input.s1_corr` never reset, `configured` stuck at 1 in the
-  sample valid, and the postcursor write of pair D inverted (28 and 18 of
-  their 30 and 20 caught @@MUTANTS@@). The draw of release 1.4's RTL added
-  a fourth, the management reset synchronizer's `test_mode` held at 0,
-  which the bench now catches (`first_cycle`).
+  sample valid, and the postcursor write of pair D inverted (29 of 30 and
+  18 of 20 caught). The draw of release 1.4's RTL had added a fourth, the
+  management reset synchronizer's `test_mode` held at 0, which the bench
+  now catches (`first_cycle`).
 - The reset-view check follows a clear through buffers, inverters and
   muxes only, and takes a synchronizer's first stage by its name.
 
@@ -241,9 +247,9 @@ over the whole run, configuration and drain included.
 
 | power over the symbol stream, typical corner | release 1.0 (platform's Liberty) | plan's expected | release 1.1 (kit's Liberty) | release 1.2.1 (kit's Liberty) | release 1.3 (kit's Liberty) | release 1.4 (kit's Liberty) | run |
 |---|---|---|---|---|---|---|---|
-| full rate (target: not above release 1.0) | 131.41 mW (133.91 mW on the kit's Liberty) | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | **134.58 mW, not met**, of which 0.45 uW in the spares | **134.76 mW, not met**, of which @@ADDEDFULL@@ in the cells that release 1.4 added | sign-off `power`, `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates` |
-| half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | **72.79 mW, not met** | **@@HALF@@ mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates`, `runs/power.rst` |
-| quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | **37.32 mW, not met** | **@@QUARTER@@ mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates`, `runs/power.rst` |
+| full rate (target: not above release 1.0) | 131.41 mW (133.91 mW on the kit's Liberty) | 131.2 mW | 132.56 mW (130.02 mW on the platform's) | **134.55 mW, not met**, of which 1.98 mW in the ECO's added cells (1.36 mW new flops and their clocks) | **134.58 mW, not met**, of which 0.45 uW in the spares | **134.76 mW, not met**, of which 0.12 mW in the cells that release 1.4 added | sign-off `power`, `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates` |
+| half rate | 97.12 mW | 64.9 mW | not run (70.06 mW on the platform's) | **72.77 mW, not met** (1.09 mW added cells) | **72.79 mW, not met** | **72.94 mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates`, `runs/power.rst` |
+| quarter rate | 83.68 mW | 35.2 mW | not run (35.93 mW on the platform's) | **37.31 mW, not met** (0.54 mW added cells) | **37.32 mW, not met** | **37.40 mW, not met** | `make eco-power-rates`, `make spare-power-rates`, `make r14-power-rates`, `runs/power.rst` |
 
 | target | limit | release 1.1 | release 1.2.1 (ECO) | release 1.3 (spares) | release 1.4 (mends) | run |
 |---|---|---|---|---|---|---|
@@ -267,11 +273,11 @@ over the whole run, configuration and drain included.
 | sample to tentative decision; decoded symbols per cycle | at most 10 cycles; at least 1.0 | 10; 1.0 | 10; 1.0 | 10; 1.0 | 10; 1.0 | sign-off `goals`, bench |
 | timing exceptions | each with a reason, none wider than it | 16 exceptions on 4,192 of 108,442 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | 16 exceptions on 4,192 of 111,610 endpoints | 16 exceptions on 4,192 of 111,638 endpoints | sign-off `exceptions`, `make exceptions` |
 | bench, RTL and gate level | all pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (the patched bench, twelve runs, with the reset and reload sweeps) | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 (release 1.4's bench with the converged case and the held-output monitor) | sign-off `bench`, `gatesim`; `make eco-bench`, `make r14-bench` |
-| mutants; coverage, lines and branches | 85%, 70% in control; 90% | 29 of 30, 18 of 20; 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | @@MUTANTCELL@@; 99.4%, 98.2% | sign-off `mutants`, `coverage` |
+| mutants; coverage, lines and branches | 85%, 70% in control; 90% | 29 of 30, 18 of 20; 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | 29 of 30, 18 of 20 (the same survivors); 99.4%, 97.9% | 29 of 30, 18 of 20 (release 1.3's survivors); 99.4%, 98.2% | sign-off `mutants`, `coverage` |
 | equivalence | proved | 6 of 6, 7 of 7 items | 6 of 6, 7 of 7 items; the routed ECO netlist against the patched RTL by `make eco-equiv` | 6 of 6, 7 of 7 items; the routed netlist with the spares against the patched RTL by `make spare-equiv` | 6 of 6, 7 of 7 items; the routed netlist against release 1.4's RTL by `make r14-equiv` | sign-off `equiv`, `rtl` |
 | crossings | listed and judged | 13 of 13 items | 13 of 13 items | 13 of 13 items | 13 of 13 items, the symbol reset read through `u_sym_view_sync` | sign-off `crossings` |
 | DRC, LVS, antennas, router | clean | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean, 0, 0 | 0 markers (590 rules), clean with the spares, 0, 0 | 0 markers (590 rules), clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | 0 markers of 862 rules on the ECO GDS (12,580 s) | 0 markers of 862 rules on the release 1.3 GDS (6,287 s) | @@DRCCELL@@ | `make drc-extra`, `make eco-drc-extra`, `make spare-drc-extra`, `make r14-drc-extra` |
+| kit's extra DRC rules | clean | 0 markers of 862 rules on the release 1.1 GDS | 0 markers of 862 rules on the ECO GDS (12,580 s) | 0 markers of 862 rules on the release 1.3 GDS (6,287 s) | 0 markers of 862 rules on the release 1.4 GDS (6,581 s) | `make drc-extra`, `make eco-drc-extra`, `make spare-drc-extra`, `make r14-drc-extra` |
 | scan chains and shift | 8 on `clk_sym`, 1 on `clk_mgmt` | 877 to 878 flops, and 534 | 905 to 906, and 534 | 905 to 906, and 534; the 179 spare flops on no chain | 905 to 906, and 536; the 179 spare flops on no chain | `make scan-shift`, `scan-shift-routed`, `eco-scan-shift`, `spare-scan-shift`, `spare-scan-check`, `r14-scan-shift`, `r14-scan-check` |
 
 The cell count is over twice the 32,000-cell estimate; `FFE_TAPS` is 6,
@@ -372,8 +378,8 @@ shift, the sweep, the control and step writes and the patched bench (with
 its two reset bad cases) are each also run on a bad case that must
 fail. The steps run in three lanes side by side (the layout
 at eight threads, the function checks at six, the benches at one), each
-stopping at its first failure. On a clean clone of commit @@CICOMMIT@@ with
-an empty HOME, `.ci/run` took @@CITIME@@ on 15 cores.
+stopping at its first failure. On a clean clone of commit `4c013fe`, with
+an empty HOME, `.ci/run` took 7 min 41 s, beside the clean `make signoff` on 15 cores.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
