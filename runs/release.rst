@@ -22,16 +22,20 @@ layouts.
      - time
    * - ``make signoff``
      - ``f2f0168``
-     - @@CLEANVERDICT@@
-     - @@CLEANTIME@@
+     - SIGNOFF PASS on ``signoff/rxdsp.toml``, 31 checks, on
+       ``signoff/rxdsp_eco.toml``, 32 checks, on
+       ``signoff/rxdsp_spare.toml``, 32 checks, and on
+       ``signoff/rxdsp_r14.toml``, 32 checks; every own check passed and
+       every bad case failed as expected
+     - 111 min 55 s
    * - ``signoff run signoff/rxdsp_r14.toml --release -j 4``
      - ``f2f0168``, in the working build
      - SIGNOFF PASS, 32 checks, release bars
      - 34 min 17 s, beside the clean run
    * - ``make r14-drc-extra``
      - ``f2f0168``, in the working build
-     - @@DRCVERDICT@@
-     - @@DRCTIME@@
+     - 862 rules, no marker
+     - 6,581 s
    * - ``signoff run signoff/rxdsp_r14.toml --record -j 8``
      - ``6e80f95``, in the working build, with the same layout and views;
        ``f2f0168`` adds the reset-bypass step to the bench
@@ -39,7 +43,67 @@ layouts.
        recording); the rows in ``runs/signoff.csv``
      - 21 min
 
-@@CLEANDEFS@@
+In this build the DEFs of release 1.1, 1.2.1, 1.3 and 1.4 are byte for
+byte those of the working build (SHA-256 ``2f4212ba...``, ``9f0eabdc...``,
+``09de9707...``, ``68b95ae9...``), release 1.4's LEF, pin order, three
+timing models and spare list byte for byte the committed ones in
+``views/``, and its GDS holds the same cells and shapes as the working
+build's, on which the extra rules ran, by KLayout's layout comparison
+(``klayout.db.LayoutDiff``); the two files differ in their time stamps.
+
+``make signoff``, release 1.4's configuration::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  slack        84 of 84 items passed, 456 s
+    PASS  frozen       6 of 6 items passed, 462 s
+    PASS  drc          3 of 3 items passed, 1216 s
+    PASS  mutants      2 of 2 items passed, 1241 s
+    PASS  lvs          11 of 11 items passed, 1320 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=134.76 period_ns=7.5 setup_slack_ns=0.072141 hold_slack_ns=0.087297 ...
+    SIGNOFF PASS rxdsp_r14: 32 passed; not applicable: levels, faults
+
+(an excerpt; the other 23 checks passed as well). The other three
+configurations in the same run::
+
+    figures: ... power_mw=132.56 period_ns=7.5 setup_slack_ns=0.07915 hold_slack_ns=0.087076 ...
+    SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, levels, faults
+    figures: ... power_mw=134.55 period_ns=7.5 setup_slack_ns=0.075275 hold_slack_ns=0.087106 ...
+    SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: levels, faults
+    figures: ... power_mw=134.58 period_ns=7.5 setup_slack_ns=0.074342 hold_slack_ns=0.087185 ...
+    SIGNOFF PASS rxdsp_spare: 32 passed; not applicable: levels, faults
+
+The own checks on release 1.4, in the same ``make signoff``::
+
+    clock clk_sym    7241 flops 12 SRAM pins  insertion 1.895 ns  skew 0.393 ns
+    clock clk_mgmt    536 flops  0 SRAM pins  insertion 1.299 ns  skew 0.059 ns
+    hold buffers 2590 (2475 named hold*, 115 other delay cells), 28626 um2, 2.17 % of the cell area (budget 8.0 %)
+    trunk wire 38533.5 um: 38327.4 um on Metal4/Metal5 under clock_trunk (99.47 %), 206.1 um of stubs within 1.5 um of a pin (farthest 1.14 um), 0.0 um elsewhere
+    all modes         111638 timed endpoints,   4192 matched by path exceptions summed over lines,   2096 distinct
+    worst difference slow: setup -15.4 ps (td_b_sym[1]), hold -14.7 ps (corr_c_data[2]), limit 20 ps
+    views  func         slow     +0.0273  u_acs.g_state[4].code_ab_reg[7]$_DFF_PP0_/D        +0.2330  u_survivor.u_surv_0.u_ram/A_DIN[1]
+    views  func         fast     +2.5231  u_input.s1_sample[20]$_DFF_PP0_/D                  +0.0926  u_cfg_sym.g_pair[0].g_tap[5].c16[7]$_DFF_PP0_/SCD
+    except list holds the 10 removed cells
+    chain 8: 536 flops, pattern out after 536 cycles
+    SCAN PASS 9 chains, 970 cycles
+    PASS every released scan link kept its driver
+    spare check passed
+    Verdict: EQUIVALENT (exit 0)
+    PASS rst_sym_n: 4 flops cleared directly, 7191 flops and 174 clock gates in the reset domain, 32 sequential inputs reached (31 in the domain, 1 at synchronizer first stages)
+    CUT PASS 328 offsets from -15.02 to 279.28 ns in steps of 0.90 ns, 73216 management cycles
+    SETTINGS PASS 2812 samples, 2812 td strobes without a gap, 6568 symbol cycles
+    r14 bench +test=mgmt_inflight +period_ns=7.5: pass
+    MODE func
+      worst setup slack: release 1.1 +0.0735 ns, ECO +0.0722 ns, change -1.3 ps
+      ECO worst setup slack within 10 ps of release 1.1: met
+
+(the endpoint comparison's labels are the ECO's; here "release 1.1" is
+release 1.3 and "ECO" is release 1.4). Every run of release 1.4's bench
+passed, its run on release 1.3's RTL failed as expected, and the bad cases
+of the reset-view, scan-link, endpoint comparison, hand-off, clock,
+hold-buffer, trunk, exception and view checks failed as expected.
 
 A first ``make signoff`` of ``f2f0168``, in a clone outside the project's
 parent folder, was stopped after its first configuration had passed: its

@@ -31,7 +31,7 @@ of `f2f0168` in a folder of its own with an empty build folder, `make
 signoff` built release 1.1, 1.2.1, 1.3 and 1.4 to GDS with their views
 and gave **SIGNOFF PASS** on all four configurations (31, 32, 32 and 32
 checks), with every own check passing and each bad case failing as
-expected (@@CLEANTIME@@); the release run on release 1.4's configuration
+expected (111 min 55 s); the release run on release 1.4's configuration
 gave **SIGNOFF PASS** with the release bars (32 checks, 34 min 17 s, in the working build beside the clean run); and the
 kit's extra DRC rules found no marker on release 1.4's GDS (862 rules, 6,581 s). Release 1.4 replaces release 1.3 at
 the top: the LEF, the pin order and the spare list are byte for byte the
@@ -70,7 +70,11 @@ same, and the timing models, GDS, netlist and parasitics are new
   more. The routed netlist is proved equal to the patched RTL (`make
   r14-equiv`), and the hand-off check passes on the new models.
 - Power at full rate 134.76 mW (release 1.3 134.58 mW); at half and
-  quarter rate 72.94 and 37.40 mW (`make r14-power-rates`).
+  quarter rate 72.94 and 37.40 mW (`make r14-power-rates`). The split of
+  the power, the endpoint comparison and the extra DRC rules come from
+  the working build, whose DEFs of all four releases are byte for byte
+  the clean build's; the release 1.4 column of the tables below comes
+  from these runs.
 
 Open items:
 
@@ -404,7 +408,7 @@ chains, the spares' reach, its proof against its RTL, the reset-view
 check and its bad case, four-state run, live-read cut, settings bench,
 model and bench on its RTL, its bench on release 1.3's RTL, and the
 endpoint comparison with release 1.3 with the 10 ps rule). It runs outside
-CI, in about @@CLEANHOURS@@ on 15 cores. `make power-rates`, `make
+CI, in about two hours on 15 cores. `make power-rates`, `make
 eco-power-rates` and `make r14-power-rates` give the power at full, half
 and quarter rate by group and unit (the latter two also the share of the
 added cells), `make spare-power-rates` the power of the spares, and `make
