@@ -412,8 +412,9 @@ Release 1.4
 -----------
 
 Release 1.4 mends three faults of release 1.3 in a functional ECO on its
-routed layout. The LMS updates round to nearest, so a converged equalizer
-stays converged at every ``STEP``; ``td_*`` read zero from a clear instead
+routed layout. The LMS updates round to nearest with no bias, so a
+converged equalizer does not drift at small steps (large steps can make the
+adaptation unstable); ``td_*`` read zero from a clear instead
 of showing the dropped symbol for a cycle; and the endpoint reads the
 symbol reset only through a synchronizer, so a ``rst_sym_n`` pulse at any
 phase of ``clk_mgmt`` can no longer hang the configuration port (the

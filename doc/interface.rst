@@ -374,9 +374,10 @@ not frozen, and both accumulators are then cleared whatever ``CTRL`` says:
     c16[j] <- sat_16(c16[j] - rnd_8(acc[j] << FFE_STEP))
     p12    <- sat_12(p12 + rnd_8(accp << POST_STEP))
 
-The rounding is symmetric, so errors of either sign move a tap alike and a
-converged equalizer stays converged at every ``STEP``. A shifted sum within
-128 of zero leaves the tap as it is.
+The rounding is symmetric, so errors of either sign move a tap alike and the
+update has no bias: a converged equalizer does not drift at small steps.
+Large steps can make the adaptation unstable. A shifted sum less than 128
+from zero leaves the tap as it is.
 
 Signal quality
 ~~~~~~~~~~~~~~

@@ -51,6 +51,29 @@ The run on release 1.3's RTL reads cases made with release 1.3's rounding
 (``tests/cases/r14_before/floor_cases.py``), so its exact comparisons pass
 and only the new checks fail.
 
+What the rounding gives is an update without bias, so a converged equalizer
+does not drift at small steps. The case checks this at ``STEP`` 0 alone, and
+no run here measures the adaptation at larger steps.
+
+As signed off at ``f2f0168``, the interface's LMS note also said that a
+converged equalizer stays converged at every ``STEP``. A sign-data LMS with
+a large step and a delayed update can become unstable, and no requirement
+asks for stability at every step, so the sentence was wrong. The interface and the
+integration notes now bound it to small steps and say that large steps can
+make the adaptation unstable, and the bench notes bound it to small steps.
+The note's last sentence let a shifted sum "within 128 of zero" leave the
+tap as it is. But ``rnd_8`` of 128 is 1 and of -128 is -1, and the datapath
+computes the same, so the sentence now reads "less than 128 from zero".
+
+The update datapath's comment in the RTL patch said that a converged tap
+stays where it is, and it now says that the update has no bias. That comment
+is the only change to release 1.4's RTL after ``f2f0168``. The synthesis of
+the changed patch gives the signed-off netlist byte for byte (SHA-256
+``cb444cd97567...``), the layouts rebuilt from it give the DEFs of releases
+1.1 to 1.4 byte for byte, and release 1.4's views equal the committed ones
+(``make r14-views``, 6 min 26 s at eight threads). ``make r14-equiv``
+proves the routed netlist equal to the changed RTL.
+
 Outputs at a clear
 ------------------
 

@@ -100,7 +100,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - R9
     * - ``+test=wrap``
       - wrap_low, wrap_high, overdriven
-@@ -262,6 +288,38 @@
+@@ -262,6 +288,39 @@
  high in every cycle from the restart to the next reset or reload, and
  ``td_*`` and ``dec_data`` must equal the case's values.
  
@@ -108,8 +108,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +-------------------
 +
 +The ``converged`` case holds the block to the adaptation rule of the
-+interface specification (LMS): a converged equalizer must stay
-+converged at every ``STEP``, 0 included. The case runs at full rate with
++interface specification (LMS): the update has no bias, so a converged
++equalizer must not drift at small steps. This case has ``STEP`` 0 and
++runs at full rate with
 +``MOD_BOUND`` 10 (B = 90) on a flat line at the main tap 1.0. The partner
 +adds postcursors of 8, 9, 10 and 11 LSB on pairs A to D, the noise is
 +uniform within 3 LSB at the FFE output, and the data are random. The seeds
@@ -139,7 +140,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Readings of the specification
  -----------------------------
  
-@@ -280,6 +338,9 @@
+@@ -280,6 +339,9 @@
    still leaves must be the expected one at its exact cycle.
  - ``cfg_in_ready`` stays high between the bytes of one packet, so bytes
    offered back to back are taken in consecutive cycles.
@@ -149,7 +150,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Known gaps
  ----------
-@@ -334,5 +395,12 @@
+@@ -334,5 +396,12 @@
  - A symbol reset clears the signal-quality registers and the reload that
    follows clears them again, so the sweep cannot tell which of the two
    cleared a register. Only the outcome is held.

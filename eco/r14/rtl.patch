@@ -106,8 +106,8 @@ diff -ruN a/rtl/rxdsp_lms.sv b/rtl/rxdsp_lms.sv
    end
  
 +  // The scaled sum is rounded to the nearest multiple of 256 with halves away
-+  // from zero, so errors of either sign move a tap alike and a converged tap
-+  // stays where it is: 127 is added, and one more for a sum that is not negative.
++  // from zero, so errors of either sign move a tap alike and the update has no
++  // bias: 127 is added, and one more for a sum that is not negative.
    assign scaled      = 27'(serial_acc) <<< ffe_step_local;
 -  assign next_tap    = 20'(serial_live) - 20'($signed(scaled[26:8]));
 +  assign rounded     = 28'(scaled) + 28'sd127 + 28'(!scaled[26]);

@@ -75,6 +75,12 @@ same, and the timing models, GDS, netlist and parasitics are new
   the working build, whose DEFs of all four releases are byte for byte
   the clean build's; the release 1.4 column of the tables below comes
   from these runs.
+- After `f2f0168` only text changed in release 1.4: the LMS notes of the
+  interface, the integration notes and the bench, and one comment of
+  release 1.4's RTL patch. The synthesis of the changed patch gives the
+  signed-off netlist byte for byte, and the layouts rebuilt from it give
+  the DEFs of all four releases byte for byte (`runs/r14.rst`, LMS
+  rounding).
 
 Open items:
 
@@ -98,6 +104,9 @@ Open items:
   spare-path-signoff`, `make r14-path-signoff`) reuse the ECO's report,
   whose two sides are labelled "release 1.1" and "ECO"; there they mean
   the release before and the release after.
+- The bench holds a converged equalizer only at `STEP` 0. No test or run
+  measures the adaptation at larger steps, where the interface says only
+  that large steps can make it unstable.
 - No test sets bits 13 to 15 of `SQ` (or 19 to 21 of the window sum), and
   the interface gives no bound below 36,864 (`runs/eco.rst`, Not done).
 - Three mutants of the sign-off's draw survive, as they did on release
