@@ -391,9 +391,8 @@ shift, the sweep, the control and step writes and the patched bench (with
 its two reset bad cases) are each also run on a bad case that must
 fail. The steps run in three lanes side by side (the layout
 at eight threads, the function checks at six, the benches at one), each
-stopping at its first failure. On a clean clone of commit `24c379b`, with
-an empty HOME, `.ci/run` passed all 31 steps in 5 min 59 s on 15 cores
-(7 min 41 s at `4c013fe`, beside the clean `make signoff`).
+stopping at its first failure. On a clean clone of commit `9f951c8`, with
+an empty HOME, `.ci/run` passed all 31 steps in 5 min 19 s on 15 cores.
 
 `make signoff` rebuilds everything from the committed files to GDS and the
 hand-off views, runs the whole sign-off, and then every one of the
