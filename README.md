@@ -104,6 +104,10 @@ Open items:
   spare-path-signoff`, `make r14-path-signoff`) reuse the ECO's report,
   whose two sides are labelled "release 1.1" and "ECO"; there they mean
   the release before and the release after.
+- The layout stages follow file dates, and only synthesis follows the
+  content of its inputs. A new checkout beside an existing build folder
+  therefore runs every layout stage again: `make r14-views` took 6 min
+  26 s at eight threads for the four releases and gave the same DEFs.
 - The bench holds a converged equalizer only at `STEP` 0. No test or run
   measures the adaptation at larger steps, where the interface says only
   that large steps can make it unstable.
